@@ -1,0 +1,559 @@
+Aragats-SDM design specification
+================================
+
+Aragats-SDM is the MMSE-IRC MIMO detector and shaped 1024-QAM soft demapper of a
+microwave backhaul modem. It takes one OFDM tone of four received antennas every two
+cycles, multiplies it by its tone group's 4x4 complex weights to get four stream
+estimates, and turns the I and Q axis of each stream into five max-log LLRs that
+include the shaping prior of the stream's profile. The modem carries two instances,
+one for each pair of aggregated carriers.
+
+The block is one flat level, ``aragats_sdm``. The datapath runs on ``clk`` at
+1.35 GHz (740.7 ps), and registers and prior tables are reached over APB3 on ``pclk``
+(100 MHz, asynchronous to ``clk``). It is laid out on ASAP7 with seven metal layers
+(M1 to M7) in an L-shaped outline, beside the weight-compute engine, which sits in the
+notch.
+
+This document is the specification that the RTL, the reference model (``model/``) and
+the testbench are written from. The ports, registers and access rules are in the
+interface specification (``doc/interface.rst``).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - tone ingest
+     - ``tone_ingest``
+     - input register, tone and group counters, bank select, ``tone_ready``
+   * - weight store
+     - ``weight_store``
+     - two banks of six 256x64 SRAMs, write port, bank swap, the 384-bit weight register
+   * - weight apply
+     - ``weight_apply``
+     - sample register, 32 complex products a tone in three stages, rounding to z
+   * - demapper lane (LANES copies)
+     - ``demap_lane``
+     - entrance register, u = rho z, prior terms c_j, 32 candidate metrics, ten minimum
+       searches, LLR scaling
+   * - prior table (one a lane)
+     - ``prior_table``
+     - one 64x256 SRAM, read every cycle in traffic, read-merge-write from APB
+   * - LLR output
+     - ``llr_output``
+     - output buffer in one slice a lane, credits, skid, ``llr_valid``
+   * - control
+     - ``apb_regs``, ``cfg_sync``
+     - APB3 slave, registers, four-phase request to the ``clk`` domain, prior access
+   * - clocking and test
+     - ``reset_sync``, ``clock_gate``, ``sync_2ff``
+     - reset synchronizers and their delay stages, clock gates, synchronizers
+
+The sizing parameter ``LANES`` is 4 (planned) or 2. A value of 3 stops elaboration,
+because a tone's eight PAM axes do not divide among three lanes without a
+rate-matching buffer.
+
+Pipeline
+--------
+
+At ``LANES = 4`` a tone takes two cycles in the product trees: streams 0 and 1 in
+the first (the first half), streams 2 and 3 in the second. Lane 0 takes the I axis and
+lane 1 the Q axis of the even stream of a half, lanes 2 and 3 the I and Q axis of the
+odd stream. At ``LANES = 2`` a tone takes four cycles, one stream a cycle, and lane 0
+takes the I axis and lane 1 the Q axis of that stream.
+
+Register stages for one tone at ``LANES = 4``, counted in ``clk`` edges after the edge
+that accepts it (edge 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Captured
+   * - 0
+     - tone in the input register, tone index, group address, bank select
+   * - 1
+     - weight macros sample the group address
+   * - 2
+     - 384-bit weight word in the weight register, the tone's samples in the sample register
+   * - 3
+     - prior macros sample each lane's profile index (first half); Booth partial products
+   * - 4
+     - prior word registered; partial products compressed
+   * - 5
+     - z of the first half, rounded
+   * - 6
+     - z, rho and prior word in each lane's entrance register
+   * - 7
+     - u = rho z and the sixteen prior terms c_j
+   * - 8
+     - 32 candidate metrics a lane
+   * - 9, 10
+     - ten minimum searches, in two stages
+   * - 11
+     - LLRs scaled and saturated to 6 bits
+   * - 12
+     - first beat (streams 0 and 1) presented on ``llr_data``
+   * - 13
+     - second beat (streams 2 and 3) presented
+
+The second half runs one edge behind the first. The latency, from the edge that
+accepts a tone to the edge after which its last beat is presented, is 13 cycles at
+``LANES = 4``. At ``LANES = 2`` the fourth stream enters two cycles later, so the
+latency is 15 cycles. The limit is 16 cycles at both sizes. A stage added at
+``LANES = 4`` costs the same at ``LANES = 2``, so the reserve is one stage.
+
+Every stage advances on its valid bit and nothing inside the pipeline stalls. The weight
+and sample registers load together at edge 2 and hold for the cycles that the product
+trees read them. Each half carries its own rho fields and profile indices down the
+pipeline beside its data, because the weight register already holds the next tone's
+word when u and c_j are made. The registered ``tone_ready`` is low for one cycle after
+each acceptance at ``LANES = 4`` (three cycles at ``LANES = 2``), so a tone is never
+accepted while the product trees still need the one before. That gives the planned
+throughput of one tone every two cycles (every four at ``LANES = 2``).
+
+Arithmetic
+----------
+
+All quantities are two's complement integers unless called unsigned. The reference
+model is bit-exact to this section, and every rounding and saturation point is listed
+here.
+
+Samples and weights
+~~~~~~~~~~~~~~~~~~~
+
+``tone_data`` holds four antennas. Antenna ``a`` (0 to 3) takes bits
+``[24a+23:24a]``, with the I sample ``y_I[a]`` in ``[24a+11:24a]`` and the Q sample
+``y_Q[a]`` in ``[24a+23:24a+12]``, both 12-bit signed.
+
+A tone group's record is 384 bits, written as six 64-bit words. Word ``k`` is bits
+``[64k+63:64k]`` of the record and is held in macro ``k`` of a bank, at the group's
+address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record bits
+     - Field
+   * - ``[20e+9:20e]``, e = 4s + a, e = 0 to 15
+     - real part of the weight W[s][a] of stream s and antenna a, 10-bit signed
+   * - ``[20e+19:20e+10]``
+     - imaginary part of W[s][a], 10-bit signed
+   * - ``[320+16s+9:320+16s]``, s = 0 to 3
+     - noise scale rho of stream s, 10-bit unsigned
+   * - ``[320+16s+15:320+16s+10]``
+     - shaping-profile index of stream s, 6-bit unsigned
+
+Weights are in units of 1/256, so a weight of 256 is 1.0.
+
+Weight apply
+~~~~~~~~~~~~
+
+For stream ``s`` the two sums are exact (25 bits are enough):
+
+.. code-block:: none
+
+   acc_I[s] = sum over a of ( Wr[s][a] * y_I[a] - Wi[s][a] * y_Q[a] )
+   acc_Q[s] = sum over a of ( Wr[s][a] * y_Q[a] + Wi[s][a] * y_I[a] )
+
+Each is rounded half up and saturated to a 10-bit estimate in units of 1/8 of a level
+step:
+
+.. code-block:: none
+
+   z = clamp( (acc + 16) >>> 5, -512, 511 )
+
+where ``>>>`` is an arithmetic shift (a floor division by 32). The constellation
+levels of one axis are ``a_i = 2i - 31`` for ``i = 0`` to ``31`` in units of z / 8, so
+a noiseless symbol at level ``a`` gives ``z = 8a``.
+
+Candidate metrics
+~~~~~~~~~~~~~~~~~
+
+For one axis with estimate ``z``, noise scale ``rho`` and the prior word of the
+stream's profile, the metric of level ``i`` is, up to a term common to all levels,
+
+.. code-block:: none
+
+   4 rho (z/8 - a_i)^2 - lambda_j     with j = (|a_i| - 1) / 2
+
+where ``lambda_j`` is the stored log-prior of amplitude ``2j + 1``. Dropping
+``4 rho (z/8)^2`` leaves the exact integer form that the hardware computes:
+
+.. code-block:: none
+
+   u    = rho * z                          (20-bit signed)
+   c_j  = 4 * rho * (2j + 1)^2 - lambda_j  (j = 0 to 15, 24-bit signed)
+   m_i  = c_j(i) - a_i * u                 (i = 0 to 31, 26-bit signed)
+
+A likelier amplitude has a larger (less negative) ``lambda_j`` and so a smaller
+metric. ``lambda_j`` is therefore a natural log-prior scaled to the metric units, which
+are those of ``4 rho`` times a squared distance in level steps. The weight-compute engine
+chooses rho, and the prior loader scales the log-priors to match: with a noise
+variance ``sigma^2`` per axis in level steps, ``rho = K / (2 sigma^2)`` and
+``lambda_j = K ln P(j) / 4`` for the same scale ``K``. A table entry is 16-bit signed
+and must not be positive; the hardware does not check that.
+
+Labels and LLRs
+~~~~~~~~~~~~~~~
+
+Level ``i`` carries a 5-bit label: a sign bit ``b0 = 1`` for a negative level
+(``i <= 15``) and 0 for a positive one, and four amplitude bits ``b1`` to ``b4``, the
+binary-reflected Gray code of ``j``, most significant bit first
+(``g = j ^ (j >> 1)``, ``b1 = g[3]``, ``b4 = g[0]``). The sign is the parity bit and the
+amplitude the shaped part, as in probabilistic amplitude shaping, and neighbouring
+levels differ in one bit.
+
+For each bit ``k`` of the axis:
+
+.. code-block:: none
+
+   raw_k = min{ m_i : label bit k of i is 1 } - min{ m_i : label bit k of i is 0 }
+   llr_k = clamp( (raw_k + h) >>> LLR_SHIFT, -31, 31 ),  h = 2^(LLR_SHIFT-1), or 0 when LLR_SHIFT = 0
+
+Each minimum is the exact minimum over its sixteen levels. A positive LLR means that 0
+is the likelier value. The closed-form shortcut of uniform Gray demapping is not used,
+because it is wrong with shaped priors. ``LLR_SHIFT`` is a field of ``CFG``.
+
+LLR beat
+~~~~~~~~
+
+A beat holds the LLRs of two streams, the even stream ``s = 2h`` and the odd stream
+``s = 2h + 1`` of half ``h``. LLR ``n`` (0 to 19) of the beat is
+``llr_data[6n+5:6n]``, with ``n = 10 p + 5 x + k`` for the stream's place ``p`` in the
+beat (0 even, 1 odd), the axis ``x`` (0 for I, 1 for Q) and the label bit ``k``. A tone
+gives two beats, streams 0 and 1 then streams 2 and 3, at both sizes. ``llr_sof`` is high
+with the first beat of a tone that came with ``tone_sof``.
+
+Worked example
+~~~~~~~~~~~~~~
+
+One axis with ``z = 16`` (two level steps above zero), ``rho = 1`` and
+``LLR_SHIFT = 0``, with a prior word whose first two entries are
+``lambda_0 = -21`` (amplitude 1) and ``lambda_1 = -23`` (amplitude 3), and
+``lambda_j = -100`` for every other amplitude. Then ``u = 16``, and levels 1 and 3 have
+the same distance to z (one step), so the prior decides between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level a
+     - j
+     - label b0..b4
+     - c_j
+     - m = c_j - a u
+   * - +1
+     - 0
+     - 0 0000
+     - 4 + 21 = 25
+     - 9
+   * - +3
+     - 1
+     - 0 0001
+     - 36 + 23 = 59
+     - 11
+   * - -1
+     - 0
+     - 1 0000
+     - 25
+     - 41
+   * - +5
+     - 2
+     - 0 0011
+     - 100 + 100 = 200
+     - 120
+   * - -3
+     - 1
+     - 1 0001
+     - 59
+     - 107
+
+Every other level has a metric above 120. The minimum metric is 9 at level +1. Its
+closest rivals are level +3 for bit b4 and level -1 for the sign, so
+``raw_0 = 41 - 9 = 32`` and ``raw_4 = 11 - 9 = 2``. For b1, b2 and b3 the best levels
+with the bit at 1 are +17, +9 and +5 (j = 8, 4 and 2, labels 0 1100, 0 0110 and
+0 0011). With ``c_8 = 4 * 289 + 100 = 1256`` and ``c_4 = 4 * 81 + 100 = 424`` that gives
+``raw_1 = 1256 - 17 * 16 - 9 = 975``, ``raw_2 = 424 - 9 * 16 - 9 = 271`` and
+``raw_3 = 120 - 9 = 111``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LLR_SHIFT
+     - llr_0
+     - llr_1
+     - llr_2
+     - llr_3
+     - llr_4
+   * - 0
+     - 31
+     - 31
+     - 31
+     - 31
+     - 2
+   * - 3
+     - 4
+     - 31
+     - 31
+     - 14
+     - 0
+
+With uniform priors (every ``lambda_j`` equal) level +3 would tie with +1 and give
+``llr_4 = 0``, and with the prior added with the wrong sign it would give -2. The
+testbench checks this case against these hand-worked figures, apart from the model.
+
+Weight banks, groups and frame start
+------------------------------------
+
+The weight store has two banks, each of six ``fakeram_256x64`` macros. After a
+``clk``-domain reset bank 0 is active and bank 1 is the shadow.
+
+A frame starts with a tone that comes with ``tone_sof``. The banks swap at the edge that
+accepts that tone: it and every later tone read the new active bank, and every weight
+write accepted at that edge or later goes to the new shadow bank. A tone's read and a
+write both reach the macros exactly one edge after their acceptance, each on the bank
+chosen at its own acceptance edge, so a read and a write never meet on one macro.
+``wgt_swap`` is high for the one cycle after the swap edge. Tones accepted before the
+first frame start after a reset read bank 0 as it stands.
+
+A record must not straddle a frame start. Word 0 opens a record and word 5 closes it.
+If a swap edge falls after a record's word 0 was accepted and before its word 5 is
+accepted, ``STATUS.SPLIT`` is set and stays set until it is cleared over APB, because
+that group then holds words from two frames. Word 0 accepted at the swap edge itself
+opens a record in the new shadow bank and is not split. A write to word 6 or 7 is
+accepted and has no effect.
+
+The tone index counts the tones of one OFDM symbol. It is 0 for the first tone after a
+reset, for a tone that comes with ``tone_sof``, for the first tone after
+``CTRL.ENABLE`` rises, and for the tone after the last tone of a symbol, which is tone
+``SYMBOL_M1`` of the symbol (``CFG.SYMBOL_M1`` is the number of tones in a symbol less
+one). A frame may hold several symbols, and the banks swap only at ``tone_sof``. The
+group index of a tone is its tone index divided by the group size
+(``CFG.GROUP_M1 + 1``), held at 255 once the quotient reaches 255.
+
+Backpressure
+------------
+
+The pipeline never stalls. The LLR output buffer holds 16 beats and keeps a credit for
+each beat slot. A tone is accepted only when at least two credits are free, counting
+the beats of every tone in flight, so a beat never finds the buffer full. While
+``llr_ready`` stays high the block runs at full rate, and when the buffer is empty a
+beat leaves in the cycle after it is made (edges 12 and 13 above). ``llr_ready`` is
+registered before it reaches the buffer pointers, and a two-entry skid register at the
+outputs takes the beat already on its way when ``llr_ready`` falls. Beats leave in the
+order their tones were accepted, and no beat is lost or repeated while ``llr_ready``
+is low for any length of time.
+
+The buffer depth covers the beats in flight at full rate (two a tone, 13 cycles, so 13)
+plus the credit loop through the registered ``llr_ready`` and the skid (3), so 16 beats.
+The buffer is built as one slice a lane, each of ``120 / LANES`` bits, placed beside
+its lane and its pins, with shared pointers.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - ``clk``
+     - 740.7 ps
+     - 10 ns
+     - 22 ps, 8 ps
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 250 ps, 8 ps
+
+The clocks are asynchronous. Every crossing is bounded by a maximum delay of one
+``clk`` period that ignores clock latency, with its hold check removed, and there are
+no clock groups. The crossings are:
+
+* ``CTRL.ENABLE``, and each domain's reset state, through two-flop synchronizers
+  (``sync_2ff``);
+* a four-phase request and acknowledge for every APB access that needs the ``clk``
+  domain (``CFG``, ``STATUS`` and the prior tables), whose request synchronizer
+  qualifies the held address, write data and read data.
+
+Data registers on a crossing are never reset, so a reset of the sending side cannot
+change data under a request in flight.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are
+asynchronous at the pins. Each enters a reset synchronizer in its own domain (two
+flip-flops with an asynchronous clear, which assert at once and release after two
+edges). ASAP7 has no scan flip-flop with an asynchronous reset, so every other register
+has a synchronous reset, and the synchronizer's output is registered twice more on its
+own clock before it resets anything. That makes the assertion synchronous as well, so
+no register sees its reset change close to its clock edge. In the ``clk`` domain the
+ready and valid port registers (``tone_ready``, ``wgt_ready``, ``llr_valid``) take the
+reset from the second stage, and the logic behind them from a third stage one edge
+later. The ports are plain register outputs.
+
+So when ``rst_n`` falls, the ports go low two to three edges later, and every transfer
+that completes before then is taken by logic that is not yet in reset. When it rises,
+the ports come up one edge before the logic is released, and the first transfer that
+they allow meets logic out of reset. No port accepts a transfer while the logic behind
+it is in reset.
+
+A reset of the ``clk`` domain alone flushes the pipeline and the output buffer, returns
+the active bank to 0, clears ``STATUS.SPLIT`` and the open record, sets ``CFG`` to its
+reset value, and holds ``tone_ready``, ``wgt_ready`` and ``llr_valid`` low until it
+ends. A weight write accepted before the ports went low reaches its macro. The SRAM
+contents are kept. An APB access that needs the ``clk`` domain during that reset
+completes at once with ``pslverr``.
+
+A reset of the ``pclk`` domain alone clears ``CTRL.ENABLE``, so the datapath stops
+accepting tones (a tone is taken whole in one cycle, so it stops at a tone boundary) and
+finishes the tones in flight. ``pready`` is low while the ``pclk`` domain is in reset.
+
+Each side sees the other's reset through a synchronizer and treats it as an abort.
+After its own reset a side ignores a request until it has seen it low once. The abort
+flag that the ``clk`` side sends is "in reset, or out of reset with the request not yet
+seen low", so it stays up until the ``pclk`` side has aborted and dropped its request,
+whatever the length of the reset pulse.
+
+Test
+~~~~
+
+Modes are ``func`` and ``shift``. Every flip-flop is a scan flip-flop except the two
+stages of each reset synchronizer. There are 32 chains at 100 MHz. Chain 31 holds the
+``pclk`` domain and chains 0 to 30 the ``clk`` domain, balanced by length, so no chain
+mixes the clocks. ``scan_en`` drives the test enable of every clock gate, and
+``test_mode`` takes the reset synchronizers out of the path so that the pins control
+reset in test. The scan ports are declared in the RTL, with ``scan_out`` tied low there.
+Flip-flops are swapped to scan flip-flops after the floorplan and stitched by location
+after the first global placement. No chain ends on a synchronizer's first stage.
+
+Pipeline registers are clock gated by their valid bits through the ``clock_gate``
+wrapper of the kit's integrated clock gate. The port registers sit on leaves of equal
+depth, so that their clock arrivals stay within the port skew window.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Size (um)
+   * - ``fakeram_256x64``
+     - 12
+     - weight banks, six each, word k of the record in macro k
+     - 16.72 x 42.0
+   * - ``fakeram7_64x256``
+     - 4 (2 at ``LANES = 2``)
+     - prior tables, one a lane, word = profile
+     - 33.25 x 46.8
+
+Each macro stands behind its own wrapper (``sram_256x64``, ``sram_64x256``). Both have
+typical-only timing views, which sign-off derates by 10%, so clock to output is taken as
+240 ps and setup as 55 ps. A read result is registered in the cycle after the read and
+nothing else uses the macro output, because the output is unknown in any cycle without
+a read. The kit's model of ``fakeram_256x64`` ORs a write into the old word and
+``fakeram7_64x256`` ships no model, so the project writes its own behavioural model of
+both.
+
+A prior table word holds one profile: ``lambda_j`` of amplitude ``2j + 1`` is in bits
+``[16j+15:16j]``.
+
+Floorplan
+---------
+
+The outline is an L in a bounding box of 1.6:1, with the north-east corner (40% of the
+width and 45% of the height) left for the weight-compute engine. Utilization is
+standard cells, taps and macros over the L-shaped core, 56% at the start. The outline
+is fixed at RTL freeze from the synthesized area. Before then the plan's estimate
+(about 11,300 um2 of cells and 14,650 um2 of macros) gives a box of about 300 x 188 um
+with a notch of 120 x 85 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Reason
+   * - ingest, APB, test control
+     - west strip, about 35 um wide
+     - next to their pins
+   * - weight store
+     - north of the west arm, bank 0 row on top and bank 1 under it, six columns in
+       facing pairs, ending 12 um short of the notch's west edge
+     - write data enters from the notch, and the 384-bit word leaves south
+   * - write port
+     - the 12 um column between the store and the notch's west edge
+     - room for the ``wgt_data`` pins and the write register
+   * - weight apply
+     - band under the weight store
+     - shortest fan-out of the weight word; tone data arrives from the west
+   * - lanes 0 and 1
+     - south of the west arm
+     - z from the apply band, LLRs to the south pins
+   * - lanes 2 and 3
+     - the south-east arm
+     - keeps wide lane buses away from the notch's inner corner
+   * - prior macros
+     - one beside each lane, pins facing the lane
+     - c_j stays inside the lane
+
+Macros are placed R0 or MY only, because their M4 pins are on a vertical edge. Facing
+pin edges get a channel of about 10 um, and macros on the boundary sit flush with the
+core edge. The notch holds no row, cell, wire or pin shape.
+
+Pins are on M4 (vertical edges) and M5 (horizontal edges). The west edge carries, from
+south to north, the test pins, the tone port, ``clk`` and ``rst_n`` near its middle,
+then APB. The south edge carries the LLR pins, each lane's bits under that lane, with
+``llr_valid``, ``llr_ready`` and ``llr_sof`` in the middle. ``wgt_data`` is on the
+notch's west edge, and ``wgt_valid``, ``wgt_ready``, ``wgt_addr`` and ``wgt_swap`` on
+its south edge near the inner corner. The north and east edges carry no signal pins.
+
+Power grid
+----------
+
+M1 and M2 follow the rails, and M5 straps join the rails to M6. M6 (horizontal) and M7
+(vertical) straps run at a 12 um pitch for each net, aligned to the bounding-box
+origin, with VDD centred at 12k + 3 um and VSS at 12k + 9 um. They reach the outline's
+edges, stop at the notch, and are the block's power pins. Nothing is drawn above M7.
+
+The chip grid meets the block only at the ends of these straps, so current enters only
+where a strap meets the outline. The IR analysis feeds each net only at those strap ends
+(its sources are points at the outline, never the whole strap), and the strap widths
+come from that analysis. The limit is 3% of the supply on each rail at full-load
+activity from the testbench's workload, with 2.5 mW for each ``fakeram_256x64`` and
+5 mW for each ``fakeram7_64x256``.
+
+The technology set-up script writes a copy of the installed platform without M8, M9,
+V7 and V8 into the build folder, and every step uses that copy.
+
+Timing budgets
+--------------
+
+At SS (0.63 V, 100 C) a stage has 740.7 ps, less 22 ps of setup uncertainty, about
+110 ps for a scan flip-flop's clock to output and setup, about 10 ps of clock OCV past
+the common point, and 5% OCV on the rest, so about 570 ps of logic and wire. An SRAM
+read stage has about 420 ps for the route after the macro (740.7 - 22 - 240 - 55 - 5%).
+
+Port budgets count from the mean clock arrival of the registers, and sign-off lets a
+port register sit up to 37 ps (5% of the period) from that mean. So the tone input leaves about
+300 ps of its 410 ps (740.7 - 330) from pin to register, the weight input about
+370 ps, and an LLR output about 175 ps from register to pin after the 400 ps output
+delay, the flop's clock to output and the uncertainty. Port registers therefore sit
+within about 30 um of their pins.
+
+Flip-flops and clock buffers are LVT. SLVT goes only where a path needs it, at most 25%
+of cells, and RVT may take non-critical logic. Hold is met at FF and SS with 8 ps of
+uncertainty.
