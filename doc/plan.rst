@@ -215,7 +215,9 @@ For each bit ``k`` of the axis:
    raw_k = min{ m_i : label bit k of i is 1 } - min{ m_i : label bit k of i is 0 }
    llr_k = clamp( (raw_k + h) >>> LLR_SHIFT, -31, 31 ),  h = 2^(LLR_SHIFT-1), or 0 when LLR_SHIFT = 0
 
-Each minimum is the exact minimum over its sixteen levels. A positive LLR means that 0
+Each minimum is the exact minimum over its sixteen levels. ``raw_k`` fits 25 bits
+signed (its magnitude stays below 12,900,000), and the rounding add is done at full
+width, so every LLR is 0 for ``LLR_SHIFT`` of 26 or more. A positive LLR means that 0
 is the likelier value. The closed-form shortcut of uniform Gray demapping is not used,
 because it is wrong with shaped priors. ``LLR_SHIFT`` is a field of ``CFG``.
 
@@ -303,7 +305,8 @@ with the bit at 1 are +17, +9 and +5 (j = 8, 4 and 2, labels 0 1100, 0 0110 and
      - 0
 
 With uniform priors (every ``lambda_j`` equal) level +3 would tie with +1 and give
-``llr_4 = 0``, and with the prior added with the wrong sign it would give -2. The
+``llr_4 = 0``, and with ``lambda_0`` and ``lambda_1`` added with the wrong sign it
+would give -2. The
 testbench checks this case against these hand-worked figures, apart from the model.
 
 Weight banks, groups and frame start
@@ -320,7 +323,9 @@ chosen at its own acceptance edge, so a read and a write never meet on one macro
 ``wgt_swap`` is high for the one cycle after the swap edge. Tones accepted before the
 first frame start after a reset read bank 0 as it stands.
 
-A record must not straddle a frame start. Word 0 opens a record and word 5 closes it.
+A record must not straddle a frame start. The write port keeps one open-record flag:
+word 0 of any group opens a record and word 5 of any group closes it, so the six words
+of a record are written in order, 0 first and 5 last.
 If a swap edge falls after a record's word 0 was accepted and before its word 5 is
 accepted, ``STATUS.SPLIT`` is set and stays set until it is cleared over APB, because
 that group then holds words from two frames. Word 0 accepted at the swap edge itself

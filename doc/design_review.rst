@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and worked
+concrete cases through it. Each row below is a fault they could show, with the fix now
+in the specification and the test or run that covers it. A second reading of the plan
+added R2-1 to R2-3, and the specification's own changes were read again by a fresh
+reader (R3 rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 8 26 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Back-to-back tones: tone n+1 replaced tone n's samples in the input register
+       while the product trees still needed them, and u and c_j were made with the next
+       tone's rho. A lone tone came out right.
+     - high
+     - A sample register loads with the weight register at edge 2, and each half carries
+       its rho and profile fields beside its data.
+     - bench ``vectors`` (model case ``vectors_group1`` at full rate, where samples, group and rho differ between neighbours)
+   * - DR-2
+     - Two free credits were the only condition for ``tone_ready``, so with a backlog at
+       the FFT two tones were taken on consecutive edges and met in the product trees.
+     - high
+     - ``tone_ready`` is low for one cycle after each acceptance (three at
+       ``LANES = 2``).
+     - bench ``backlog`` (assertion on acceptance spacing)
+   * - DR-3
+     - The prior term was added with the wrong sign: with rho = 1, z = 2,
+       ln P(1) = -2.1 and ln P(3) = -2.3 the plan picked amplitude 3.
+     - medium
+     - ``m = 4 rho (z - a)^2 - lambda``, ``c_j = 4 rho a_j^2 - lambda_j``, with the
+       scale fixed in the specification.
+     - bench ``handworked`` (worked example checked against hand figures) and the
+       model's own test
+   * - DR-4
+     - Every prior macro is read in every cycle of traffic, so an APB prior read either
+       waited for ever or corrupted a half-tone's c_j.
+     - medium
+     - Prior reads and writes and ``CFG`` writes only while idle, otherwise ``pslverr``
+       and no effect.
+     - bench ``apb`` (prior and CFG access during traffic, LLRs checked)
+   * - DR-5
+     - At ``LANES = 2`` each lane makes 60 bits of a beat, but slices and pin groups
+       were 30 bits.
+     - medium
+     - Each lane's slice and pin group is ``120 / LANES`` bits.
+     - the project's own ``LANES = 2`` synthesis and simulation run
+   * - DR-6
+     - A ``rst_n`` pulse that began and ended between two ``pclk`` edges cleared the
+       acknowledge unseen, and ``pready`` never rose.
+     - high
+     - The ``clk`` side's abort flag is "in reset, or out of reset with the request not
+       yet seen low".
+     - bench ``reset_clk`` (pulses of 1 to 8 cycles at each phase of an access)
+   * - DR-7
+     - With ready high, ``rst_n`` fell mid-cycle, the weight engine counted a transfer at
+       the next edge and the block discarded it in its reset.
+     - medium
+     - Superseded by R2-1: port registers reset one stage before the logic behind them.
+     - bench ``reset_clk`` (resets at several points of a cycle with both valids high)
+   * - DR-8
+     - A record written across a swap landed in two banks with no sign of it.
+     - low
+     - A record must not straddle a frame start, and ``STATUS.SPLIT`` records one that
+       does.
+     - bench ``swap``
+   * - DR-9
+     - The two macro rows left 0.6 um of the notch's west edge for 64 ``wgt_data`` pins
+       and their register.
+     - high
+     - The store ends 12 um short of the notch's west edge, and that column holds the
+       pins and the write register.
+     - floorplan check (pin sides, keep-outs) and the placement run
+   * - DR-10
+     - Stage and port budgets assumed 70 ps of flop overhead; a scan flop at SS takes
+       100 to 120 ps.
+     - medium
+     - Budgets re-derived (570 ps a stage), three stages of weight apply, an entrance
+       register in each lane.
+     - placed timing at SS with scan, clock gates, OCV and uncertainty, and the SLVT share
+   * - DR-11
+     - Hold repair at 1,944 macro inputs and on scan paths needs 4,000 to 10,000
+       buffers, beyond the cell margin.
+     - medium
+     - Macro clock pins hang on the register tree after clock tree synthesis, and the
+       placed estimate is 86,000 to 90,000 cells.
+     - the first routed run (hold buffers counted, port skew window)
+   * - DR-12
+     - The latency reserve held only at ``LANES = 4``.
+     - medium
+     - 13 cycles at ``LANES = 4`` and 15 at ``LANES = 2``.
+     - bench ``workload`` (``latency_cycles``) and the ``LANES = 2`` run
+   * - R2-1
+     - The synchronizer's output, asserted asynchronously, dropped ``tone_ready`` and
+       ``llr_valid`` through AND gates in mid-cycle. With 330 ps and 400 ps of outside
+       delay the FFT saw ready high at an edge where the block was already in reset, and
+       the decoder could count a beat that its write enable missed. Static timing covers
+       only clocked launches, and RTL simulation has no such delays.
+     - high
+     - The synchronizer's output is registered twice more before it resets anything;
+       port registers take the reset first and the logic one edge later, and the AND
+       gates are gone, so every port is a timed register output.
+     - bench ``reset_clk`` and static timing of the port paths
+   * - R2-2
+     - An IR analysis that feeds whole straps holds them at full supply and sees only
+       the drop in M5 and the rails, so narrow straps pass, although the chip feeds the
+       block only where straps meet the outline.
+     - medium
+     - The analysis feeds each net only at the strap ends on the outline, and the strap
+       widths come from it.
+     - the static IR run (sources listed in the sign-off configuration)
+   * - R2-3
+     - A frame of two OFDM symbols: the group index never restarted at the second
+       symbol, so its tones all used group 255. The model shared the rule and agreed.
+     - medium
+     - ``CFG.SYMBOL_M1`` sets the tones of a symbol, and the tone and group index restart
+       at each symbol boundary; banks still swap only at ``tone_sof``.
+     - model vectors (several symbols a frame) and bench ``swap``
