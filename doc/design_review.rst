@@ -123,3 +123,94 @@ reader (R3 rows).
      - ``CFG.SYMBOL_M1`` sets the tones of a symbol, and the tone and group index restart
        at each symbol boundary; banks still swap only at ``tone_sof``.
      - model vectors (several symbols a frame) and bench ``swap``
+   * - R3-1
+     - The stage table still read the prior macros at edge 3, so the prior register held
+       the second half's word when the first half entered its lanes.
+     - high
+     - Prior macros are read at edge 5 + h and registered once at edge 6 + h beside the
+       lane's entrance register.
+     - bench ``vectors`` (each half's streams use different profiles)
+   * - R3-2
+     - The prior scale was ``lambda = K ln P / 4``; matching ``4 rho d^2 - lambda`` to
+       the log-likelihood needs ``4 K ln P``, so a loader would weaken the prior 16-fold.
+     - high
+     - ``lambda_j = 4 K ln P(j)``, with an example.
+     - review of the derivation; the worked example
+   * - R3-3
+     - A credit is held 17 cycles (last beat taken at edge 14, registered ``llr_ready``,
+       registered ``tone_ready``), so 16 slots gave 2.125 cycles a tone.
+     - medium
+     - 18 slots, with the credit loop stated.
+     - bench ``workload`` (``cycles_per_tone``)
+   * - R3-4
+     - After an ``rst_n`` pulse with ENABLE still high, the block restarted silently with
+       ``CFG`` at its reset values.
+     - medium
+     - After its own reset the ``clk`` domain waits for ENABLE low and then high.
+     - bench ``reset_clk``
+   * - R3-5
+     - Restarting the tone index when ENABLE rose misnumbered a symbol paused in the
+       middle.
+     - medium
+     - The index restarts at reset, ``tone_sof``, a symbol end and a ``CFG`` write only.
+     - bench ``swap`` (pause inside a symbol)
+   * - R3-6
+     - Word 5 taken at the swap edge split a record, but the two documents disagreed on
+       SPLIT; records out of order or interleaved were missed.
+     - medium
+     - SPLIT for a swap after word 0 and at or before word 5; records one at a time, in
+       order.
+     - bench ``swap`` (word 5 at the swap edge)
+   * - R3-7
+     - The first ``clk``-domain access after ``rst_n`` ends could get ``pslverr`` while
+       the interface said it was served.
+     - medium
+     - The window is stated: 4 ``pclk`` edges after ``rst_n`` rises.
+     - bench ``reset_clk``
+   * - R3-8
+     - A ``PRIOR`` write finished just before ``rst_n`` could still end with
+       ``pslverr``, and a request synchronizer reset to 0 looked like a request seen low.
+     - medium
+     - ``pslverr`` after an ``rst_n`` abort means "maybe done" (all copies or none), and
+       the request and acknowledge synchronizers are not reset.
+     - bench ``reset_clk``
+   * - R3-9
+     - The reset rows ignored the two or three edges of the reset chain: accesses and
+       tones are still taken right after a reset pin falls.
+     - medium
+     - Every reset row states its window in edges.
+     - bench ``reset_clk`` and ``reset_apb``
+   * - R3-10
+     - The stage counts of the reset chain were stated two ways.
+     - low
+     - Stages S1, S2, D1, D2, D3 are named, with the edge counts.
+     - bench ``reset_clk``
+   * - R3-11
+     - The SRAM read budget was 420 ps; with clock OCV and setup it is about 390 ps. No
+       delay was stated for ``tone_ready``, ``wgt_ready``, ``wgt_swap`` and
+       ``llr_ready``.
+     - low
+     - Budgets corrected; a port budget covers every signal of its prefix.
+     - placed timing; sign-off ``sdc`` and ``constrained``
+   * - R3-12
+     - The weight apply row counted 32 complex products a tone; it is 16 (64 real).
+     - low
+     - Corrected.
+     - none needed
+   * - R3-13
+     - At ``LANES = 2`` a lane's LLRs are two groups of the bus, so "each lane's bits
+       under that lane" cannot hold with one pin order.
+     - low
+     - Pins are placed by query for the size built.
+     - floorplan check at the size built
+   * - R3-14
+     - Fed only at the outline, the strap mesh needs about 0.9 um straps at 50 mW and
+       1.9 um at 100 mW, which the plan did not derive.
+     - low
+     - Strap widths to come from the IR analysis fed at the strap ends.
+     - the static IR run
+   * - R3-15
+     - A SPLIT set and a SPLIT clear at one edge had no stated outcome.
+     - low
+     - Set wins.
+     - bench ``swap``

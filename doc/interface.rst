@@ -110,7 +110,8 @@ straight from registers.
    * - ``pslverr``
      - out
      - 1
-     - the access that ends at this edge failed and changed nothing
+     - the access that ends at this edge failed; it changed nothing, except after an
+       ``rst_n`` abort (see below)
    * - ``scan_en``
      - in
      - 1
@@ -134,7 +135,8 @@ Tone port
 ~~~~~~~~~
 
 ``tone_ready`` is a register output. It is high when the ``clk`` domain is out of
-reset, it has seen ``CTRL.ENABLE`` high, at least two beats of the output buffer are
+reset, STATUS.ENABLED is high (the ``clk`` domain has seen ``CTRL.ENABLE`` high, and
+after its own reset has seen it low first), at least two beats of the output buffer are
 free counting every tone in flight, and no tone was taken in the last cycle (last three
 cycles at ``LANES = 2``). A tone is taken whole at one edge, so ``tone_valid`` may be
 held high for any time, and the block takes one tone every two cycles (four at
@@ -214,18 +216,23 @@ Unlisted bits read as 0 and ignore writes. An access to any other address, a wri
 ``pslverr``, ``prdata`` of 0 and no effect.
 
 ``CTRL.ENABLE`` lets the datapath take tones. The ``clk`` domain sees a change two to
-three ``clk`` cycles later. The tone index restarts at 0 when it sees ENABLE rise.
+three ``clk`` cycles later. After a reset of the ``clk`` domain it takes no tone until
+it has seen ENABLE low and then high, so software clears ENABLE, writes ``CFG`` again
+and sets ENABLE. The tone index is kept when ENABLE falls and rises, and restarts at 0
+after a ``CFG`` write.
 
 ``CFG`` fields: GROUP_M1 is the number of tones in a group less one (1 to 256),
 SYMBOL_M1 the number of tones in an OFDM symbol less one (1 to 4096), and LLR_SHIFT the
 right shift applied to each raw LLR before saturation.
 
-``STATUS`` fields: ENABLED is the ``clk`` domain's view of ``CTRL.ENABLE``. BUSY is
+``STATUS`` fields: ENABLED is the ``clk`` domain's view of ``CTRL.ENABLE``, held at 0
+after a ``clk``-domain reset until ENABLE has been seen low. BUSY is
 high while any tone is between the edge that took it and the edge that writes its last
 beat into the output buffer. PENDING is high while the output buffer holds a beat.
 BANK is the active bank. SPLIT is set when a swap falls inside a record (see the design
 specification) and is cleared by writing 1 to bit 8; the write has no other effect and
-is allowed at any time.
+is allowed whenever the ``clk`` domain is out of reset. A swap that sets SPLIT at the
+edge where the clear arrives leaves it set.
 
 The block is *idle* when ENABLED and BUSY are both low. Beats waiting in the output
 buffer do not count.
@@ -269,29 +276,37 @@ Where requests meet
    * - ``llr_ready`` low with the output buffer full
      - ``tone_ready`` stays low; tones in flight complete into their reserved slots;
        nothing is lost or repeated
-   * - any access that needs the ``clk`` domain while ``rst_n`` is asserted, or before
-       the ``clk`` domain has left reset
-     - ends at once with ``pslverr`` (within 4 ``pclk`` cycles of the access phase)
+   * - any access that needs the ``clk`` domain from 4 ``pclk`` edges after ``rst_n``
+       falls until 4 ``pclk`` edges after it rises
+     - ends with ``pslverr`` within 4 ``pclk`` cycles of the access phase; in the
+       4 edges at either end it may also be served normally
    * - ``rst_n`` asserted during such an access
-     - it ends with ``pslverr``, or completes normally if the ``clk`` side finished it
-       first; a ``PRIOR`` write is then either done in every copy or in none
+     - it ends with ``pslverr``, or normally if the ``clk`` side finished it first;
+       after ``pslverr`` from such an abort the access may or may not have taken
+       effect (a ``PRIOR`` write is in every copy or in none; ``CFG`` and ``STATUS`` are
+       reset anyway)
    * - ``ID``, ``PARAM`` and ``CTRL`` while ``rst_n`` is asserted
      - served normally
-   * - any access while ``presetn`` is asserted
+   * - any access from the third ``pclk`` edge after ``presetn`` falls until the ``pclk``
+       domain leaves reset
      - ``pready`` stays low; an access phase still held when the ``pclk`` domain leaves
-       reset is served as a new access
+       reset is served as a new access; accesses that end in the first two edges after
+       ``presetn`` falls are served normally
    * - ``presetn`` during an access that needs the ``clk`` domain
      - the ``pclk`` side abandons it; the ``clk`` side finishes what it began
    * - ``rst_n`` with ``tone_valid`` and ``wgt_valid`` high
-     - transfers continue for two or three edges and are taken whole; the ports then go
-       low; weight words taken before that reach their macros; tones in flight are
-       flushed and give no beats
+     - transfers continue for three or four edges after ``rst_n`` falls and are taken
+       whole; the ports then go low; weight words taken before that reach their macros;
+       tones in flight are flushed and give no beats
    * - ``presetn`` alone during traffic
-     - ``CTRL.ENABLE`` clears, no new tone is taken, the tones in flight finish and
-       their beats leave normally
+     - ``CTRL.ENABLE`` clears at the third ``pclk`` edge after ``presetn`` falls and
+       the ``clk`` domain stops taking tones two to three ``clk`` edges later; the tones
+       taken until then finish and their beats leave normally
    * - first access after a reset ends
-     - served normally: the first tone, weight word and APB access after either reset
-       complete as in steady operation
+     - the first tone and weight word after ``rst_n`` ends complete as in steady
+       operation (tones once ENABLE has been cleared and set again); the first APB access
+       after ``presetn`` ends, and the first ``clk``-domain access from 4 ``pclk`` edges
+       after ``rst_n`` rises, are served normally
 
 Reset values
 ------------

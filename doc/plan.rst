@@ -35,7 +35,7 @@ Units
      - two banks of six 256x64 SRAMs, write port, bank swap, the 384-bit weight register
    * - weight apply
      - ``weight_apply``
-     - sample register, 32 complex products a tone in three stages, rounding to z
+     - sample register, 16 complex (64 real) products a tone in three stages, rounding to z
    * - demapper lane (LANES copies)
      - ``demap_lane``
      - entrance register, u = rho z, prior terms c_j, 32 candidate metrics, ten minimum
@@ -81,13 +81,14 @@ that accepts it (edge 0):
    * - 2
      - 384-bit weight word in the weight register, the tone's samples in the sample register
    * - 3
-     - prior macros sample each lane's profile index (first half); Booth partial products
+     - partial products (first half)
    * - 4
-     - prior word registered; partial products compressed
+     - partial products compressed
    * - 5
-     - z of the first half, rounded
+     - z of the first half, rounded; prior macros sample each lane's profile index
    * - 6
-     - z, rho and prior word in each lane's entrance register
+     - z and rho in each lane's entrance register, and the prior macro's output in the
+       prior table's word register beside it
    * - 7
      - u = rho z and the sixteen prior terms c_j
    * - 8
@@ -111,7 +112,9 @@ Every stage advances on its valid bit and nothing inside the pipeline stalls. Th
 and sample registers load together at edge 2 and hold for the cycles that the product
 trees read them. Each half carries its own rho fields and profile indices down the
 pipeline beside its data, because the weight register already holds the next tone's
-word when u and c_j are made. The registered ``tone_ready`` is low for one cycle after
+word when the prior macros are read and u and c_j are made. The prior macro of a lane is
+read at edge 5 + h for half h, and its output is registered once, at edge 6 + h, in a
+register that serves as the lane's entrance register for the prior word. The registered ``tone_ready`` is low for one cycle after
 each acceptance at ``LANES = 4`` (three cycles at ``LANES = 2``), so a tone is never
 accepted while the product trees still need the one before. That gives the planned
 throughput of one tone every two cycles (every four at ``LANES = 2``).
@@ -195,7 +198,9 @@ metric. ``lambda_j`` is therefore a natural log-prior scaled to the metric units
 are those of ``4 rho`` times a squared distance in level steps. The weight-compute engine
 chooses rho, and the prior loader scales the log-priors to match: with a noise
 variance ``sigma^2`` per axis in level steps, ``rho = K / (2 sigma^2)`` and
-``lambda_j = K ln P(j) / 4`` for the same scale ``K``. A table entry is 16-bit signed
+``lambda_j = 4 K ln P(j)`` for the same scale ``K``, so that a metric is ``4 K`` times
+the negative log-likelihood of the level. For example ``sigma^2 = 1`` and ``K = 8``
+give ``rho = 4`` and 32 metric units a nat. A table entry is 16-bit signed
 and must not be positive; the hardware does not check that.
 
 Labels and LLRs
@@ -324,26 +329,29 @@ chosen at its own acceptance edge, so a read and a write never meet on one macro
 first frame start after a reset read bank 0 as it stands.
 
 A record must not straddle a frame start. The write port keeps one open-record flag:
-word 0 of any group opens a record and word 5 of any group closes it, so the six words
-of a record are written in order, 0 first and 5 last.
-If a swap edge falls after a record's word 0 was accepted and before its word 5 is
-accepted, ``STATUS.SPLIT`` is set and stays set until it is cleared over APB, because
+word 0 of any group opens a record and word 5 of any group closes it. Records must
+therefore be written one at a time, words 0 to 5 in order. If a swap sets SPLIT at the
+edge where an APB write clears it, SPLIT stays set.
+If a swap edge falls after the edge that accepted a record's word 0 and at or before the
+edge that accepts its word 5, ``STATUS.SPLIT`` is set and stays set until it is cleared over APB, because
 that group then holds words from two frames. Word 0 accepted at the swap edge itself
 opens a record in the new shadow bank and is not split. A write to word 6 or 7 is
 accepted and has no effect.
 
 The tone index counts the tones of one OFDM symbol. It is 0 for the first tone after a
-reset, for a tone that comes with ``tone_sof``, for the first tone after
-``CTRL.ENABLE`` rises, and for the tone after the last tone of a symbol, which is tone
+reset, for a tone that comes with ``tone_sof``, for the first tone after a ``CFG``
+write, and for the tone after the last tone of a symbol, which is tone
 ``SYMBOL_M1`` of the symbol (``CFG.SYMBOL_M1`` is the number of tones in a symbol less
-one). A frame may hold several symbols, and the banks swap only at ``tone_sof``. The
+one). A frame may hold several symbols, and the banks swap only at ``tone_sof``. Stopping
+and restarting with ``CTRL.ENABLE`` keeps the tone index, so a symbol paused in the
+middle goes on where it stopped. The
 group index of a tone is its tone index divided by the group size
 (``CFG.GROUP_M1 + 1``), held at 255 once the quotient reaches 255.
 
 Backpressure
 ------------
 
-The pipeline never stalls. The LLR output buffer holds 16 beats and keeps a credit for
+The pipeline never stalls. The LLR output buffer holds 18 beats and keeps a credit for
 each beat slot. A tone is accepted only when at least two credits are free, counting
 the beats of every tone in flight, so a beat never finds the buffer full. While
 ``llr_ready`` stays high the block runs at full rate, and when the buffer is empty a
@@ -353,8 +361,13 @@ outputs takes the beat already on its way when ``llr_ready`` falls. Beats leave 
 order their tones were accepted, and no beat is lost or repeated while ``llr_ready``
 is low for any length of time.
 
-The buffer depth covers the beats in flight at full rate (two a tone, 13 cycles, so 13)
-plus the credit loop through the registered ``llr_ready`` and the skid (3), so 16 beats.
+A tone's two credits are taken at the edge that accepts it and come back one at a time
+as its beats leave. The second beat leaves at edge 14 at the earliest, the registered
+``llr_ready`` moves the read pointer one edge later, and the registered ``tone_ready``
+sees the free slot one edge after that, so a credit is held for 17 cycles. At one tone
+every two cycles that needs ``2 x ceil(17 / 2) = 18`` slots, which also covers the
+reserve stage of latency (18 cycles, still 18 slots). A 16-beat buffer would give about
+2.125 cycles a tone.
 The buffer is built as one slice a lane, each of ``120 / LANES`` bits, placed beside
 its lane and its pins, with shared pointers.
 
@@ -398,34 +411,40 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are
 asynchronous at the pins. Each enters a reset synchronizer in its own domain (two
-flip-flops with an asynchronous clear, which assert at once and release after two
-edges). ASAP7 has no scan flip-flop with an asynchronous reset, so every other register
-has a synchronous reset, and the synchronizer's output is registered twice more on its
-own clock before it resets anything. That makes the assertion synchronous as well, so
-no register sees its reset change close to its clock edge. In the ``clk`` domain the
-ready and valid port registers (``tone_ready``, ``wgt_ready``, ``llr_valid``) take the
-reset from the second stage, and the logic behind them from a third stage one edge
-later. The ports are plain register outputs.
+flip-flops S1 and S2 with an asynchronous clear, which assert at once and release after
+two edges). ASAP7 has no scan flip-flop with an asynchronous reset, so every other
+register has a synchronous reset, and the synchronizer's output passes three plain
+stages D1, D2 and D3 on its own clock before it resets anything. D1 and D2 make the
+assertion synchronous as well, so no register sees its reset change close to its clock
+edge. In the ``clk`` domain the ready and valid port registers (``tone_ready``,
+``wgt_ready``, ``llr_valid``) take the reset from D2, and the logic behind them from D3,
+one edge later. The ports are plain register outputs.
 
-So when ``rst_n`` falls, the ports go low two to three edges later, and every transfer
-that completes before then is taken by logic that is not yet in reset. When it rises,
-the ports come up one edge before the logic is released, and the first transfer that
-they allow meets logic out of reset. No port accepts a transfer while the logic behind
-it is in reset.
+So when ``rst_n`` falls between edges E0 and E1, D2 is low after E2 and the port
+registers clear at E3 (E4 if D1 goes metastable at E1). Transfers at E1, E2 and E3 are
+taken by logic that is not yet in reset, and the logic resets at E4 (E5). When ``rst_n``
+rises, S2 rises after two edges, the ports can come up one edge before the logic is
+released, and the first transfer that they allow meets logic out of reset. No port
+accepts a transfer while the logic behind it is in reset. The ``pclk`` domain uses the
+same chain, with D3 for all its logic.
 
 A reset of the ``clk`` domain alone flushes the pipeline and the output buffer, returns
 the active bank to 0, clears ``STATUS.SPLIT`` and the open record, sets ``CFG`` to its
 reset value, and holds ``tone_ready``, ``wgt_ready`` and ``llr_valid`` low until it
-ends. A weight write accepted before the ports went low reaches its macro. The SRAM
+ends. After it, the ``clk`` domain takes no tone until it has seen ``CTRL.ENABLE`` low
+and then high again, because its configuration is back at the reset values while the
+``pclk`` domain may still hold ENABLE high. ``STATUS.ENABLED`` reads 0 until then. A weight write accepted before the ports went low reaches its macro. The SRAM
 contents are kept. An APB access that needs the ``clk`` domain during that reset
-completes at once with ``pslverr``.
+ends with ``pslverr`` (``doc/interface.rst`` gives the windows).
 
-A reset of the ``pclk`` domain alone clears ``CTRL.ENABLE``, so the datapath stops
-accepting tones (a tone is taken whole in one cycle, so it stops at a tone boundary) and
-finishes the tones in flight. ``pready`` is low while the ``pclk`` domain is in reset.
+A reset of the ``pclk`` domain alone clears ``CTRL.ENABLE`` at its D3 edge, so the
+datapath stops accepting tones two to three ``clk`` edges after that (a tone is taken
+whole in one cycle, so it stops at a tone boundary) and finishes the tones in flight. ``pready`` is low while the ``pclk`` domain is in reset.
 
 Each side sees the other's reset through a synchronizer and treats it as an abort.
-After its own reset a side ignores a request until it has seen it low once. The abort
+After its own reset a side ignores a request until it has seen it low once. The
+request and acknowledge synchronizers and the held data are not reset, so a
+synchronizer never shows its reset value as a request that was seen low. The abort
 flag that the ``clk`` side sends is "in reset, or out of reset with the request not yet
 seen low", so it stays up until the ``pclk`` side has aborted and dropped its request,
 whatever the length of the reset pulse.
@@ -522,7 +541,9 @@ core edge. The notch holds no row, cell, wire or pin shape.
 Pins are on M4 (vertical edges) and M5 (horizontal edges). The west edge carries, from
 south to north, the test pins, the tone port, ``clk`` and ``rst_n`` near its middle,
 then APB. The south edge carries the LLR pins, each lane's bits under that lane, with
-``llr_valid``, ``llr_ready`` and ``llr_sof`` in the middle. ``wgt_data`` is on the
+``llr_valid``, ``llr_ready`` and ``llr_sof`` in the middle. At ``LANES = 2`` a lane's
+LLRs are two groups of the bus (axis l of both streams), and the pin script places them
+by query for the size built. ``wgt_data`` is on the
 notch's west edge, and ``wgt_valid``, ``wgt_ready``, ``wgt_addr`` and ``wgt_swap`` on
 its south edge near the inner corner. The north and east edges carry no signal pins.
 
@@ -550,9 +571,13 @@ Timing budgets
 At SS (0.63 V, 100 C) a stage has 740.7 ps, less 22 ps of setup uncertainty, about
 110 ps for a scan flip-flop's clock to output and setup, about 10 ps of clock OCV past
 the common point, and 5% OCV on the rest, so about 570 ps of logic and wire. An SRAM
-read stage has about 420 ps for the route after the macro (740.7 - 22 - 240 - 55 - 5%).
+read stage has about 390 ps for the route after the macro (740.7 - 22 - 240 - 10 of
+clock OCV - about 55 for the capturing flop's setup, less 5%), and the stage into a
+macro gives up the macro's 55 ps setup in place of a flop's.
 
-Port budgets count from the mean clock arrival of the registers, and sign-off lets a
+Every port budget holds for all the signals of its prefix in both directions, so
+``tone_ready`` has 330 ps, ``wgt_ready`` and ``wgt_swap`` 260 ps and ``llr_ready``
+400 ps. Port budgets count from the mean clock arrival of the registers, and sign-off lets a
 port register sit up to 37 ps (5% of the period) from that mean. So the tone input leaves about
 300 ps of its 410 ps (740.7 - 330) from pin to register, the weight input about
 370 ps, and an LLR output about 175 ps from register to pin after the 400 ps output
