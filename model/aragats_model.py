@@ -247,13 +247,15 @@ class Block:
 
     def write_cfg(self, value):
         self.cfg = value & CFG_MASK
+        self.next_tone_index = 0
 
     def write_prior(self, profile, pair, data):
         self.profiles[profile][2 * pair] = signed(data, 16)
         self.profiles[profile][2 * pair + 1] = signed(data >> 16, 16)
 
     def enable(self):
-        self.next_tone_index = 0
+        # A pause keeps the tone index, so a symbol goes on where it stopped.
+        pass
 
     def write_weight(self, address, data):
         word = address & 7

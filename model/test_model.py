@@ -209,12 +209,14 @@ def test_group_restarts_at_symbol_boundary():
                     (0, 0), (1, 0), (2, 1), (3, 1), (4, 2), (0, 0), (1, 0)]
 
 
-def test_group_restarts_at_frame_and_enable():
+def test_group_restarts_at_frame_cfg_and_reset():
     block = block_with(group_m1=0, symbol_m1=9)
     assert [block.advance(False)[1] for _ in range(3)] == [0, 1, 2]
     assert block.advance(True) == (0, 0)
     assert block.advance(False) == (1, 1)
     block.enable()
+    assert block.advance(False) == (2, 2)
+    block.write_cfg(model.encode_cfg(0, 9, 0))
     assert block.advance(False) == (0, 0)
     block.advance(False)
     block.reset()
