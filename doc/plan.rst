@@ -400,8 +400,9 @@ no clock groups. The crossings are:
 * ``CTRL.ENABLE``, and each domain's reset state, through two-flop synchronizers
   (``sync_2ff``);
 * a four-phase request and acknowledge for every APB access that needs the ``clk``
-  domain (``CFG``, ``STATUS`` and the prior tables), whose request synchronizer
-  qualifies the held address, write data and read data.
+  domain (``CFG``, ``STATUS`` and the prior tables). The request synchronizer
+  qualifies the held address and write data, and the acknowledge synchronizer the read
+  data and error flag.
 
 Data registers on a crossing are never reset, so a reset of the sending side cannot
 change data under a request in flight.
@@ -426,7 +427,12 @@ taken by logic that is not yet in reset, and the logic resets at E4 (E5). When `
 rises, S2 rises after two edges, the ports can come up one edge before the logic is
 released, and the first transfer that they allow meets logic out of reset. No port
 accepts a transfer while the logic behind it is in reset. The ``pclk`` domain uses the
-same chain, with D3 for all its logic.
+same chain, with D2 for the APB outputs (``pready``, ``pslverr``, ``prdata``) and D3 for
+the rest. A ``CFG`` write or a SPLIT clear that completes at the edge where the reset
+acts reports success and is then undone by the reset. ``CTRL.ENABLE`` may rise during a
+prior read-merge-write, which is safe because the first prior read of traffic comes at
+least six edges after the ``clk`` domain sees ENABLE, and the write ends three edges
+after the idle check.
 
 A reset of the ``clk`` domain alone flushes the pipeline and the output buffer, returns
 the active bank to 0, clears ``STATUS.SPLIT`` and the open record, sets ``CFG`` to its
