@@ -81,11 +81,12 @@ that accepts it (edge 0):
    * - 2
      - 384-bit weight word in the weight register, the tone's samples in the sample register
    * - 3
-     - partial products (first half)
+     - the 16 exact products of each stream of the first half
    * - 4
-     - partial products compressed
+     - sums over the antennas, with the rounding half step
    * - 5
-     - z of the first half, rounded; prior macros sample each lane's profile index
+     - z of the first half, shifted and saturated; prior macros sample each lane's
+       profile index
    * - 6
      - z and rho in each lane's entrance register, and the prior macro's output in the
        prior table's word register beside it
@@ -221,8 +222,9 @@ For each bit ``k`` of the axis:
    llr_k = clamp( (raw_k + h) >>> LLR_SHIFT, -31, 31 ),  h = 2^(LLR_SHIFT-1), or 0 when LLR_SHIFT = 0
 
 Each minimum is the exact minimum over its sixteen levels. ``raw_k`` fits 25 bits
-signed (its magnitude stays below 12,900,000), and the rounding add is done at full
-width, so every LLR is 0 for ``LLR_SHIFT`` of 26 or more. A positive LLR means that 0
+signed for a table without positive entries (its magnitude stays below 12,900,000),
+and the rounding is done at full width, so every LLR is 0 for ``LLR_SHIFT`` of 26 or
+more. The hardware keeps 27 bits, so a positive entry gives the exact result too. A positive LLR means that 0
 is the likelier value. The closed-form shortcut of uniform Gray demapping is not used,
 because it is wrong with shaped priors. ``LLR_SHIFT`` is a field of ``CFG``.
 
