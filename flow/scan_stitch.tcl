@@ -1,0 +1,259 @@
+# Hook POST_GLOBAL_PLACE_TCL: scan chains by location, and the scan_en tree.
+# All pins are fixed at the floorplan, so the flow skips its placement
+# without pins, and this is the first placement that the chains can follow.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clk_chains 31
+set pclk_chain 31
+
+# Port behind a pin, through clock gates, buffers and inverters
+proc source_port {iterm} {
+  global port_of_net
+  set net [$iterm getNet]
+  set trail {}
+  while {$net != "NULL"} {
+    set name [$net getName]
+    if {[info exists port_of_net($name)]} {
+      set port $port_of_net($name)
+      break
+    }
+    lappend trail $name
+    set bterms [$net getBTerms]
+    if {$bterms != {}} {
+      set port [[lindex $bterms 0] getName]
+      break
+    }
+    set driver {}
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver [$net_iterm getInst]
+      }
+    }
+    if {$driver == {}} {
+      set port {}
+      break
+    }
+    set input [$driver findITerm CLK]
+    if {$input == "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input == "NULL"} {
+      set port {}
+      break
+    }
+    set net [$input getNet]
+  }
+  if {$net == "NULL"} {
+    set port {}
+  }
+  foreach name $trail {
+    set port_of_net($name) $port
+  }
+  return $port
+}
+
+# Position on a Hilbert curve over the die, 1024 steps a side. Cutting the
+# curve into pieces gives compact chains of equal length.
+set die [$block getDieArea]
+set curve_side 1024
+set curve_scale [expr {double($curve_side) / max([$die dx], [$die dy])}]
+proc curve_index {inst} {
+  upvar curve_side side curve_scale scale
+  lassign [$inst getLocation] x y
+  set x [expr {min($side - 1, int($x * $scale))}]
+  set y [expr {min($side - 1, int($y * $scale))}]
+  set index 0
+  for {set s [expr {$side / 2}]} {$s > 0} {set s [expr {$s / 2}]} {
+    set rx [expr {($x & $s) > 0}]
+    set ry [expr {($y & $s) > 0}]
+    incr index [expr {$s * $s * ((3 * $rx) ^ $ry)}]
+    if {!$ry} {
+      if {$rx} {
+        set x [expr {$side - 1 - $x}]
+        set y [expr {$side - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+# Scan flip-flops by clock
+set flops(clk) {}
+set flops(pclk) {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
+  set clock [source_port [$inst findITerm CLK]]
+  if {$clock != "clk" && $clock != "pclk"} {
+    utl::error FLW 831 "Scan flip-flop [$inst getName] is clocked from '$clock'."
+  }
+  if {![$inst isPlaced]} {
+    utl::error FLW 833 "Scan flip-flop [$inst getName] is not placed: stitch after global placement."
+  }
+  lappend flops($clock) [list [curve_index $inst] $inst]
+  set ::scan_clock([$inst getName]) $clock
+}
+
+# A synchronizer's first stage samples a flip-flop of the other clock, seen
+# through buffers and inverters
+proc first_stage {inst} {
+  set clock $::scan_clock([$inst getName])
+  set net [[$inst findITerm D] getNet]
+  while {$net != "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == {}} {
+      return 0
+    }
+    if {[$driver findITerm CLK] != "NULL"} {
+      return [expr {[source_port [$driver findITerm CLK]] != $clock}]
+    }
+    if {![regexp {^(BUF|INV)x} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Chains in curve order: 0 to 30 share the clk domain, 31 takes pclk
+set clk_order [lmap item [lsort -integer -index 0 $flops(clk)] {lindex $item 1}]
+set count [llength $clk_order]
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set first [expr {$chain * $count / $clk_chains}]
+  set last [expr {($chain + 1) * $count / $clk_chains - 1}]
+  set members($chain) [lrange $clk_order $first $last]
+}
+set members($pclk_chain) [lmap item [lsort -integer -index 0 $flops(pclk)] {lindex $item 1}]
+
+# No chain ends on a synchronizer's first stage
+set moved 0
+foreach chain [array names members] {
+  set list $members($chain)
+  set position [expr {[llength $list] - 1}]
+  while {$position > 0 && [first_stage [lindex $list $position]]} {
+    incr position -1
+  }
+  if {$position < [llength $list] - 1} {
+    set members($chain) [concat [lreplace $list $position $position] [list [lindex $list $position]]]
+    incr moved
+  }
+}
+
+# The RTL ties scan_out low: the tie cell and its buffers go
+proc remove_if_dead {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] != "SIGNAL" && [$iterm getSigType] != "CLOCK"} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net != "NULL"} {
+      if {[llength [$net getITerms]] > 1 || [$net getBTerms] != {}} {
+        return
+      }
+    }
+    if {[$iterm isInputSignal] && $net != "NULL"} {
+      lappend inputs $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    if {[llength [$net getITerms]] == 1 && [$net getBTerms] == {}} {
+      remove_if_dead [[lindex [$net getITerms] 0] getInst]
+    }
+  }
+}
+proc free_port_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      $iterm disconnect
+      remove_if_dead $inst
+    }
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Stitch, and the chain order for the shift simulation. The scan flip-flops
+# have only QN, so each one passes its bit on inverted.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set table [open [file join [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "."}] scan_chains.tsv] w]
+puts $table "chain\tposition\tclock\tinstance"
+for {set chain 0} {$chain <= $pclk_chain} {incr chain} {
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set position 0
+  foreach inst $members($chain) {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [output_net $inst]
+    puts $table "$chain\t$position\t$::scan_clock([$inst getName])\t[string map {\\ {}} [$inst getName]]"
+    incr position
+  }
+  set port_net [free_port_net "scan_out\[$chain\]"]
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[[lindex $members($chain) end] getLocation]
+  $buffer setPlacementStatus PLACED
+}
+close $table
+
+# scan_en tree. The functional constraints hold scan_en at 0, so repair
+# would leave the net alone. A leaf buffer drives every 32 scan flip-flops
+# that follow one another on the curve, a branch buffer every 16 leaves,
+# each at the centre of its loads, and the port drives the branches.
+proc centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+proc tree_level {loads pins group master prefix driver_net} {
+  set block [ord::get_db_block]
+  set drivers {}
+  for {set first 0} {$first < [llength $loads]} {incr first $group} {
+    set number [expr {$first / $group}]
+    set members [lrange $loads $first [expr {$first + $group - 1}]]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$number]
+    set net [odb::dbNet_create $block ${prefix}_net_$number]
+    [$buffer findITerm Y] connect $net
+    foreach member $members {
+      set iterm [$member findITerm $pins]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation {*}[centre $members]
+    $buffer setPlacementStatus PLACED
+    lappend drivers $buffer
+  }
+  foreach buffer $drivers {
+    [$buffer findITerm A] connect $driver_net
+  }
+  return $drivers
+}
+set all_flops [lmap item [lsort -integer -index 0 [concat $flops(clk) $flops(pclk)]] {lindex $item 1}]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set leaves [tree_level $all_flops SE 32 [$db findMaster BUFx4_ASAP7_75t_L] scan_en_leaf $scan_enable]
+set branches [tree_level $leaves A 16 [$db findMaster BUFx12_ASAP7_75t_L] scan_en_branch $scan_enable]
+
+utl::info FLW 832 "Stitched [llength $clk_order] clk and [llength $members($pclk_chain)] pclk scan flip-flops into [expr {$pclk_chain + 1}] chains, $moved ends moved off a synchronizer; scan_en has [llength $leaves] leaf and [llength $branches] branch buffers."
