@@ -137,10 +137,13 @@ reader (R3 rows).
      - ``lambda_j = 4 K ln P(j)``, with an example.
      - review of the derivation; the worked example
    * - R3-3
-     - A credit is held 17 cycles (last beat taken at edge 14, registered ``llr_ready``,
-       registered ``tone_ready``), so 16 slots gave 2.125 cycles a tone.
+     - With the credit returned through a registered ``llr_ready`` and then a registered
+       ``tone_ready`` (three edges), a credit is held 17 cycles, so 16 slots gave
+       2.125 cycles a tone.
      - medium
-     - 18 slots, with the credit loop stated.
+     - The credit loop is stated: credits return through a registered copy of each
+       transfer, so they serve a new tone at edge 16 and 16 slots are exactly enough;
+       a longer loop or a reserve stage needs 18.
      - bench ``workload`` (``cycles_per_tone``)
    * - R3-4
      - After an ``rst_n`` pulse with ENABLE still high, the block restarted silently with

@@ -62,7 +62,7 @@ straight from registers.
    * - ``wgt_swap``
      - out
      - 1
-     - high for the one cycle after the edge at which the banks swapped
+     - high for one cycle, from the edge after the edge at which the banks swapped
    * - ``llr_valid``
      - out
      - 1
@@ -269,8 +269,9 @@ Where requests meet
    * - ``CFG`` or ``PRIOR`` write, or ``PRIOR`` read, while not idle
      - ``pslverr``, nothing changes, and the LLRs of the traffic are unchanged
    * - ``CTRL`` write while running
-     - takes effect; ENABLE low stops new tones at the next edge that the ``clk`` domain
-       sees it, and the tones in flight finish
+     - takes effect; ENABLE low stops new tones within one edge after the ``clk`` domain
+       sees it (one more tone may be taken at that edge, because ``tone_ready`` is a
+       register), and the tones in flight finish
    * - ``STATUS`` read or SPLIT clear while running
      - allowed
    * - ``llr_ready`` low with the output buffer full

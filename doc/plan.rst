@@ -327,7 +327,8 @@ accepts that tone: it and every later tone read the new active bank, and every w
 write accepted at that edge or later goes to the new shadow bank. A tone's read and a
 write both reach the macros exactly one edge after their acceptance, each on the bank
 chosen at its own acceptance edge, so a read and a write never meet on one macro.
-``wgt_swap`` is high for the one cycle after the swap edge. Tones accepted before the
+``wgt_swap`` is high for one cycle, from the edge after the swap edge, because the
+register that drives it sits at the notch, far from the tone pins. Tones accepted before the
 first frame start after a reset read bank 0 as it stands.
 
 A record must not straddle a frame start. The write port keeps one open-record flag:
@@ -353,8 +354,8 @@ group index of a tone is its tone index divided by the group size
 Backpressure
 ------------
 
-The pipeline never stalls. The LLR output buffer holds 18 beats and keeps a credit for
-each beat slot. A tone is accepted only when at least two credits are free, counting
+The pipeline never stalls. The LLR output holds 16 beats (13 buffer entries, the two-entry skid and the port
+register) and keeps a credit for each. A tone is accepted only when at least two credits are free, counting
 the beats of every tone in flight, so a beat never finds the buffer full. While
 ``llr_ready`` stays high the block runs at full rate, and when the buffer is empty a
 beat leaves in the cycle after it is made (edges 12 and 13 above). ``llr_ready`` is
@@ -363,13 +364,15 @@ outputs takes the beat already on its way when ``llr_ready`` falls. Beats leave 
 order their tones were accepted, and no beat is lost or repeated while ``llr_ready``
 is low for any length of time.
 
-A tone's two credits are taken at the edge that accepts it and come back one at a time
-as its beats leave. The second beat leaves at edge 14 at the earliest, the registered
-``llr_ready`` moves the read pointer one edge later, and the registered ``tone_ready``
-sees the free slot one edge after that, so a credit is held for 17 cycles. At one tone
-every two cycles that needs ``2 x ceil(17 / 2) = 18`` slots, which also covers the
-reserve stage of latency (18 cycles, still 18 slots). A 16-beat buffer would give about
-2.125 cycles a tone.
+A tone's two credits are counted from the cycle after the edge that accepts it, and
+come back one at a time through a registered copy of each transfer
+(``llr_valid`` and ``llr_ready`` high at an edge). The registered ``tone_ready`` sees
+the returned credit at the edge after the transfer. The second beat leaves at edge 14
+at the earliest, so a tone's credits can serve a new tone at edge 16, and at one tone
+every two cycles ``2 x 16 / 2 = 16`` slots are exactly enough. A longer loop, such as a
+third register on the return or a reserve stage used in the pipeline, needs two more
+slots (18), because 16 then give about 2.125 cycles a tone. The buffer can only grow
+while the three output slots are full, so it never holds more than 13 beats.
 The buffer is built as one slice a lane, each of ``120 / LANES`` bits, placed beside
 its lane and its pins, with shared pointers.
 
