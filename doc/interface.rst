@@ -167,7 +167,7 @@ APB registers
 
 The slave is APB3 with wait states. ``paddr[1:0]`` are ignored. Accesses to the
 registers of the ``pclk`` domain (``ID``, ``PARAM``, ``CTRL``) end in the access phase's
-first cycle. The others need the ``clk`` domain, and end with ``pready`` after a
+second cycle, after one wait state. The others need the ``clk`` domain, and end with ``pready`` after a
 four-phase request and acknowledge, within 8 ``pclk`` cycles of the first cycle of
 the access phase whatever ``rst_n`` does.
 
@@ -288,10 +288,10 @@ Where requests meet
        reset anyway)
    * - ``ID``, ``PARAM`` and ``CTRL`` while ``rst_n`` is asserted
      - served normally
-   * - any access from the third ``pclk`` edge after ``presetn`` falls until the ``pclk``
-       domain leaves reset
+   * - any access from the fourth ``pclk`` edge after ``presetn`` falls until the
+       ``pclk`` domain leaves reset
      - ``pready`` stays low; an access phase still held when the ``pclk`` domain leaves
-       reset is served as a new access; accesses that end in the first two edges after
+       reset is served as a new access; accesses that end in the first three edges after
        ``presetn`` falls are served normally
    * - ``presetn`` during an access that needs the ``clk`` domain
      - the ``pclk`` side abandons it; the ``clk`` side finishes what it began
@@ -300,7 +300,7 @@ Where requests meet
        whole; the ports then go low; weight words taken before that reach their macros;
        tones in flight are flushed and give no beats
    * - ``presetn`` alone during traffic
-     - ``CTRL.ENABLE`` clears at the third ``pclk`` edge after ``presetn`` falls and
+     - ``CTRL.ENABLE`` clears at the fourth ``pclk`` edge after ``presetn`` falls and
        the ``clk`` domain stops taking tones two to three ``clk`` edges later; the tones
        taken until then finish and their beats leave normally
    * - first access after a reset ends

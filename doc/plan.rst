@@ -75,7 +75,9 @@ that accepts it (edge 0):
    * - Edge
      - Captured
    * - 0
-     - tone in the input register, tone index, group address, bank select
+     - tone in the input register beside the pins, with a registered copy of the
+       acceptance; the tone index, group address and bank select follow in cycle 0
+       from counters that step at edge 1
    * - 1
      - weight macros sample the group address
    * - 2
@@ -448,7 +450,7 @@ and then high again, because its configuration is back at the reset values while
 contents are kept. An APB access that needs the ``clk`` domain during that reset
 ends with ``pslverr`` (``doc/interface.rst`` gives the windows).
 
-A reset of the ``pclk`` domain alone clears ``CTRL.ENABLE`` at its D3 edge, so the
+A reset of the ``pclk`` domain alone clears ``CTRL.ENABLE`` one edge after D3 falls, so the
 datapath stops accepting tones two to three ``clk`` edges after that (a tone is taken
 whole in one cycle, so it stops at a tone boundary) and finishes the tones in flight. ``pready`` is low while the ``pclk`` domain is in reset.
 

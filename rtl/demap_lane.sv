@@ -1,0 +1,299 @@
+// Max-log demapper of one PAM axis of 32 levels with shaping priors. We form
+// the prior terms c_j and the metric of every level, search the exact minimum
+// over each label bit's two sets of sixteen levels in two stages, and turn the
+// difference of each pair of minima into a rounded, shifted and saturated
+// 6-bit LLR.
+module demap_lane (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [4:0]   llr_shift,
+  input  logic         in_valid,
+  input  logic [9:0]   in_z,
+  input  logic [9:0]   in_rho,
+  input  logic [255:0] in_prior,
+  output logic         out_valid,
+  output logic [29:0]  out_llr
+);
+
+  localparam int AMPLITUDES = 16;
+  localparam int BITS = 5;
+
+  typedef logic signed [25:0] metric_t;
+
+  // Minimum of two, and of four by all six compares at once so that a search
+  // stage holds one compare and one select
+  function automatic metric_t minimum(input metric_t first, input metric_t second);
+    return (second < first) ? second : first;
+  endfunction
+
+  function automatic metric_t minimum4(input metric_t a, input metric_t b, input metric_t c,
+                                       input metric_t d);
+    logic b_below_a;
+    logic c_below_a;
+    logic d_below_a;
+    logic c_below_b;
+    logic d_below_b;
+    logic d_below_c;
+    logic take_a;
+    logic take_b;
+    logic take_c;
+    logic take_d;
+
+    b_below_a = b < a;
+    c_below_a = c < a;
+    d_below_a = d < a;
+    c_below_b = c < b;
+    d_below_b = d < b;
+    d_below_c = d < c;
+
+    // Ties go to the earlier operand, so exactly one is taken
+    take_a = !b_below_a && !c_below_a && !d_below_a;
+    take_b = b_below_a && !c_below_b && !d_below_b;
+    take_c = c_below_a && c_below_b && !d_below_c;
+    take_d = d_below_a && d_below_b && d_below_c;
+
+    return ({26{take_a}} & a) | ({26{take_b}} & b) | ({26{take_c}} & c) | ({26{take_d}} & d);
+  endfunction
+
+  // An odd multiple of |u| up to 31 |u| as a sum of two shifted terms
+  function automatic metric_t odd_multiple(input int amplitude, input metric_t single,
+                                           input metric_t triple);
+    case (amplitude)
+      1:       return single;
+      3:       return triple;
+      5:       return (single <<< 2) + single;
+      7:       return (single <<< 3) - single;
+      9:       return (single <<< 3) + single;
+      11:      return (single <<< 3) + triple;
+      13:      return (single <<< 4) - triple;
+      15:      return (single <<< 4) - single;
+      17:      return (single <<< 4) + single;
+      19:      return (single <<< 4) + triple;
+      21:      return (triple <<< 3) - triple;
+      23:      return (triple <<< 3) - single;
+      25:      return (triple <<< 3) + single;
+      27:      return (triple <<< 3) + triple;
+      29:      return (single <<< 5) - triple;
+      default: return (single <<< 5) - single;
+    endcase
+  endfunction
+
+  // Valid pipeline
+  logic entry_valid;
+  logic term_valid;
+  logic metric_valid;
+  logic partial_valid;
+  logic search_valid;
+  logic llr_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid   <= 1'b0;
+      term_valid    <= 1'b0;
+      metric_valid  <= 1'b0;
+      partial_valid <= 1'b0;
+      search_valid  <= 1'b0;
+      llr_valid     <= 1'b0;
+    end else begin
+      entry_valid   <= in_valid;
+      term_valid    <= entry_valid;
+      metric_valid  <= term_valid;
+      partial_valid <= metric_valid;
+      search_valid  <= partial_valid;
+      llr_valid     <= search_valid;
+    end
+  end
+
+  assign out_valid = llr_valid;
+
+  // Stage clock gates
+  logic entry_clk;
+  logic term_clk;
+  logic metric_clk;
+  logic partial_clk;
+  logic search_clk;
+  logic llr_clk;
+
+  clock_gate u_entry_gate   (.clk(clk), .enable(in_valid),      .test_enable(scan_en), .gated_clk(entry_clk));
+  clock_gate u_term_gate    (.clk(clk), .enable(entry_valid),   .test_enable(scan_en), .gated_clk(term_clk));
+  clock_gate u_metric_gate  (.clk(clk), .enable(term_valid),    .test_enable(scan_en), .gated_clk(metric_clk));
+  clock_gate u_partial_gate (.clk(clk), .enable(metric_valid),  .test_enable(scan_en), .gated_clk(partial_clk));
+  clock_gate u_search_gate  (.clk(clk), .enable(partial_valid), .test_enable(scan_en), .gated_clk(search_clk));
+  clock_gate u_llr_gate     (.clk(clk), .enable(search_valid),  .test_enable(scan_en), .gated_clk(llr_clk));
+
+  // Entrance register
+  // We fold z to its one's complement magnitude here, so that the sign does
+  // not fan out into the multipliers of the next stage.
+  logic       negative_entry_q;
+  logic [9:0] z_folded_q;
+  logic [9:0] rho_q;
+
+  always_ff @(posedge entry_clk) begin
+    negative_entry_q <= in_z[9];
+    z_folded_q       <= in_z ^ {10{in_z[9]}};
+    rho_q            <= in_rho;
+  end
+
+  // |u|, 3|u| and prior terms
+  // The two levels of one amplitude share c_j and differ by 2 a |u|, so the
+  // level on the side of z always has the smaller metric. We carry |u| and the
+  // side of z instead of u, and 3|u| so that every odd multiple up to 31 |u|
+  // is a sum of two terms.
+  logic [18:0] u_magnitude_d;
+  logic [20:0] u_triple_d;
+  logic [18:0] u_magnitude_q;
+  logic [20:0] u_triple_q;
+  logic        negative_term_q;
+  logic signed [23:0] term_d [AMPLITUDES];
+  logic signed [23:0] term_q [AMPLITUDES];
+
+  assign u_magnitude_d = rho_q * 19'(z_folded_q) + (negative_entry_q ? 19'(rho_q) : 19'd0);
+  assign u_triple_d = 21'(rho_q) * 21'(z_folded_q) * 21'd3 + (negative_entry_q ? 21'(rho_q) * 21'd3 : 21'd0);
+
+  for (genvar j = 0; j < AMPLITUDES; j++) begin : g_term
+    localparam int WEIGHT = 4 * (2 * j + 1) * (2 * j + 1);
+
+    logic [23:0] scaled_rho;
+
+    assign scaled_rho = rho_q * 24'(WEIGHT);
+    assign term_d[j] = $signed(scaled_rho) - 24'($signed(in_prior[16 * j +: 16]));
+  end
+
+  always_ff @(posedge term_clk) begin
+    u_magnitude_q   <= u_magnitude_d;
+    u_triple_q      <= u_triple_d;
+    negative_term_q <= negative_entry_q;
+    term_q          <= term_d;
+  end
+
+  // Candidate metrics
+  // near_d[j] is the level of amplitude 2j + 1 on the side of z, far_d[j] the
+  // level on the other side.
+  metric_t near_d [AMPLITUDES];
+  metric_t far_d [AMPLITUDES];
+  metric_t near_q [AMPLITUDES];
+  metric_t far_q [AMPLITUDES];
+  logic    negative_metric_q;
+  metric_t single;
+  metric_t triple;
+
+  assign single = 26'(u_magnitude_q);
+  assign triple = 26'(u_triple_q);
+
+  for (genvar j = 0; j < AMPLITUDES; j++) begin : g_metric
+    metric_t offset;
+
+    assign offset = odd_multiple(2 * j + 1, single, triple);
+
+    assign near_d[j] = 26'(term_q[j]) - offset;
+    assign far_d[j] = 26'(term_q[j]) + offset;
+  end
+
+  always_ff @(posedge metric_clk) begin
+    negative_metric_q <= negative_term_q;
+    near_q            <= near_d;
+    far_q             <= far_d;
+  end
+
+  // First search stage
+  // Quads of amplitudes: 0 to 3 aligned, 4 to 7 for b3, 8 to 11 for b4, and
+  // 12 to 15 the far levels for the sign.
+  metric_t quad_d [16];
+  metric_t quad_q [16];
+  logic    negative_partial_q;
+
+  for (genvar q = 0; q < 4; q++) begin : g_aligned_quad
+    assign quad_d[q]      = minimum4(near_q[4 * q], near_q[4 * q + 1], near_q[4 * q + 2], near_q[4 * q + 3]);
+    assign quad_d[12 + q] = minimum4(far_q[4 * q], far_q[4 * q + 1], far_q[4 * q + 2], far_q[4 * q + 3]);
+  end
+
+  assign quad_d[4]  = minimum4(near_q[2], near_q[3], near_q[4], near_q[5]);
+  assign quad_d[5]  = minimum4(near_q[10], near_q[11], near_q[12], near_q[13]);
+  assign quad_d[6]  = minimum4(near_q[0], near_q[1], near_q[6], near_q[7]);
+  assign quad_d[7]  = minimum4(near_q[8], near_q[9], near_q[14], near_q[15]);
+  assign quad_d[8]  = minimum4(near_q[1], near_q[2], near_q[5], near_q[6]);
+  assign quad_d[9]  = minimum4(near_q[9], near_q[10], near_q[13], near_q[14]);
+  assign quad_d[10] = minimum4(near_q[0], near_q[3], near_q[4], near_q[7]);
+  assign quad_d[11] = minimum4(near_q[8], near_q[11], near_q[12], near_q[15]);
+
+  always_ff @(posedge partial_clk) begin
+    negative_partial_q <= negative_metric_q;
+    quad_q             <= quad_d;
+  end
+
+  // Second search stage
+  // The near minimum over all amplitudes is the best level overall and lies on
+  // the side of z, so it is the sign's minimum for that side.
+  metric_t one_min_d [BITS];
+  metric_t zero_min_d [BITS];
+  metric_t one_min_q [BITS];
+  metric_t zero_min_q [BITS];
+  metric_t best_near;
+  metric_t best_far;
+
+  assign best_near = minimum4(quad_q[0], quad_q[1], quad_q[2], quad_q[3]);
+  assign best_far = minimum4(quad_q[12], quad_q[13], quad_q[14], quad_q[15]);
+
+  // Sign, 1 for negative levels
+  assign one_min_d[0]  = negative_partial_q ? best_near : best_far;
+  assign zero_min_d[0] = negative_partial_q ? best_far : best_near;
+
+  // b1, amplitudes 8 to 15
+  assign one_min_d[1]  = minimum(quad_q[2], quad_q[3]);
+  assign zero_min_d[1] = minimum(quad_q[0], quad_q[1]);
+
+  // b2, amplitudes 4 to 11
+  assign one_min_d[2]  = minimum(quad_q[1], quad_q[2]);
+  assign zero_min_d[2] = minimum(quad_q[0], quad_q[3]);
+
+  // b3, amplitudes 2 to 5 and 10 to 13
+  assign one_min_d[3]  = minimum(quad_q[4], quad_q[5]);
+  assign zero_min_d[3] = minimum(quad_q[6], quad_q[7]);
+
+  // b4, amplitudes 4q + 1 and 4q + 2
+  assign one_min_d[4]  = minimum(quad_q[8], quad_q[9]);
+  assign zero_min_d[4] = minimum(quad_q[10], quad_q[11]);
+
+  always_ff @(posedge search_clk) begin
+    one_min_q  <= one_min_d;
+    zero_min_q <= zero_min_d;
+  end
+
+  // LLR scaling
+  // The shift is static in traffic. We take a local copy so that the route
+  // from the register block stays off the scaling path.
+  logic [4:0]  shift_q;
+  logic [27:0] high_mask;
+  logic [29:0] llr_d;
+
+  always_ff @(posedge clk) begin
+    shift_q <= llr_shift;
+  end
+
+  assign high_mask = 28'hfffffff << (6 + shift_q);
+
+  // Rounding half up by 2^(s-1) and shifting by s equals shifting 2 raw by s,
+  // adding 1 and halving. Only the 7-bit window of the shifted value is built,
+  // and the bits above it only decide saturation.
+  for (genvar k = 0; k < BITS; k++) begin : g_llr
+    logic signed [27:0] doubled;
+    logic signed [6:0]  window;
+    logic               fits;
+    logic signed [6:0]  limited;
+
+    assign doubled = (28'(one_min_q[k]) - 28'(zero_min_q[k])) <<< 1;
+    assign window = 7'(doubled >>> shift_q);
+    assign fits = ((doubled ^ {28{doubled[27]}}) & high_mask) == 28'd0;
+    assign limited = !fits ? (doubled[27] ? -7'sd62 : 7'sd61)
+                   : (window > 7'sd61) ? 7'sd61
+                   : (window < -7'sd62) ? -7'sd62
+                   : window;
+    assign llr_d[6 * k +: 6] = 6'((limited + 7'sd1) >>> 1);
+  end
+
+  always_ff @(posedge llr_clk) begin
+    out_llr <= llr_d;
+  end
+
+endmodule
