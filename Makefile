@@ -1,0 +1,246 @@
+# Build of aragats_sdm
+#
+# A stage reruns when the content of its inputs changes, not their dates: its
+# stamp file is named after a hash of those inputs (and of the stages before it),
+# so a fresh checkout of unchanged sources finds every stamp in place.
+
+TOP := aragats_sdm
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_SOURCE := $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR := $(CURDIR)/$(BUILD)/platform/asap7_m7
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk tools/checks.mk
+
+# $(call hash,FILES,WORDS): the first 16 digits of a SHA-256 over the files'
+# names and content and over the words
+hash = $(shell { sha256sum /dev/null $(sort $(1)) && printf '%s\n' '$(2)'; } | sha256sum | cut -c1-16)
+
+RTL_FILES := $(filter %.sv %.v,$(shell cat rtl/files.f))
+
+.PHONY: all platform synth floorplan place cts route final vectors model-test sim lanes2 \
+	equiv early check ci signoff clean check-floorplan check-ports check-vt check-layers \
+	check-reset-x check-damage
+
+all: place
+
+# Platform
+PLATFORM_HASH := $(call hash,tech/setup_platform.tcl tech/check_platform.tcl \
+	$(PLATFORM_SOURCE)/config.mk $(PLATFORM_SOURCE)/lef/asap7_tech_1x_201209.lef,$(PNR_VERSION))
+PLATFORM_STAMP := $(BUILD)/platform/stamp-$(PLATFORM_HASH)
+
+platform: $(PLATFORM_STAMP)
+
+$(PLATFORM_STAMP):
+	rm -f $(BUILD)/platform/stamp-*
+	tclsh tech/setup_platform.tcl $(PLATFORM_SOURCE) $(PLATFORM_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(BUILD)/platform/check \
+	  $(PNR_RUN) tech/check_platform.tcl > $(BUILD)/platform/check.log 2>&1 \
+	  || { grep -h '^FAIL' $(BUILD)/platform/check.log; tail -3 $(BUILD)/platform/check.log; exit 1; }
+	tail -1 $(BUILD)/platform/check.log
+	touch $@
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_HASH := $(call hash,rtl/files.f $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc,\
+	$(PLATFORM_HASH) $(SYNTH_VERSION) $(THREADS))
+SYNTH_STAMP := $(SYNTH_DIR)/stamp-$(SYNTH_HASH)
+
+synth: $(SYNTH_STAMP)
+
+$(SYNTH_STAMP): | $(PLATFORM_STAMP)
+	rm -rf $(SYNTH_DIR)
+	$(call synthesize,$(TOP),rtl/files.f,constraints/func.sdc,$(SYNTH_DIR),)
+	cat $(SYNTH_DIR)/units.txt
+	touch $@
+
+# Layout
+# The flow's own make works by dates, so each stage here clears what the flow
+# made from it onwards and runs the flow with the earlier results marked old
+# (-o), which keeps the flow from redoing them.
+FLOW_WORK := $(CURDIR)/$(BUILD)/flow
+RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) $(ORFS_TOOLS)
+keep_old = $(foreach file,$(1),-o $(RESULTS)/$(file))
+
+FLOW_INPUTS := $(wildcard flow/*) constraints/func.sdc
+LAYOUT_HASH := $(call hash,$(FLOW_INPUTS),$(SYNTH_HASH) $(PNR_VERSION) $(THREADS))
+
+SYNTH_RESULTS := 1_2_yosys.v 1_2_yosys.sdc
+FLOORPLAN_RESULTS := $(SYNTH_RESULTS) 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc
+PLACE_RESULTS := $(FLOORPLAN_RESULTS) 3_place.odb 3_place.sdc
+CTS_RESULTS := $(PLACE_RESULTS) 4_cts.odb 4_cts.sdc
+ROUTE_RESULTS := $(CTS_RESULTS) 5_route.odb 5_route.sdc
+
+FLOORPLAN_STAMP := $(FLOW_WORK)/stamp-floorplan-$(LAYOUT_HASH)
+PLACE_STAMP := $(FLOW_WORK)/stamp-place-$(LAYOUT_HASH)
+CTS_STAMP := $(FLOW_WORK)/stamp-cts-$(LAYOUT_HASH)
+ROUTE_STAMP := $(FLOW_WORK)/stamp-route-$(LAYOUT_HASH)
+FINAL_STAMP := $(FLOW_WORK)/stamp-final-$(LAYOUT_HASH)
+
+floorplan: $(FLOORPLAN_STAMP)
+place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
+
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	rm -rf $(FLOW_WORK)
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) $(call keep_old,$(SYNTH_RESULTS)) floorplan
+	$(ORFS) 2_floorplan.odb.def
+	touch $@
+
+$(PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	rm -f $(RESULTS)/[3-6]_* $(FLOW_WORK)/stamp-{place,cts,route,final}-*
+	$(ORFS) $(call keep_old,$(FLOORPLAN_RESULTS)) place
+	$(ORFS) 3_place.odb.def
+	touch $@
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(RESULTS)/[4-6]_* $(FLOW_WORK)/stamp-{cts,route,final}-*
+	$(ORFS) $(call keep_old,$(PLACE_RESULTS)) cts
+	$(ORFS) 4_cts.odb.def
+	touch $@
+
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	rm -f $(RESULTS)/[5-6]_* $(FLOW_WORK)/stamp-{route,final}-*
+	$(ORFS) $(call keep_old,$(CTS_RESULTS)) route
+	$(ORFS) 5_route.odb.def
+	touch $@
+
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	rm -f $(RESULTS)/6_* $(FLOW_WORK)/stamp-final-*
+	$(ORFS) $(call keep_old,$(ROUTE_RESULTS)) finish
+	touch $@
+
+# Model and vectors
+vectors:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+	python3 model/aragats_model.py check tests/cases/*/
+
+# Simulation of the testbench, one run for each of its plusargs, as sign-off runs it
+BENCH = python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; print($(1))'
+BENCH_TOP = $(shell $(call BENCH,bench["top"]))
+BENCH_FILES = $(shell $(call BENCH," ".join(bench["files"])))
+BENCH_RUNS = $(shell $(call BENCH," ".join(run.replace(" ", "$(comma)") for run in bench["plusargs"])))
+BENCH_PERIOD = +period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SIM_DIR := $(BUILD)/sim
+SIM_MODELS := -f tb/models/models.f tb/models/ICGx1_ASAP7_75t_L.sv
+
+sim:
+	mkdir -p $(SIM_DIR)
+	failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(SIM_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '-_').log; \
+	  plusargs="$$(echo $$run | tr ',' ' ') $(BENCH_PERIOD)"; \
+	  if $(call simulate,-f rtl/files.f $(SIM_MODELS) $(BENCH_FILES),$(BENCH_TOP),1,$$plusargs,$$log) \
+	     && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	    echo "pass $$run"; \
+	  else \
+	    echo "FAIL $$run ($$log)"; failed=1; \
+	  fi; \
+	  grep -h '^FIGURE' $$log || true; \
+	done; \
+	exit $$failed
+
+# Two lanes
+# The sign-off bench never overrides a parameter, so this run synthesizes the
+# block with LANES = 2 and simulates the bench's workload on that netlist, whose
+# top has the same ports and no parameter left.
+LANES2_DIR := $(BUILD)/lanes2
+LANES2_HASH := $(call hash,rtl/files.f $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc,\
+	$(PLATFORM_HASH) $(SYNTH_VERSION) $(THREADS) LANES=2)
+LANES2_STAMP := $(LANES2_DIR)/stamp-$(LANES2_HASH)
+LANES2_RUN = +test=workload $(BENCH_PERIOD)
+
+$(LANES2_STAMP): | $(PLATFORM_STAMP)
+	rm -rf $(LANES2_DIR)
+	$(call synthesize,$(TOP),rtl/files.f,constraints/func.sdc,$(LANES2_DIR)/synth,LANES=2)
+	$(call cell_models,$(LANES2_DIR)/cells.v) > $(LANES2_DIR)/models.log 2>&1
+	touch $@
+
+lanes2: $(LANES2_STAMP)
+	grep -h 'FLOW-040' $(LANES2_DIR)/synth/synth.log
+	$(call simulate,$(LANES2_DIR)/synth/$(TOP).v $(LANES2_DIR)/cells.v $(SIM_MODELS) $(BENCH_FILES) -nospecify,$(BENCH_TOP),1,$(LANES2_RUN),$(LANES2_DIR)/workload.log) \
+	  && [ "$$(tail -1 $(LANES2_DIR)/workload.log)" = "BENCH PASS" ] \
+	  || { tail -20 $(LANES2_DIR)/workload.log; exit 1; }
+	grep -h '^FIGURE' $(LANES2_DIR)/workload.log
+
+# Equivalence of the synthesized netlist with the RTL
+equiv: $(SYNTH_STAMP)
+	$(call prove_equivalence,$(BUILD)/equiv/synth,$(SYNTH_DIR),$(SYNTH_DIR)/$(TOP).v,$(SYNTH_DIR)/stages)
+
+# Project checks of the targets that sign-off does not measure
+CHECK_DIR := $(BUILD)/checks
+PLACED_DEF := $(RESULTS)/3_place.odb.def
+XCHECK_DIR := $(CHECK_DIR)/xcheck
+XCHECK_BENCH := tests/xcheck/aragats_sdm_xcheck_tb.sv
+XCHECK_TOP := aragats_sdm_xcheck_tb
+
+check-floorplan: place
+	scripts/check_floorplan --platform $(PLATFORM_DIR) --netlist $(SYNTH_DIR)/$(TOP).v --layout $(PLACED_DEF)
+
+check-ports: place
+	scripts/check_port_registers --platform $(PLATFORM_DIR) $(PLACED_DEF)
+
+check-vt: place
+	scripts/check_vt_mix $(SYNTH_DIR)/$(TOP).v
+	scripts/check_vt_mix $(PLACED_DEF)
+
+check-layers: final
+	scripts/check_layers $(RESULTS)/6_final.def
+	scripts/check_layers $(RESULTS)/6_final.gds
+
+check-reset-x: synth
+	mkdir -p $(XCHECK_DIR)
+	$(call simulate,-f rtl/files.f $(SIM_MODELS) $(XCHECK_BENCH),$(XCHECK_TOP),1,$(BENCH_PERIOD),$(XCHECK_DIR)/rtl.log); \
+	  scripts/check_reset_x judge $(XCHECK_DIR)/rtl.log --status $$? --run rtl
+	$(call cell_models,$(XCHECK_DIR)/cells.v) > $(XCHECK_DIR)/models.log 2>&1
+	$(call simulate_gates,$(SYNTH_DIR)/$(TOP).v $(XCHECK_DIR)/cells.v $(SIM_MODELS) $(XCHECK_BENCH),$(XCHECK_TOP),1,$(BENCH_PERIOD),$(XCHECK_DIR)/netlist.log); \
+	  scripts/check_reset_x judge $(XCHECK_DIR)/netlist.log --status $$? --run netlist
+
+# Each check once on a damaged copy of a real input, where it must fail
+DAMAGE_DIR := $(CHECK_DIR)/damage
+
+check-damage: place
+	rm -rf $(DAMAGE_DIR) && mkdir -p $(DAMAGE_DIR)
+	scripts/check_reset_x damage --out $(DAMAGE_DIR)/rtl
+	$(call simulate,-f $(DAMAGE_DIR)/rtl/files.f $(SIM_MODELS) $(XCHECK_BENCH),$(XCHECK_TOP),1,$(BENCH_PERIOD),$(DAMAGE_DIR)/xcheck.log); \
+	  scripts/check_reset_x judge $(DAMAGE_DIR)/xcheck.log --status $$? --run damaged --expect-unknown llr_valid
+	scripts/check_vt_mix $(SYNTH_DIR)/$(TOP).v --damage $(DAMAGE_DIR)/vt.v
+	scripts/check_vt_mix $(DAMAGE_DIR)/vt.v --expect-fail slvt_share --expect-fail lvt_clocking
+	scripts/check_port_registers --platform $(PLATFORM_DIR) $(PLACED_DEF) --damage wgt_ready $(DAMAGE_DIR)/ports.def
+	scripts/check_port_registers --platform $(PLATFORM_DIR) $(DAMAGE_DIR)/ports.def --expect-fail wgt_ready
+	scripts/check_layers $(PLACED_DEF) --damage $(DAMAGE_DIR)/layers.def
+	scripts/check_layers $(DAMAGE_DIR)/layers.def --expect-fail
+	tests/cases/floorplan_damage.sh $(PLATFORM_DIR) $(SYNTH_DIR)/$(TOP).v $(PLACED_DEF)
+
+# Sign-off
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+EARLY_DESIGN ?= $(RESULTS)/3_place.odb.def
+
+early: $(if $(filter %.def,$(EARLY_DESIGN)),place,synth)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN)
+
+check: model-test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: check route check-floorplan equiv early
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)/platform $(SYNTH_DIR) $(FLOW_WORK) $(SIM_DIR) $(LANES2_DIR) $(BUILD)/equiv $(CHECK_DIR)

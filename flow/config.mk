@@ -1,0 +1,49 @@
+# OpenROAD-flow-scripts settings of aragats_sdm, by stage
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+# Design and platform
+# Every step reads the seven-layer copy of the kit that tech/setup_platform.tcl
+# writes; nothing reads the installed platform.
+export PLATFORM = asap7
+export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform/asap7_m7
+export DESIGN_NAME = aragats_sdm
+export DESIGN_NICKNAME = aragats_sdm
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+SRAM_NAMES = fakeram_256x64 fakeram7_64x256
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# The platform sets this list with "=", so only an override holds. Flops without
+# a scan twin (DFFHQx4, the falling-edge ones) are barred, and flops stay LVT.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* \
+	DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+export DONT_USE_CELLS
+
+# Synthesis
+# The netlist comes from the project's own synthesis; the flow only copies it.
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/$(DESIGN_NAME).v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# The flow drops SDC_FILE after synthesis; the post-tree hook reads this one.
+export BLOCK_SDC = $(SDC_FILE)
+
+# Clock tree
+# Repair waits for the post-tree hook, which sources the SDC again so that the
+# port budgets follow the tree.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 5
+
+# Floorplan, placement and routing
+include $(FLOW_DIR)/layout.mk
