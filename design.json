@@ -53,7 +53,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=vectors",
+      "+test=limits +seed=3",
+      "+test=handworked",
+      "+test=backlog +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=swap +seed=6",
+      "+test=apb +seed=7",
+      "+test=reset_clk +seed=8",
+      "+test=reset_apb +seed=10"
     ]
   },
   "spec": "doc/plan.rst",
