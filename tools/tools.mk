@@ -45,37 +45,34 @@ simulate = $(SIM) sim --threads 1 --build-threads $(THREADS) --timescale $(SIM_T
 # Equivalence
 EQUIV := eqcheck
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
-
-# The checker refuses paths through a link and inputs in its own folder, so the
-# job runs in the real build folder with each design one folder below it.
-# $(call prove_equivalence,WORK_DIR,REFERENCE_DIR,NETLIST,STAGES_DIR[,FILE_OF_MORE_KEYS])
-define prove_equivalence
-	rm -rf $(1) && mkdir -p $(1)/golden $(1)/candidate
-	cp $(2)/reference.v $(2)/reference.v.boxes $(1)/golden/
-	cp $(3) $(1)/candidate/netlist.v
-	cp -r $(4) $(1)/stages
-	cd $$(realpath $(1)) && { \
-	  echo "input_paths:"; \
-	  echo "  - ['golden/reference.v', 'golden/reference.v.boxes']"; \
-	  echo "  - ['candidate/netlist.v', 'golden/reference.v.boxes']"; \
-	  echo "verilog_design1_top: '$(TOP)'"; \
-	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk', 'pclk']"; \
-	  echo "control_rule: off"; \
-	  echo "hints: ['stages']"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 3600"; \
-	  echo "report_json: report.json"; \
-	  $(if $(5),cat $(realpath $(5));) \
-	} > job.yaml && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
-	status=$$?; tail -3 equiv.log; exit $$status
-endef
-
 EQUIV_LIBS = $(SYNTH_MODEL_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# A proof that runs out of this budget ends with no answer, which fails it.
+EQUIV_BUDGET_S ?= 600
+
+# Keys of every job are in tools/equiv_job.yaml; the macros feed only the
+# designs, the held inputs and the budget.
+# $(call prove_equivalence,NAME,WORK_DIR,REFERENCE,NETLIST,STAGES_DIR[,HELD_INPUTS[,EXPECTED]])
+prove_equivalence = tclsh tools/equiv_run.tcl -checker $(EQUIV) -name '$(1)' -work $(2) \
+	-reference $(3) -netlist $(4) -stages $(5) -top $(TOP) -libraries '$(EQUIV_LIBS)' \
+	-threads $(THREADS) -budget $(EQUIV_BUDGET_S) -hold '$(6)' $(if $(7),-expect $(7))
+
+# Reference of the RTL for a netlist that lacks some of its output ports
+# $(call equivalence_reference,OUT_FILE,FILE_LIST,REMOVED_PORTS)
+equivalence_reference = mkdir -p $(dir $(1)) && \
+	$(SYNTH) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	$(foreach port,$(3),--remove-port $(port)) --findings $(1).findings -o $(1) \
+	$(filter %.sv %.v,$(shell cat $(2))) > $(1).log 2>&1 || { tail -5 $(1).log; exit 1; }
+
+# Netlist of a layout database, and its copy without the scan outputs
+# $(call layout_netlist,DATABASE,OUT_DIR)
+layout_netlist = mkdir -p $(2) && \
+	EQUIV_DATABASE=$(1) EQUIV_NETLIST_DIR=$(2) $(PNR_RUN) tools/equiv_netlist.tcl > $(2)/netlist.log 2>&1 \
+	|| { tail -5 $(2)/netlist.log; exit 1; }
+
+# Copy of a netlist whose gate at one output port is inverted
+# $(call mutate_netlist,NETLIST,PORT,COPY)
+mutate_netlist = tclsh tools/equiv_mutate.tcl $(1) $(2) $(3)
 
 comma := ,
 space := $(empty) $(empty)
