@@ -81,19 +81,22 @@ that accepts it (edge 0):
    * - 1
      - weight macros sample the group address
    * - 2
-     - 384-bit weight word in the weight register, the tone's samples in the sample register
+     - 384-bit weight word in the weight register, the tone's samples, Booth encoded, in
+       the sample register
    * - 3
-     - the 16 exact products of each stream of the first half
+     - partial products of each stream of the first half, reduced to three carry-save
+       rows an antenna
    * - 4
-     - sums over the antennas, with the rounding half step
+     - the four antennas and the rounding half step reduced to a carry-save pair
    * - 5
      - z of the first half, shifted and saturated; prior macros sample each lane's
        profile index
    * - 6
-     - z and rho in each lane's entrance register, and the prior macro's output in the
-       prior table's word register beside it
+     - the Booth digits of ``|z|``, its sign, rho and ``3 rho`` in each lane's entrance
+       register, and the prior macro's output in the prior table's word register beside
+       it
    * - 7
-     - u = rho z and the sixteen prior terms c_j
+     - ``|u|`` and ``3 |u|``, and the sixteen prior terms c_j
    * - 8
      - 32 candidate metrics a lane
    * - 9, 10

@@ -21,6 +21,12 @@ module demap_lane (
 
   typedef logic signed [25:0] metric_t;
 
+  typedef struct packed {
+    logic [4:0] negative;
+    logic [4:0] two;
+    logic [4:0] one;
+  } booth_t;
+
   // Minimum of two, and of four by all six compares at once so that a search
   // stage holds one compare and one select
   function automatic metric_t minimum(input metric_t first, input metric_t second);
@@ -79,6 +85,26 @@ module demap_lane (
     endcase
   endfunction
 
+  // A non-negative multiplicand of the given width times |z|
+  // Row k is the Booth digit's multiple at 4^k, inverted for a negative digit,
+  // with its sign bit inverted. The rows so lack 2^(width + 1) * 341 in all,
+  // which the start value puts back.
+  function automatic logic [21:0] booth_product(input logic [21:0] multiplicand, input int width,
+                                                input booth_t digits);
+    logic [21:0] total;
+    logic [21:0] multiple;
+
+    total = 22'(-(341 << (width + 1)));
+    for (int k = 0; k < 5; k++) begin
+      multiple = (multiplicand & {22{digits.one[k]}})
+               | ((multiplicand << 1) & {22{digits.two[k]}});
+      multiple = (multiple ^ {22{digits.negative[k]}}) & ((22'd1 << (width + 1)) - 22'd1);
+      multiple[width + 1] = ~digits.negative[k];
+      total = total + (multiple << (2 * k)) + (22'(digits.negative[k]) << (2 * k));
+    end
+    return total;
+  endfunction
+
   // Valid pipeline
   logic entry_valid;
   logic term_valid;
@@ -123,46 +149,63 @@ module demap_lane (
   clock_gate u_llr_gate     (.clk(clk), .enable(search_valid),  .test_enable(scan_en), .gated_clk(llr_clk));
 
   // Entrance register
-  // We fold z to its one's complement magnitude here, so that the sign does
-  // not fan out into the multipliers of the next stage.
-  logic       negative_entry_q;
-  logic [9:0] z_folded_q;
-  logic [9:0] rho_q;
+  // We register |z| as the radix-4 Booth digits of z with their signs flipped
+  // for a negative z, and 3 rho beside rho, so that |u| and 3|u| are two
+  // products side by side with no encoding or sum in front of them. The digits
+  // and rho fan out widely, so each multiplier gets its own copy of the
+  // digits, and rho has one copy for |u| and one for every four prior terms.
+  logic [10:0] z_bits;
+  booth_t      z_digits;
+  booth_t      digits_q [2];
+  logic        negative_entry_q;
+  logic [9:0]  rho_q [5];
+  logic [11:0] rho_triple_q;
+
+  assign z_bits = {in_z, 1'b0};
+
+  for (genvar k = 0; k < 5; k++) begin : g_digit
+    assign z_digits.one[k]      = z_bits[2 * k + 1] ^ z_bits[2 * k];
+    assign z_digits.two[k]      = (z_bits[2 * k + 2] ^ z_bits[2 * k + 1])
+                                & ~(z_bits[2 * k + 1] ^ z_bits[2 * k]);
+    assign z_digits.negative[k] = z_bits[2 * k + 2] ^ in_z[9];
+  end
 
   always_ff @(posedge entry_clk) begin
+    digits_q         <= '{z_digits, z_digits};
     negative_entry_q <= in_z[9];
-    z_folded_q       <= in_z ^ {10{in_z[9]}};
-    rho_q            <= in_rho;
+    rho_q            <= '{in_rho, in_rho, in_rho, in_rho, in_rho};
+    rho_triple_q     <= 12'(in_rho) + 12'({in_rho, 1'b0});
   end
 
   // |u|, 3|u| and prior terms
   // The two levels of one amplitude share c_j and differ by 2 a |u|, so the
   // level on the side of z always has the smaller metric. We carry |u| and the
   // side of z instead of u, and 3|u| so that every odd multiple up to 31 |u|
-  // is a sum of two terms.
+  // is a sum of two terms. Each four amplitudes get their own copy of |u| and
+  // 3|u|, because each bit feeds some forty adders.
   logic [18:0] u_magnitude_d;
   logic [20:0] u_triple_d;
-  logic [18:0] u_magnitude_q;
-  logic [20:0] u_triple_q;
+  logic [18:0] u_magnitude_q [4];
+  logic [20:0] u_triple_q [4];
   logic        negative_term_q;
   logic signed [23:0] term_d [AMPLITUDES];
   logic signed [23:0] term_q [AMPLITUDES];
 
-  assign u_magnitude_d = rho_q * 19'(z_folded_q) + (negative_entry_q ? 19'(rho_q) : 19'd0);
-  assign u_triple_d = 21'(rho_q) * 21'(z_folded_q) * 21'd3 + (negative_entry_q ? 21'(rho_q) * 21'd3 : 21'd0);
+  assign u_magnitude_d = 19'(booth_product(22'(rho_q[0]), 10, digits_q[0]));
+  assign u_triple_d = 21'(booth_product(22'(rho_triple_q), 12, digits_q[1]));
 
   for (genvar j = 0; j < AMPLITUDES; j++) begin : g_term
     localparam int WEIGHT = 4 * (2 * j + 1) * (2 * j + 1);
 
     logic [23:0] scaled_rho;
 
-    assign scaled_rho = rho_q * 24'(WEIGHT);
+    assign scaled_rho = rho_q[1 + j / 4] * 24'(WEIGHT);
     assign term_d[j] = $signed(scaled_rho) - 24'($signed(in_prior[16 * j +: 16]));
   end
 
   always_ff @(posedge term_clk) begin
-    u_magnitude_q   <= u_magnitude_d;
-    u_triple_q      <= u_triple_d;
+    u_magnitude_q   <= '{4{u_magnitude_d}};
+    u_triple_q      <= '{4{u_triple_d}};
     negative_term_q <= negative_entry_q;
     term_q          <= term_d;
   end
@@ -175,15 +218,14 @@ module demap_lane (
   metric_t near_q [AMPLITUDES];
   metric_t far_q [AMPLITUDES];
   logic    negative_metric_q;
-  metric_t single;
-  metric_t triple;
-
-  assign single = 26'(u_magnitude_q);
-  assign triple = 26'(u_triple_q);
 
   for (genvar j = 0; j < AMPLITUDES; j++) begin : g_metric
+    metric_t single;
+    metric_t triple;
     metric_t offset;
 
+    assign single = 26'(u_magnitude_q[j / 4]);
+    assign triple = 26'(u_triple_q[j / 4]);
     assign offset = odd_multiple(2 * j + 1, single, triple);
 
     assign near_d[j] = 26'(term_q[j]) - offset;
@@ -201,7 +243,7 @@ module demap_lane (
   // 12 to 15 the far levels for the sign.
   metric_t quad_d [16];
   metric_t quad_q [16];
-  logic    negative_partial_q;
+  logic    negative_partial_q [4];
 
   for (genvar q = 0; q < 4; q++) begin : g_aligned_quad
     assign quad_d[q]      = minimum4(near_q[4 * q], near_q[4 * q + 1], near_q[4 * q + 2], near_q[4 * q + 3]);
@@ -218,7 +260,7 @@ module demap_lane (
   assign quad_d[11] = minimum4(near_q[8], near_q[11], near_q[12], near_q[15]);
 
   always_ff @(posedge partial_clk) begin
-    negative_partial_q <= negative_metric_q;
+    negative_partial_q <= '{4{negative_metric_q}};
     quad_q             <= quad_d;
   end
 
@@ -235,9 +277,12 @@ module demap_lane (
   assign best_near = minimum4(quad_q[0], quad_q[1], quad_q[2], quad_q[3]);
   assign best_far = minimum4(quad_q[12], quad_q[13], quad_q[14], quad_q[15]);
 
-  // Sign, 1 for negative levels
-  assign one_min_d[0]  = negative_partial_q ? best_near : best_far;
-  assign zero_min_d[0] = negative_partial_q ? best_far : best_near;
+  // Sign, 1 for negative levels, with a copy of the side of z for each half
+  // of a word
+  assign one_min_d[0][12:0]  = negative_partial_q[0] ? best_near[12:0] : best_far[12:0];
+  assign one_min_d[0][25:13] = negative_partial_q[1] ? best_near[25:13] : best_far[25:13];
+  assign zero_min_d[0][12:0]  = negative_partial_q[2] ? best_far[12:0] : best_near[12:0];
+  assign zero_min_d[0][25:13] = negative_partial_q[3] ? best_far[25:13] : best_near[25:13];
 
   // b1, amplitudes 8 to 15
   assign one_min_d[1]  = minimum(quad_q[2], quad_q[3]);
@@ -261,29 +306,30 @@ module demap_lane (
   end
 
   // LLR scaling
-  // The shift is static in traffic. We take a local copy so that the route
-  // from the register block stays off the scaling path.
-  logic [4:0]  shift_q;
-  logic [27:0] high_mask;
+  // The shift is static in traffic. Each LLR takes its own local copy, so
+  // that the route from the register block stays off the scaling path and no
+  // copy drives more than one shifter.
+  logic [4:0]  shift_q [BITS];
   logic [29:0] llr_d;
 
   always_ff @(posedge clk) begin
-    shift_q <= llr_shift;
+    for (int k = 0; k < BITS; k++)
+      shift_q[k] <= llr_shift;
   end
-
-  assign high_mask = 28'hfffffff << (6 + shift_q);
 
   // Rounding half up by 2^(s-1) and shifting by s equals shifting 2 raw by s,
   // adding 1 and halving. Only the 7-bit window of the shifted value is built,
   // and the bits above it only decide saturation.
   for (genvar k = 0; k < BITS; k++) begin : g_llr
+    logic [27:0]        high_mask;
     logic signed [27:0] doubled;
     logic signed [6:0]  window;
     logic               fits;
     logic signed [6:0]  limited;
 
+    assign high_mask = 28'hfffffff << (6 + shift_q[k]);
     assign doubled = (28'(one_min_q[k]) - 28'(zero_min_q[k])) <<< 1;
-    assign window = 7'(doubled >>> shift_q);
+    assign window = 7'(doubled >>> shift_q[k]);
     assign fits = ((doubled ^ {28{doubled[27]}}) & high_mask) == 28'd0;
     assign limited = !fits ? (doubled[27] ? -7'sd62 : 7'sd61)
                    : (window > 7'sd61) ? 7'sd61
