@@ -1,0 +1,54 @@
+Runs
+====
+
+One row for each run that decided something, failed ones too. Slack is in ps at the
+slow corner (setup) and the fast corner (hold), as the flow's own report gives it,
+unless the row says otherwise. The record of each run is beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - synth-1
+     - first full RTL
+     - synthesis
+     - -101 (estimate)
+     - -61,327
+     - n/a
+     - n/a
+     - n/a
+     - 81,563
+     - 25,753
+     - ``synth-1.rst``
+   * - place-1
+     - first full RTL
+     - detailed placement
+     - -484 (-87 on ``clk``)
+     - -18,250
+     - not run
+     - n/a
+     - n/a
+     - 87,757
+     - n/a
+     - ``place-1.rst``
+   * - route-1
+     - ``d0a0a44``
+     - detailed routing
+     - -34.5
+     - see record
+     - see record
+     - 0
+     - 179
+     - see record
+     - see record
+     - ``route-1.rst``
