@@ -1,4 +1,4 @@
-include = "signoff/aragats_sdm.limits.toml"
+include = ["signoff/aragats_sdm.limits.toml", "signoff/aragats_sdm.power.toml"]
 design = "design.json"
 
 [files]
