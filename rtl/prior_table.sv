@@ -32,9 +32,16 @@ module prior_table (
   assign macro_enable  = rd_valid | access;
   assign macro_address = access ? acc_profile : rd_profile;
 
+  // Write merge
+  // We decode the pair into constant slices. Yosys writes a variable slice
+  // here as a 256-bit part-select of the 32 data bits at a negative offset,
+  // which Verilator ignores when it simulates the netlist of the mutants check.
   always_comb begin
     merged = word;
-    merged[32*acc_pair +: 32] = acc_wdata;
+    for (int pair = 0; pair < 8; pair++) begin
+      if (acc_pair == pair)
+        merged[32*pair +: 32] = acc_wdata;
+    end
   end
 
   sram_64x256 u_sram (
