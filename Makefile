@@ -24,8 +24,8 @@ hash = $(shell { sha256sum /dev/null $(sort $(1)) && printf '%s\n' '$(2)'; } | s
 RTL_FILES := $(filter %.sv %.v,$(shell cat rtl/files.f))
 
 .PHONY: all platform synth floorplan place cts route final vectors model-test sim lanes2 \
-	equiv early check ci signoff clean check-floorplan check-ports check-vt check-layers \
-	check-reset-x check-damage
+	equiv equiv-layout equiv-mutant early check ci signoff clean check-route check-floorplan check-ports \
+	check-vt check-layers check-reset-x check-damage
 
 all: place
 
@@ -178,9 +178,35 @@ lanes2: $(LANES2_STAMP)
 	  || { tail -20 $(LANES2_DIR)/workload.log; exit 1; }
 	grep -h '^FIGURE' $(LANES2_DIR)/workload.log
 
-# Equivalence of the synthesized netlist with the RTL
+# Equivalence of the netlists with the RTL
+# The synthesized netlist is proved with every input free. The layout netlist
+# is proved in functional mode, with scan_en held low and the scan outputs
+# (tied low in the RTL, driven by the chains in the layout) left out of both.
+EQUIV_DIR := $(BUILD)/equiv
+
 equiv: $(SYNTH_STAMP)
-	$(call prove_equivalence,$(BUILD)/equiv/synth,$(SYNTH_DIR),$(SYNTH_DIR)/$(TOP).v,$(SYNTH_DIR)/stages)
+	$(call prove_equivalence,synthesized netlist,$(EQUIV_DIR)/synth,$(SYNTH_DIR)/reference.v,\
+	  $(SYNTH_DIR)/$(TOP).v,$(SYNTH_DIR)/stages)
+
+# The newest database that the flow finished for the current sources
+LAYOUT_STAGE = $(lastword 3_place $(if $(wildcard $(CTS_STAMP)),4_cts) $(if $(wildcard $(ROUTE_STAMP)),5_route) \
+	$(if $(wildcard $(FINAL_STAMP)),6_final))
+LAYOUT_DATABASE = $(RESULTS)/$(LAYOUT_STAGE).odb
+EQUIV_LAYOUT_DIR := $(EQUIV_DIR)/layout
+
+equiv-layout: | $(PLACE_STAMP)
+	$(call layout_netlist,$(LAYOUT_DATABASE),$(EQUIV_LAYOUT_DIR)/netlist)
+	$(call equivalence_reference,$(EQUIV_LAYOUT_DIR)/reference/reference.v,rtl/files.f,scan_out)
+	$(call prove_equivalence,layout netlist of $(notdir $(LAYOUT_DATABASE)),$(EQUIV_LAYOUT_DIR)/proof,\
+	  $(EQUIV_LAYOUT_DIR)/reference/reference.v,$(EQUIV_LAYOUT_DIR)/netlist/netlist_without_scan_out.v,\
+	  $(SYNTH_DIR)/stages,scan_en=0)
+
+# A copy of the synthesized netlist with the gate at llr_valid inverted has to
+# fail the same proof with a difference found.
+equiv-mutant: $(SYNTH_STAMP)
+	$(call mutate_netlist,$(SYNTH_DIR)/$(TOP).v,llr_valid,$(EQUIV_DIR)/mutant/netlist.v)
+	$(call prove_equivalence,synthesized netlist with one gate inverted,$(EQUIV_DIR)/mutant/proof,\
+	  $(SYNTH_DIR)/reference.v,$(EQUIV_DIR)/mutant/netlist.v,$(SYNTH_DIR)/stages,,different)
 
 # Project checks of the targets that sign-off does not measure
 CHECK_DIR := $(BUILD)/checks
@@ -188,6 +214,10 @@ PLACED_DEF := $(RESULTS)/3_place.odb.def
 XCHECK_DIR := $(CHECK_DIR)/xcheck
 XCHECK_BENCH := tests/xcheck/aragats_sdm_xcheck_tb.sv
 XCHECK_TOP := aragats_sdm_xcheck_tb
+
+check-route: route
+	scripts/check_route --platform $(PLATFORM_DIR) --logs $(FLOW_WORK)/logs/asap7/$(TOP)/base \
+	  --def $(RESULTS)/5_route.odb.def --pending signoff/pending
 
 check-floorplan: place
 	scripts/check_floorplan --platform $(PLATFORM_DIR) --netlist $(SYNTH_DIR)/$(TOP).v --layout $(PLACED_DEF)
@@ -235,9 +265,9 @@ early: $(if $(filter %.def,$(EARLY_DESIGN)),place,synth)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN)
 
 check: model-test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/check
 
-ci: check route check-floorplan equiv early
+ci: check route check-route check-floorplan equiv equiv-layout early
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG)

@@ -28,6 +28,9 @@ override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL*
 	DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 export DONT_USE_CELLS
 
+# SLVT cells, which repair on global routes may not add (global_route.tcl)
+export SLVT_CELLS = *_ASAP7_75t_SL
+
 # Synthesis
 # The netlist comes from the project's own synthesis; the flow only copies it.
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/$(DESIGN_NAME).v
@@ -38,9 +41,13 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export BLOCK_SDC = $(SDC_FILE)
 
 # Clock tree
-# Repair waits for the post-tree hook, which sources the SDC again so that the
-# port budgets follow the tree.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# A tree of BUFx12 alone, for clock wire priced on M5 (pre_cts.tcl). With
+# -max_skew 0 the tree puts no skew on purpose and repair moves no register
+# to another clock net, so the port registers stay in the port skew window.
+# Repair waits for the post-tree hook, which sources the SDC again so that
+# the port budgets follow the tree.
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 0
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5

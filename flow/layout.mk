@@ -10,6 +10,7 @@ export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)scan_swap.tcl
 export IO_CONSTRAINTS = $(LAYOUT_DIR)pins.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)macros.tcl
 export TAPCELL_TCL = $(LAYOUT_DIR)tapcell.tcl
+export POST_TAPCELL_TCL = $(LAYOUT_DIR)port_registers.tcl
 export PDN_TCL = $(LAYOUT_DIR)pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -23,5 +24,12 @@ export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 
 # Resize and detailed placement
+export PRE_RESIZE_TCL = $(LAYOUT_DIR)resize.tcl
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export ENABLE_DPO = 1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)global_route.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(LAYOUT_DIR)final_report.tcl

@@ -48,7 +48,7 @@ proc put_macro {name x y orientation direction} {
 # pin edges face the channel between them.
 for {set word 0} {$word < 6} {incr word} {
   set pair [expr {$word / 2}]
-  set x [expr {$store_west + $pair * (2 * $weight_pitch + $pin_channel)}]
+  set x [expr {$store_west + $pair * (2 * $weight_pitch + $pin_channel + $macro_gap)}]
   if {$word % 2} {
     set x [expr {$x + $weight_pitch + $pin_channel}]
     set orientation R0
@@ -56,14 +56,14 @@ for {set word 0} {$word < 6} {incr word} {
     set orientation MY
   }
   put_macro $weight_macro(0,$word) $x [expr {$core_top - $weight_height}] $orientation floor
-  put_macro $weight_macro(1,$word) $x [expr {$core_top - 2 * $weight_height}] $orientation floor
+  put_macro $weight_macro(1,$word) $x [expr {$core_top - 2 * $weight_height - $macro_gap}] $orientation floor
 }
 
 # Prior tables: pins face their lanes
 set under_notch [expr {$core_notch_y - $prior_height}]
 foreach {lane x y orientation direction} [list \
-    0 [expr {$west_lane_middle - $prior_pitch}] $core_bottom R0 ceil \
-    1 $west_lane_middle $core_bottom MY ceil \
+    0 [expr {$west_lane_middle - $prior_pitch - $macro_gap / 2}] $core_bottom R0 ceil \
+    1 [expr {$west_lane_middle + $macro_gap / 2}] $core_bottom MY ceil \
     2 $core_notch_x $under_notch MY floor \
     3 [expr {$core_right - $prior_pitch}] $under_notch R0 floor] {
   if {[info exists prior_macro($lane)]} {

@@ -36,14 +36,16 @@ proc ports {args} {
 }
 
 # Spreads ports evenly over a stretch of one edge, on tracks. The edge is
-# given by the side that the die lies on and the edge's coordinate.
-proc place_pin_row {names side edge from to} {
+# given by the side that the die lies on and the edge's coordinate. A
+# setback leaves that much room between the pins' outer ends and the edge.
+proc place_pin_row {names side edge from to {setback 0}} {
   upvar track_origin track_origin track_step track_step pin_length pin_length pin_width pin_width
   if {$side == "east" || $side == "west"} {
     set layer M4
   } else {
     set layer M5
   }
+  set edge [expr {$side == "east" || $side == "north" ? $edge + $setback : $edge - $setback}]
   set count [llength $names]
   set gap [expr {($to - $from) / $count}]
   set index 0
@@ -103,7 +105,13 @@ place_pin_row [ports llr_valid llr_ready llr_sof] north 0 \
   [expr {$notch_x - $handshake_span / 2}] [expr {$notch_x + $handshake_span / 2}]
 
 # Notch edges: write data on the west one, the rest of the weight port on
-# the south one next to the inner corner
-place_pin_row [ports wgt_data*] west $notch_x [expr {$notch_y + $edge_clearance}] [expr {$outline_height - $edge_clearance}]
+# the south one next to the inner corner. The router takes the notch as an
+# obstruction, and a wide one, so a pin that ends on its edge is a short,
+# and one closer than the wide-metal spacing (0.072 um) a spacing fault.
+# These pins stop two track pitches short of it.
+set notch_setback(M4) [ord::dbu_to_microns [expr {2 * [[$tech findLayer M4] getPitch]}]]
+set notch_setback(M5) [ord::dbu_to_microns [expr {2 * [[$tech findLayer M5] getPitch]}]]
+place_pin_row [ports wgt_data*] west $notch_x [expr {$notch_y + $edge_clearance}] [expr {$outline_height - $edge_clearance}] \
+  $notch_setback(M4)
 place_pin_row [ports wgt_valid wgt_ready wgt_swap wgt_addr*] south $notch_y \
-  [expr {$notch_x + $edge_clearance}] [expr {$notch_x + $edge_clearance + 8.0}]
+  [expr {$notch_x + $edge_clearance}] [expr {$notch_x + $edge_clearance + 8.0}] $notch_setback(M5)

@@ -56,3 +56,8 @@ foreach inst [$block getInsts] {
 }
 global_connect
 utl::info FLW 822 "Swapped $swapped flip-flops for scan flip-flops, $inverted of them with an inverter at D."
+
+# The timer drops the exceptions that named a replaced flip-flop, and the
+# floorplan's SDC, which every placement step reads, would be written without
+# the crossing bounds. Reading the constraints again restores them.
+source $::env(BLOCK_SDC)

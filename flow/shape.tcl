@@ -62,8 +62,15 @@ set prior_pitch [snap $prior_width $site_width 0 ceil]
 # column short of the notch. The west strip is what is left west of it.
 set pin_channel [snap 10.0 $site_width 0 round]
 set write_column 12.0
+
+# Macros that stand back to back, or bank 1 under bank 0, keep a gap of four
+# rows. The supply pins of both macros run out to their edges on M4, so
+# abutted macros short VDD to VSS, and a sliver gap breaks the wide-metal
+# spacing of M4.
+set macro_gap [expr {4 * $row_height}]
+
 set store_east [snap [expr {$notch_x - $write_column}] $site_width $core_left floor]
-set store_west [expr {$store_east - 3 * (2 * $weight_pitch + $pin_channel)}]
+set store_west [expr {$store_east - 3 * (2 * $weight_pitch + $pin_channel) - 2 * $macro_gap}]
 
 # Lanes 0 and 1 share the west arm's south part, split at its middle, with
 # their prior macros back to back at the split on the south edge. Lanes 2
@@ -74,12 +81,12 @@ set west_lane_middle [snap [expr {($core_left + $notch_x) / 2}] $site_width $cor
 set east_lane_middle [snap [expr {($notch_x + $core_right) / 2}] $site_width $core_left round]
 set lane_region(2) [list $core_notch_x $core_bottom $east_lane_middle $core_notch_y]
 set lane_region(3) [list $east_lane_middle $core_bottom $core_right $core_notch_y]
-set store_bottom [expr {$core_top - 2 * $weight_height}]
+set store_bottom [expr {$core_top - 2 * $weight_height - $macro_gap}]
 set apply_region [list $store_west [snap [expr {$store_bottom - 28.0}] $row_height $core_bottom round] \
   $core_notch_x $store_bottom]
 
 # Stretch of the south edge under each lane that its LLR pins take
-set lane_span(0) [list $core_left [expr {$west_lane_middle - $prior_pitch}]]
-set lane_span(1) [list [expr {$west_lane_middle + $prior_pitch}] $notch_x]
+set lane_span(0) [list $core_left [expr {$west_lane_middle - $prior_pitch - $macro_gap / 2}]]
+set lane_span(1) [list [expr {$west_lane_middle + $prior_pitch + $macro_gap / 2}] $notch_x]
 set lane_span(2) [list $notch_x $east_lane_middle]
 set lane_span(3) [list $east_lane_middle $core_right]
