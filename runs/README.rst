@@ -52,3 +52,25 @@ unless the row says otherwise. The record of each run is beside this file.
      - see record
      - see record
      - ``route-1.rst``
+   * - ci-1
+     - ``5a890b9``
+     - detailed routing
+     - +0.8 (global route)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 90,554
+     - see record
+     - ``ci-1.rst``
+   * - route-2
+     - ``5a890b9`` flow settings
+     - final, sign-off timing
+     - +15 (sign-off)
+     - 0
+     - -60 (``shift``)
+     - 0
+     - 0
+     - see record
+     - 14,542 (cells)
+     - ``route-2.rst``
