@@ -517,9 +517,15 @@ Floorplan
 The outline is an L in a bounding box of 1.6:1, with the north-east corner (40% of the
 width and 45% of the height) left for the weight-compute engine. Utilization is
 standard cells, taps and macros over the L-shaped core, 56% at the start. The outline
-is fixed at RTL freeze from the synthesized area. Before then the plan's estimate
-(about 11,300 um2 of cells and 14,650 um2 of macros) gives a box of about 300 x 188 um
-with a notch of 120 x 85 um.
+is fixed at RTL freeze from the synthesized area. The plan's estimate (about
+11,300 um2 of cells and 14,650 um2 of macros) gave a box of about 300 x 188 um with a
+notch of 120 x 85 um. The current outline comes from the synthesized netlist: 11,239 um2
+of cells (LEF sizes), 14,651 um2 of macros and about 205 um2 of taps, so 26,096 um2 in
+all, need a core L of 46,600 um2 at 56%. With the core 1.08 um inside the die, a box of
+1.6:1 and the notch at 40% x 45%, that is a box of 304.992 x 190.620 um (5,648 sites by
+706 rows). The notch is 120.960 x 86.670 um (39.7% x 45.5%), because its inner edges
+are kept at least 1 um from the M6 and M7 straps, so the grid does not lose a strap at
+the notch. ``flow/outline.tcl`` holds these figures.
 
 .. list-table::
    :header-rows: 1
