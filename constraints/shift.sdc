@@ -39,6 +39,17 @@ set_case_analysis 1 [get_ports scan_en]
 # drives reset directly.
 set_case_analysis 1 [get_ports test_mode]
 
+# Asynchronous reset pins
+# rst_n and presetn clear the first two stages of their synchronizers at any
+# time in this mode too, and those stages' outputs go unread while test_mode
+# is high. Their removal check, which means nothing for such an input, is
+# dropped as in the functional mode. The tester's reset reaches the delay
+# stages through the bypass and is timed there as any clk or pclk input.
+set clk_reset_stages [registers {u_clk_reset.stage1_q* u_clk_reset.stage2_q*}]
+set_false_path -hold -from [get_ports rst_n] -to $clk_reset_stages ;# asynchronous pin
+set pclk_reset_stages [registers {u_pclk_reset.stage1_q* u_pclk_reset.stage2_q*}]
+set_false_path -hold -from [get_ports presetn] -to $pclk_reset_stages ;# asynchronous pin
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -41,16 +41,19 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export BLOCK_SDC = $(SDC_FILE)
 
 # Clock tree
-# A tree of BUFx12 alone, for clock wire priced on M5 (pre_cts.tcl). With
-# -max_skew 0 the tree puts no skew on purpose and repair moves no register
-# to another clock net, so the port registers stay in the port skew window.
-# Repair waits for the post-tree hook, which sources the SDC again so that
-# the port budgets follow the tree.
-export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 0
+# A tree of BUFx12 alone, for clock wire priced on M5 (pre_cts.tcl). Repair
+# waits for the post-tree hook, which sources the SDC again so that the port
+# budgets follow the tree.
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
+
+# Repair aims 10 ps past setup. The lanes' minimum searches are the tightest
+# paths, and extraction moves them by several ps either way from the
+# estimates that repair works on.
+export SETUP_SLACK_MARGIN = 10
 
 # Floorplan, placement and routing
 include $(FLOW_DIR)/layout.mk

@@ -4,7 +4,7 @@
 foreach corner {slow fast} {
   foreach side {max min} {
     puts "\nWorst $side path at the $corner corner"
-    report_checks -path_delay $side -corner $corner -group_path_count 1 -format end
+    report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end
   }
 }
 report_tns -max

@@ -46,37 +46,87 @@ clock_tree_synthesis -clk_nets macro_clock {*}$::env(CTS_ARGS)
 estimate_parasitics -placement
 
 proc mean_arrival {pins} {
-  set times [lmap pin $pins {get_property $pin arrival_max}]
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
+set macro_names [lmap item $::macro_clocks {string map {\\ {}} [lindex $item 0]}]
 set flop_pins {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  if {![get_property [$pin instance] is_macro]} {
+  if {[get_full_name [$pin instance]] ni $macro_names} {
     lappend flop_pins $pin
   }
 }
-set macro_pins [lmap item $::macro_clocks {get_pins [string map {\\ {}} [lindex $item 0]]/clk}]
-set offset [expr {[mean_arrival $macro_pins] - [mean_arrival $flop_pins]}]
-set stage [expr {[get_property [get_pins macro_clock_root/Y] arrival_max]
-                 - [get_property [get_pins macro_clock_root/A] arrival_max]}]
-set delays [expr {max(0, round((-$macro_lead - $offset) / $stage))}]
-for {set index 0} {$index < $delays} {incr index} {
+set macro_pins [lmap name $macro_names {get_pins $name/clk}]
+proc macro_offset {} {
+  upvar macro_pins macro_pins flop_pins flop_pins
+  expr {[mean_arrival $macro_pins] - [mean_arrival $flop_pins]}
+}
+
+# Delay buffers go in one at a time, each timed, while the macros stay more
+# than half a buffer's delay ahead of the lead.
+set delays 0
+while {$delays < 8} {
+  set stage [expr {[get_property [get_pins macro_clock_root/Y] arrival_max_rise]
+                   - [get_property [get_pins macro_clock_root/A] arrival_max_rise]}]
+  if {[macro_offset] + $macro_lead + $stage / 2 > 0} break
   set input [[$macro_root findITerm A] getNet]
-  set net [odb::dbNet_create $block macro_clock_delay_$index]
+  set net [odb::dbNet_create $block macro_clock_delay_$delays]
   $net setSigType CLOCK
   [$macro_root findITerm A] disconnect
   [$macro_root findITerm A] connect $net
-  clock_buffer macro_clock_delay_$index $input $net
+  clock_buffer macro_clock_delay_$delays $input $net
+  incr delays
+  estimate_parasitics -placement
 }
 global_connect
-estimate_parasitics -placement
 
 set flop_mean [mean_arrival $flop_pins]
-set offsets [lmap pin $macro_pins {expr {[get_property $pin arrival_max] - $flop_mean}}]
+set offsets [lmap pin $macro_pins {expr {[get_property $pin arrival_max_rise] - $flop_mean}}]
 utl::info FLW 872 [format "Macro tree behind %d delay buffers: macros clocked %+.1f to %+.1f ps from the flip-flops' mean." \
   $delays [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # Repair
 repair_timing_helper
+
+# Test mode's reset path
+# With test_mode high, as in shift mode, rst_n and presetn reach the first
+# delay stage of their reset synchronizers through the bypass gate, timed as
+# any input of their clock with a minimum input delay of 0. The functional
+# constraints hold test_mode low, so repair never sees that path. Here it is
+# opened, with the shift mode's minimum input delay, and buffers go in one at
+# a time ahead of the bypass gate's pin until its hold slack clears the margin.
+# The synchronizers' asynchronous clears keep the false hold path that both
+# modes give them.
+set test_reset_margin 30.0
+set_case_analysis 1 [get_ports test_mode]
+foreach {port sync budget} [list rst_n u_clk_reset $clk_budget presetn u_pclk_reset $pclk_budget] {
+  set_input_delay {*}$budget -min 0 [get_ports $port]
+  set endpoint [get_pins "$sync.delay1_q\$_DFF_P_/D"]
+  set added 0
+  while {1} {
+    set path [find_timing_paths -from [get_ports $port] -to $endpoint -path_delay min]
+    if {$path == {}} {
+      utl::error FLW 874 "No path from $port to [get_full_name $endpoint] with test_mode high."
+    }
+    set slack [get_property $path slack]
+    # The bypass gate's input: the third point from the end, ahead of the
+    # gate's output and the flip-flop's D.
+    set points [get_property $path points]
+    set load [get_property [lindex $points end-2] pin]
+    if {$slack >= $test_reset_margin || $added >= 8} break
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $load \
+      -buffer_name ${sync}_test_delay -net_name ${sync}_test_delay
+    incr added
+    estimate_parasitics -placement
+  }
+  utl::info FLW 875 [format "%s in test mode: %d delay buffers ahead of %s, hold slack %.1f ps." \
+    $port $added [get_full_name $load] $slack]
+  if {$slack < $test_reset_margin} {
+    utl::warn FLW 876 "$port in test mode stays under the hold margin of $test_reset_margin ps."
+  }
+  unset_input_delay -min -clock [lindex $budget 1] [get_ports $port]
+}
+set_case_analysis 0 [get_ports test_mode]
+
 detailed_placement
 check_placement -verbose

@@ -216,8 +216,11 @@ close $table
 
 # scan_en tree. The functional constraints hold scan_en at 0, so repair
 # would leave the net alone. A leaf buffer drives every 32 scan flip-flops
-# that follow one another on the curve, a branch buffer every 16 leaves,
-# each at the centre of its loads, and the port drives the branches.
+# or clock gates that follow one another on the curve, a branch buffer every
+# 16 leaves, each at the centre of its loads, and the port drives the
+# branches. The clock gates' test enables were left on the buffers that
+# placement had put on scan_en, 50 gates across the die on one of them, and
+# their slew broke the library's limit.
 proc centre {insts} {
   set x 0
   set y 0
@@ -251,9 +254,23 @@ proc tree_level {loads pins group master prefix driver_net} {
   }
   return $drivers
 }
-set all_flops [lmap item [lsort -integer -index 0 [concat $flops(clk) $flops(pclk)]] {lindex $item 1}]
+set gates {}
+set old_drivers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICGx} [[$inst getMaster] getName]]} continue
+  lappend gates [list [curve_index $inst] $inst]
+  foreach iterm [[[$inst findITerm SE] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend old_drivers [$iterm getInst]
+    }
+  }
+}
+set enabled [lmap item [lsort -integer -index 0 [concat $flops(clk) $flops(pclk) $gates]] {lindex $item 1}]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set leaves [tree_level $all_flops SE 32 [$db findMaster BUFx4_ASAP7_75t_L] scan_en_leaf $scan_enable]
+set leaves [tree_level $enabled SE 32 [$db findMaster BUFx4_ASAP7_75t_L] scan_en_leaf $scan_enable]
 set branches [tree_level $leaves A 16 [$db findMaster BUFx12_ASAP7_75t_L] scan_en_branch $scan_enable]
+foreach inst [lsort -unique $old_drivers] {
+  remove_if_dead $inst
+}
 
-utl::info FLW 832 "Stitched [llength $clk_order] clk and [llength $members($pclk_chain)] pclk scan flip-flops into [expr {$pclk_chain + 1}] chains, $moved ends moved off a synchronizer; scan_en has [llength $leaves] leaf and [llength $branches] branch buffers."
+utl::info FLW 832 "Stitched [llength $clk_order] clk and [llength $members($pclk_chain)] pclk scan flip-flops into [expr {$pclk_chain + 1}] chains, $moved ends moved off a synchronizer; scan_en has [llength $leaves] leaf and [llength $branches] branch buffers for them and [llength $gates] clock gates."
