@@ -70,7 +70,7 @@ while {$delays < 8} {
                    - [get_property [get_pins macro_clock_root/A] arrival_max_rise]}]
   if {[macro_offset] + $macro_lead + $stage / 2 > 0} break
   set input [[$macro_root findITerm A] getNet]
-  set net [odb::dbNet_create $block macro_clock_delay_$delays]
+  set net [odb::dbNet_create $block macro_clock_stage_$delays]
   $net setSigType CLOCK
   [$macro_root findITerm A] disconnect
   [$macro_root findITerm A] connect $net
@@ -115,7 +115,7 @@ foreach {port sync budget} [list rst_n u_clk_reset $clk_budget presetn u_pclk_re
     set load [get_property [lindex $points end-2] pin]
     if {$slack >= $test_reset_margin || $added >= 8} break
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $load \
-      -buffer_name ${sync}_test_delay -net_name ${sync}_test_delay
+      -buffer_name ${sync}_test_delay -net_name ${sync}_test_stage
     incr added
     estimate_parasitics -placement
   }
