@@ -62,7 +62,8 @@
       "+test=swap +seed=6",
       "+test=apb +seed=7",
       "+test=reset_clk +seed=8",
-      "+test=reset_apb +seed=10"
+      "+test=reset_apb +seed=10",
+      "+test=reset_held +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
