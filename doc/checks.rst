@@ -41,6 +41,19 @@ crash) also fails, so a check is never passed by default.
        power straps and scan chains
      - see below
      - ``scripts/check_floorplan --platform build/platform/asap7_m7 --netlist NETLIST --layout DEF``
+   * - scan shift
+     - a pseudo-random pattern through every scan chain of the layout netlist, compared at
+       ``scan_out`` and at every cell
+     - no mismatch and no unknown once a chain is flushed
+     - ``make check-scan`` (``scripts/scan_shift bench``, a simulation, then
+       ``scripts/scan_shift judge LOG --chains TABLE --status STATUS``)
+   * - abstract
+     - the hand-off LEF: the notch free of obstructions on every layer, the L covered,
+       every port a pin of its direction and reachable from the outline, supply pins on
+       M6 and M7 only
+     - see the integration notes, Abstract
+     - ``scripts/check_abstract --lef LEF --netlist NETLIST --outline flow/outline.tcl``
+       (run by ``make views``, with a bounding-box copy on which it must fail)
 
 Four-state reset
 ----------------
@@ -114,6 +127,86 @@ write-port column), macros R0 or MY on the grid, pin sides, no routing layer or
 supply shape above M7, M6 and M7 straps at a 12 um pitch with VDD at 12k + 3 um and
 VSS at 12k + 9 um, and 32 scan chains with chain 31 on ``pclk``.
 
+Scan shift
+----------
+
+The flow replaces every plain flip-flop with the kit's SDFH scan flip-flop and, after
+global placement, stitches them into 32 chains along a curve over the die. Chains 0 to
+30 run on ``clk`` and chain 31 on ``pclk``, and each ends in a buffer at
+``scan_out[N]``. The stitcher writes the order of every chain to ``scan_chains.tsv``
+beside the databases. ``make check-scan`` writes the netlist of the newest database
+(the same netlist as the layout equivalence proof), and ``scripts/scan_shift bench``
+writes a testbench from the table and the netlist's ports. The bench runs on the
+synthesis tool's cell models with the clock-gate and SRAM models of ``tb/models``,
+without timing, and ``scripts/scan_shift judge`` reads its log.
+
+The bench holds ``scan_en`` and ``test_mode`` high and runs both clocks at 100 MHz,
+with ``pclk`` 3 ns behind ``clk``. Each chain gets its own PRBS-23 sequence
+(x^23 + x^18 + 1, from a different start state) for 967 cycles, the longest chain plus
+512. SDFH has only QN, so each cell passes its bit on inverted. A chain of L cells
+therefore shows at ``scan_out`` in cycle n the bit driven in cycle n - L + 1, inverted
+when L is odd. From cycle L - 1 on, every ``scan_out`` is compared at each falling
+edge, and an unknown value counts as a mismatch and is also counted apart. Over the
+last 32 cycles the bench also reads QN of every cell in the table by its hierarchical
+name and compares it with that cell's expected bit. This finds the cell at which a
+chain breaks, and it holds the netlist to the order in the table, from which test
+patterns are built. Before writing the bench, the script checks that every scan
+flip-flop of the netlist is in the table and that every cell of the table is a scan
+flip-flop of the netlist. It lists the flip-flops outside the chains, which are the
+first two stages of the two reset synchronizers.
+
+``rst_n`` and ``presetn`` are deasserted from the start, as a tester holds them in
+shift, and every other input is unknown. No reset is applied first, so the functional
+state starts unknown too. A flip-flop that takes its D input instead of its scan input,
+or whose clock gate stays closed, then puts an unknown value into its chain. Once every
+chain is full, both resets are asserted for 16 cycles. With ``test_mode`` high a reset
+pin reaches only the D input of its first delay stage and the asynchronous clear of
+the first two synchronizer stages, which are on no chain, so no bit may change.
+
+The judge fails on a non-zero simulator exit, on a chain of the table that is missing
+from the log or reported with another length or clock, on fewer bits compared than the
+chain's length implies, on a ``SCAN`` line that it cannot parse, and on a run without
+its end line.
+
+The last run was on the netlist of ``6_final.odb`` (93,055 instances without fill and
+tap cells). ``make check-scan`` took 6 s, of which the simulation took 4 s. The run on
+``5_route.odb`` gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Cells each
+     - Bits compared each
+     - Mismatches
+     - Unknown
+     - Cells off their bit
+   * - 0 to 30
+     - ``clk``
+     - 454 or 455
+     - 514 or 513
+     - 0
+     - 0
+     - 0
+   * - 31
+     - ``pclk``
+     - 92
+     - 876
+     - 0
+     - 0
+     - 0
+
+In all, 14,182 cells and 16,794 bits were compared at ``scan_out``. Two more damaged
+copies were tried by hand on ``3_place.odb`` and are not part of the build. With one
+cell's SE tied low, its chain gave an unknown value on all 513 compared bits. A table
+with two neighbouring cells swapped failed on those two cells alone, while ``scan_out``
+matched.
+
+The simulation has no timing, so hold and setup on the chain links are left to the
+sign-off command's shift mode. Capture cycles are not simulated, and the clock gate
+runs on its behavioural model.
+
 Seen to fail
 ------------
 
@@ -153,6 +246,19 @@ made at run time and never committed.
        moved to the north edge and a cell moved into the notch
      - ``tests/cases/floorplan_damage.sh PLATFORM_DIR NETLIST DEF``
      - the check that each damage breaks
+   * - scan shift
+     - the layout netlist with the scan input of chain 7's middle cell (position 227)
+       moved to the net on the scan input of the cell before it, so that the chain skips
+       one cell
+     - ``scripts/scan_shift damage --netlist NETLIST --chains TABLE --chain 7 --out COPY``,
+       a run on the copy, then ``judge ... --expect-fail 7`` (``make check-scan-damage``)
+     - chain 7 alone fails, with 255 of 513 bits mismatched from cycle 460 and 228 cells
+       off their bit from position 227
+   * - abstract
+     - the hand-off LEF with one obstruction over the whole bounding box on each layer
+     - ``scripts/check_abstract --lef LEF --damage COPY``, then
+       ``scripts/check_abstract --lef COPY ... --expect-fail`` (``make views``)
+     - the notch, pin-cover and pin-access checks fail
 
 With ``--expect-fail`` (``--expect-unknown`` for the reset check) a script passes
 only when the damaged copy fails on the damaged item.
