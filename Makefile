@@ -25,7 +25,7 @@ RTL_FILES := $(filter %.sv %.v,$(shell cat rtl/files.f))
 
 .PHONY: all platform synth floorplan place cts route final vectors model-test sim lanes2 \
 	equiv equiv-layout equiv-mutant early check ci signoff clean check-route check-floorplan check-ports \
-	check-vt check-layers check-reset-x check-damage
+	check-vt check-final check-layers sram-power check-reset-x check-damage check-scan check-scan-damage views
 
 all: place
 
@@ -69,7 +69,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(FLOW_WORK) $(ORFS_TOOLS)
 keep_old = $(foreach file,$(1),-o $(RESULTS)/$(file))
 
-FLOW_INPUTS := $(wildcard flow/*) constraints/func.sdc
+# The hand-off views' scripts (flow/views) are no input of the layout.
+FLOW_INPUTS := $(filter-out flow/views,$(wildcard flow/*)) constraints/func.sdc
 LAYOUT_HASH := $(call hash,$(FLOW_INPUTS),$(SYNTH_HASH) $(PNR_VERSION) $(THREADS))
 
 SYNTH_RESULTS := 1_2_yosys.v 1_2_yosys.sdc
@@ -121,6 +122,43 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 	rm -f $(RESULTS)/6_* $(FLOW_WORK)/stamp-final-*
 	$(ORFS) $(call keep_old,$(ROUTE_RESULTS)) finish
 	touch $@
+
+# Hand-off views
+# The abstract, netlist and each corner's parasitics and timing model come from
+# sessions of their own on the final database. The timing models are written
+# with the functional SDC less its driving cells.
+VIEWS_DIR := $(BUILD)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_DATABASE ?= $(RESULTS)/6_final.odb
+VIEWS_GDS ?= $(RESULTS)/6_final.gds
+VIEWS_CORNERS := slow fast
+# $(call views_run,SCRIPT,LOG,SETTINGS)
+views_run = $(3) VIEWS_DATABASE=$(VIEWS_DATABASE) $(PNR_RUN) flow/views/$(1) > $(VIEWS_WORK)/$(2) 2>&1 \
+	|| { tail -5 $(VIEWS_WORK)/$(2); exit 1; }
+
+views: final
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP).gds
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	$(call views_run,abstract.tcl,abstract.log,VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef)
+	grep -h 'FLW-0905' $(VIEWS_WORK)/abstract.log
+	$(call views_run,netlist.tcl,netlist.log,VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v)
+	grep -h 'FLW-0911' $(VIEWS_WORK)/netlist.log
+	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS_WORK)/func_timing_model.sdc
+	rules=$$($(ORFS) print-RCX_RULES | cut -d: -f2- | xargs); \
+	for corner in $(VIEWS_CORNERS); do \
+	  libraries=$$($(ORFS) print-$${corner^^}_LIB_FILES | cut -d: -f2- | xargs); \
+	  [ -n "$$libraries" ] || { echo "no Liberty files for the $$corner corner"; exit 1; }; \
+	  $(call views_run,timing.tcl,timing_$$corner.log,VIEWS_CORNER=$$corner VIEWS_LIBERTY="$$libraries" \
+	    VIEWS_RC_RULES="$$rules" VIEWS_SDC=$(VIEWS_WORK)/func_timing_model.sdc \
+	    VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef VIEWS_TIMING_MODEL=$(VIEWS_DIR)/$(TOP)_$$corner.lib); \
+	  grep -h 'FLW-092[135]\|^worst slack' $(VIEWS_WORK)/timing_$$corner.log; \
+	done
+	scripts/check_abstract --lef $(VIEWS_DIR)/$(TOP).lef --netlist $(VIEWS_DIR)/$(TOP).v --outline flow/outline.tcl
+	scripts/check_abstract --lef $(VIEWS_DIR)/$(TOP).lef --damage $(VIEWS_WORK)/bounding_box.lef
+	scripts/check_abstract --lef $(VIEWS_WORK)/bounding_box.lef --netlist $(VIEWS_DIR)/$(TOP).v \
+	  --outline flow/outline.tcl --expect-fail
+	ls -l $(VIEWS_DIR)
 
 # Model and vectors
 vectors:
@@ -214,6 +252,9 @@ PLACED_DEF := $(RESULTS)/3_place.odb.def
 XCHECK_DIR := $(CHECK_DIR)/xcheck
 XCHECK_BENCH := tests/xcheck/aragats_sdm_xcheck_tb.sv
 XCHECK_TOP := aragats_sdm_xcheck_tb
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_CHAINS := $(RESULTS)/scan_chains.tsv
+SCAN_TOP := aragats_sdm_scan_tb
 
 check-route: route
 	scripts/check_route --platform $(PLATFORM_DIR) --logs $(FLOW_WORK)/logs/asap7/$(TOP)/base \
@@ -229,6 +270,14 @@ check-vt: place
 	scripts/check_vt_mix $(SYNTH_DIR)/$(TOP).v
 	scripts/check_vt_mix $(PLACED_DEF)
 
+# The final layout against the same floorplan, Vt and port-register targets
+FINAL_DEF := $(RESULTS)/6_final.def
+
+check-final: final
+	scripts/check_floorplan --platform $(PLATFORM_DIR) --netlist $(SYNTH_DIR)/$(TOP).v --layout $(FINAL_DEF)
+	scripts/check_vt_mix $(FINAL_DEF)
+	scripts/check_port_registers --platform $(PLATFORM_DIR) $(FINAL_DEF)
+
 check-layers: final
 	scripts/check_layers $(RESULTS)/6_final.def
 	scripts/check_layers $(RESULTS)/6_final.gds
@@ -240,6 +289,14 @@ check-reset-x: synth
 	$(call cell_models,$(XCHECK_DIR)/cells.v) > $(XCHECK_DIR)/models.log 2>&1
 	$(call simulate_gates,$(SYNTH_DIR)/$(TOP).v $(XCHECK_DIR)/cells.v $(SIM_MODELS) $(XCHECK_BENCH),$(XCHECK_TOP),1,$(BENCH_PERIOD),$(XCHECK_DIR)/netlist.log); \
 	  scripts/check_reset_x judge $(XCHECK_DIR)/netlist.log --status $$? --run netlist
+
+check-scan: | $(PLACE_STAMP)
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	$(call layout_netlist,$(LAYOUT_DATABASE),$(SCAN_DIR)/netlist)
+	$(call cell_models,$(SCAN_DIR)/cells.v) > $(SCAN_DIR)/models.log 2>&1
+	scripts/scan_shift bench --chains $(SCAN_CHAINS) --netlist $(SCAN_DIR)/netlist/netlist.v --out $(SCAN_DIR)/scan_tb.sv
+	$(call simulate_gates,$(SCAN_DIR)/netlist/netlist.v $(SCAN_DIR)/cells.v $(SIM_MODELS) $(SCAN_DIR)/scan_tb.sv,$(SCAN_TOP),1,,$(SCAN_DIR)/layout.log); \
+	  scripts/scan_shift judge $(SCAN_DIR)/layout.log --chains $(SCAN_CHAINS) --status $$? --run $(LAYOUT_STAGE)
 
 # Each check once on a damaged copy of a real input, where it must fail
 DAMAGE_DIR := $(CHECK_DIR)/damage
@@ -257,20 +314,37 @@ check-damage: place
 	scripts/check_layers $(DAMAGE_DIR)/layers.def --expect-fail
 	tests/cases/floorplan_damage.sh $(PLATFORM_DIR) $(SYNTH_DIR)/$(TOP).v $(PLACED_DEF)
 
+# The scan check on the layout netlist with one link of chain 7 skipping a cell
+check-scan-damage: check-scan
+	scripts/scan_shift damage --netlist $(SCAN_DIR)/netlist/netlist.v --chains $(SCAN_CHAINS) --chain 7 \
+	  --out $(SCAN_DIR)/broken/netlist.v
+	$(call simulate_gates,$(SCAN_DIR)/broken/netlist.v $(SCAN_DIR)/cells.v $(SIM_MODELS) $(SCAN_DIR)/scan_tb.sv,$(SCAN_TOP),1,,$(SCAN_DIR)/broken.log); \
+	  scripts/scan_shift judge $(SCAN_DIR)/broken.log --chains $(SCAN_CHAINS) --status $$? --run broken --expect-fail 7
+
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# SRAM views for sign-off, without the kit's placeholder power
+SRAM_POWER_DIR := $(BUILD)/sram_power
+SRAM_POWER_VIEWS := $(SRAM_POWER_DIR)/fakeram_256x64.lib $(SRAM_POWER_DIR)/fakeram7_64x256.lib
+
+$(SRAM_POWER_DIR)/%.lib: scripts/sram_power_view | $(PLATFORM_STAMP)
+	mkdir -p $(SRAM_POWER_DIR)
+	scripts/sram_power_view $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
+
+sram-power: $(SRAM_POWER_VIEWS)
 EARLY_DESIGN ?= $(RESULTS)/3_place.odb.def
 
-early: $(if $(filter %.def,$(EARLY_DESIGN)),place,synth)
+early: $(if $(filter %.def,$(EARLY_DESIGN)),place,synth) sram-power
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN)
 
-check: model-test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/check
+check: model-test sram-power
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/check
 
-ci: check route check-route check-floorplan equiv equiv-layout early
+ci: check route final check-route check-layers check-final check-scan equiv equiv-layout early
 
-signoff: final
+signoff: final sram-power
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:
-	rm -rf $(BUILD)/platform $(SYNTH_DIR) $(FLOW_WORK) $(SIM_DIR) $(LANES2_DIR) $(BUILD)/equiv $(CHECK_DIR)
+	rm -rf $(BUILD)/platform $(SYNTH_DIR) $(FLOW_WORK) $(SIM_DIR) $(LANES2_DIR) $(BUILD)/equiv $(CHECK_DIR) $(VIEWS_DIR)

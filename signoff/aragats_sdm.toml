@@ -24,13 +24,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The kit's SRAM views hold placeholder power, 3.8 mW a macro in the
+# workload. The specification sets each SRAM's power for the IR analysis,
+# which [power] macro_mw adds, so sign-off reads copies of the views without
+# power tables (scripts/sram_power_view); pins, arcs and checks are the kit's.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib = { slow = "build/sram_power/fakeram_256x64.lib", typical = "build/sram_power/fakeram_256x64.lib", fast = "build/sram_power/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+lib = { slow = "build/sram_power/fakeram7_64x256.lib", typical = "build/sram_power/fakeram7_64x256.lib", fast = "build/sram_power/fakeram7_64x256.lib" }
 
 [[crossing]]
 scheme = "reset"
@@ -70,6 +76,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched into 32 chains after global placement"
+
+# The registers are 32-bit words.
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "the APB registers ignore the byte offset within a word (interface specification, APB registers)"
 
 # The clock gate wrapper is only the kit's cell. Flattened with the rest, its gated
 # clock reaches the registers behind it a step after the main clock in the
