@@ -154,6 +154,9 @@ module demap_lane (
   // products side by side with no encoding or sum in front of them. The digits
   // and rho fan out widely, so each multiplier gets its own copy of the
   // digits, and rho has one copy for |u| and one for every four prior terms.
+  // Register arrays are loaded element by element, because some RTL readers
+  // turn an array that is assigned as a whole into one flat vector and lose
+  // its element names.
   logic [10:0] z_bits;
   booth_t      z_digits;
   booth_t      digits_q [2];
@@ -171,9 +174,11 @@ module demap_lane (
   end
 
   always_ff @(posedge entry_clk) begin
-    digits_q         <= '{z_digits, z_digits};
+    for (int k = 0; k < 2; k++)
+      digits_q[k] <= z_digits;
+    for (int k = 0; k < 5; k++)
+      rho_q[k] <= in_rho;
     negative_entry_q <= in_z[9];
-    rho_q            <= '{in_rho, in_rho, in_rho, in_rho, in_rho};
     rho_triple_q     <= 12'(in_rho) + 12'({in_rho, 1'b0});
   end
 
@@ -204,10 +209,13 @@ module demap_lane (
   end
 
   always_ff @(posedge term_clk) begin
-    u_magnitude_q   <= '{4{u_magnitude_d}};
-    u_triple_q      <= '{4{u_triple_d}};
+    for (int k = 0; k < 4; k++) begin
+      u_magnitude_q[k] <= u_magnitude_d;
+      u_triple_q[k]    <= u_triple_d;
+    end
+    for (int j = 0; j < AMPLITUDES; j++)
+      term_q[j] <= term_d[j];
     negative_term_q <= negative_entry_q;
-    term_q          <= term_d;
   end
 
   // Candidate metrics
@@ -233,9 +241,11 @@ module demap_lane (
   end
 
   always_ff @(posedge metric_clk) begin
+    for (int j = 0; j < AMPLITUDES; j++) begin
+      near_q[j] <= near_d[j];
+      far_q[j]  <= far_d[j];
+    end
     negative_metric_q <= negative_term_q;
-    near_q            <= near_d;
-    far_q             <= far_d;
   end
 
   // First search stage
@@ -260,8 +270,10 @@ module demap_lane (
   assign quad_d[11] = minimum4(near_q[8], near_q[11], near_q[12], near_q[15]);
 
   always_ff @(posedge partial_clk) begin
-    negative_partial_q <= '{4{negative_metric_q}};
-    quad_q             <= quad_d;
+    for (int k = 0; k < 4; k++)
+      negative_partial_q[k] <= negative_metric_q;
+    for (int q = 0; q < 16; q++)
+      quad_q[q] <= quad_d[q];
   end
 
   // Second search stage
@@ -301,8 +313,10 @@ module demap_lane (
   assign zero_min_d[4] = minimum(quad_q[10], quad_q[11]);
 
   always_ff @(posedge search_clk) begin
-    one_min_q  <= one_min_d;
-    zero_min_q <= zero_min_d;
+    for (int k = 0; k < BITS; k++) begin
+      one_min_q[k]  <= one_min_d[k];
+      zero_min_q[k] <= zero_min_d[k];
+    end
   end
 
   // LLR scaling

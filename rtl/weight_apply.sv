@@ -288,7 +288,9 @@ module weight_apply #(
 
   // Product register
   // Only the places where a row can hold a one are kept. The third row is
-  // always zero below bit 5 and at bit 6.
+  // always zero below bit 5 and at bit 6. Register arrays are loaded element
+  // by element, because some RTL readers turn an array that is assigned as a
+  // whole into one flat vector and lose its element names.
   logic [20:0] antenna_sum_q [LANES][ANTENNAS];
   logic [21:2] antenna_carry_q [LANES][ANTENNAS];
   logic [15:0] antenna_extra_q [LANES][ANTENNAS];
@@ -304,9 +306,11 @@ module weight_apply #(
         antenna_extra_q[l][a] <= {antenna_rows_d[l][a][2][21:7], antenna_rows_d[l][a][2][5]};
       end
     end
-    product_rho_q     <= rho_d;
-    product_profile_q <= profile_d;
-    product_first_q   <= phase[0];
+    for (int p = 0; p < STREAMS; p++) begin
+      product_rho_q[p]     <= rho_d[p];
+      product_profile_q[p] <= profile_d[p];
+    end
+    product_first_q <= phase[0];
   end
 
   // Sum stage
@@ -355,12 +359,12 @@ module weight_apply #(
     assign lane_low_carry_d[l] = 1'(({1'b0, lane_pair_d[l][0][4:0]} + {1'b0, lane_pair_d[l][1][4:0]}) >> 5);
   end
 
-  logic [SUM_WIDTH-1:5] lane_sum_q [LANES];
-  logic [SUM_WIDTH-1:5] lane_carry_q [LANES];
-  logic                 lane_low_carry_q [LANES];
-  logic [9:0]           sum_rho_q [STREAMS];
-  logic [5:0]           sum_profile_q [STREAMS];
-  logic                 sum_first_q;
+  logic [19:0] lane_sum_q [LANES];
+  logic [19:0] lane_carry_q [LANES];
+  logic        lane_low_carry_q [LANES];
+  logic [9:0]  sum_rho_q [STREAMS];
+  logic [5:0]  sum_profile_q [STREAMS];
+  logic        sum_first_q;
 
   always_ff @(posedge sum_clk) begin
     for (int l = 0; l < LANES; l++) begin
@@ -368,9 +372,11 @@ module weight_apply #(
       lane_carry_q[l]     <= lane_pair_d[l][1][SUM_WIDTH-1:5];
       lane_low_carry_q[l] <= lane_low_carry_d[l];
     end
-    sum_rho_q     <= product_rho_q;
-    sum_profile_q <= product_profile_q;
-    sum_first_q   <= product_first_q;
+    for (int p = 0; p < STREAMS; p++) begin
+      sum_rho_q[p]     <= product_rho_q[p];
+      sum_profile_q[p] <= product_profile_q[p];
+    end
+    sum_first_q <= product_first_q;
   end
 
   assign prior_valid = sum_valid;
@@ -395,8 +401,10 @@ module weight_apply #(
   end
 
   always_ff @(posedge round_clk) begin
-    z_q           <= z_d;
-    round_rho_q   <= sum_rho_q;
+    for (int l = 0; l < LANES; l++)
+      z_q[l] <= z_d[l];
+    for (int p = 0; p < STREAMS; p++)
+      round_rho_q[p] <= sum_rho_q[p];
     round_first_q <= sum_first_q;
   end
 
