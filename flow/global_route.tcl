@@ -10,7 +10,9 @@ set ::env(SKIP_VT_SWAP) 1
 set_dont_use [get_lib_cells $::env(SLVT_CELLS)]
 
 # Layer adjustment
-# The M6 and M7 straps already take their tracks out of the capacity. With
-# the platform's quarter kept back on top, about a hundred M6 edges counted
-# as overflowing, all of which the detailed router filled without a fault.
-set_global_routing_layer_adjustment M6-M7 0.15
+# The M6 and M7 straps already take their tracks out of the capacity, and
+# neither layer has pins. With two straps a net in each 12 um of M6, 15% kept
+# back on top counted 42 M6 edges as overflowing, all of which the detailed
+# router filled without a fault, so M6 keeps 5%.
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.15

@@ -25,21 +25,27 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_p
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Meshes, one strap per net every 12 um from the box origin, VDD centred at
-# 12k + 3 um and VSS at 12k + 9 um. The widths are the IR analysis's to set,
-# from the M6 and M7 width table (0.544 um is its widest). pdngen counts the
-# offset to a strap's centre from the core's corner.
+# Meshes
+# The chip grid meets one strap per net every 12 um from the box origin, VDD
+# centred at 12k + 3 um and VSS at 12k + 9 um, and only at the outline. Fed
+# from the edges alone, that mesh dropped 11% of VDD at the weight store, so
+# each net gets more straps of its own inside each 12 um step: two on M6,
+# which the lanes' buses crowd, and six on M7, which has the spare tracks.
+# All run edge to edge like the chip grid's and are the block's supply pins. 0.544 um is the widest width of the
+# M6 and M7 table. pdngen counts the offset to a strap's centre from the
+# core's corner.
 set mesh_pitch 12.0
-set vdd_centre 3.0
-set vss_centre 9.0
-set m6_width 0.544
-set m7_width 0.544
-add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $mesh_pitch \
-  -offset [expr {fmod($vdd_centre - $core_bottom + $mesh_pitch, $mesh_pitch)}] \
-  -spacing [expr {$vss_centre - $vdd_centre - $m6_width}] -extend_to_boundary
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $mesh_pitch \
-  -offset [expr {fmod($vdd_centre - $core_left + $mesh_pitch, $mesh_pitch)}] \
-  -spacing [expr {$vss_centre - $vdd_centre - $m7_width}] -extend_to_boundary
+set strap_width 0.544
+set m6_centres {VDD {3.0 4.5} VSS {7.5 9.0}}
+set m7_centres {VDD {0.0 1.0 2.0 3.0 4.0 5.0} VSS {6.0 7.0 8.0 9.0 10.0 11.0}}
+foreach {layer centres origin} [list M6 $m6_centres $core_bottom M7 $m7_centres $core_left] {
+  foreach {net offsets} $centres {
+    foreach centre $offsets {
+      add_pdn_stripe -grid core -layer $layer -nets $net -width $strap_width -pitch $mesh_pitch \
+        -offset [expr {fmod($centre - $origin + $mesh_pitch, $mesh_pitch)}] -extend_to_boundary
+    }
+  }
+}
 
 # The default M6-M7 via arrays put cuts 34 nm apart, and V6 needs 45 nm.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}

@@ -1,4 +1,4 @@
-# Layout picture of the placed design, from its DEF:
+# Layout picture of a placed or routed design, from its DEF:
 #   PLATFORM_DIR=... DEF=... IMAGE=... QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef
@@ -7,6 +7,14 @@ foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5
 }
 read_def $::env(DEF)
 set block [ord::get_db_block]
+
+# Fill, decap and tap cells belong to no unit and would cover the routed
+# design, so this scratch copy drops them.
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 
 # The netlist is flat, and highlights need the interactive GUI. So each unit
 # gets a module of its own here, and the module view colours it.
@@ -35,4 +43,5 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
   }
 }
 lappend options -display_option [list "Misc/Module view" true]
+
 save_image -width 560 {*}$options $::env(IMAGE)
