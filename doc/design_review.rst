@@ -91,7 +91,8 @@ reader (R3 rows).
      - medium
      - Macro clock pins hang on the register tree after clock tree synthesis, and the
        placed estimate is 86,000 to 90,000 cells.
-     - the first routed run (hold buffers counted, port skew window)
+     - the routed runs: 5,512 hold buffers and 92,683 placed cells, port skew 19.1 ps
+       of the 37 ps window (run ``signoff-2``)
    * - DR-12
      - The latency reserve held only at ``LANES = 4``.
      - medium
@@ -115,7 +116,8 @@ reader (R3 rows).
      - medium
      - The analysis feeds each net only at the strap ends on the outline, and the strap
        widths come from it.
-     - the static IR run (sources listed in the sign-off configuration)
+     - the static IR run (sources listed in the sign-off configuration): 2.97% on VDD,
+       2.76% on VSS (run ``signoff-2``)
    * - R2-3
      - A frame of two OFDM symbols: the group index never restarted at the second
        symbol, so its tones all used group 255. The model shared the rule and agreed.
@@ -210,8 +212,10 @@ reader (R3 rows).
      - Fed only at the outline, the strap mesh needs about 0.9 um straps at 50 mW and
        1.9 um at 100 mW, which the plan did not derive.
      - low
-     - Strap widths to come from the IR analysis fed at the strap ends.
-     - the static IR run
+     - Straps are at the widest width of the M6 and M7 table (0.544 um), and the IR
+       analysis fed at the strap ends set their number instead: two a net on M6 and six
+       on M7 in each 12 um.
+     - the static IR run (``ir-1`` at 3.21%, ``signoff-2`` at 2.97%)
    * - R3-15
      - A SPLIT set and a SPLIT clear at one edge had no stated outcome.
      - low

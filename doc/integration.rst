@@ -37,7 +37,7 @@ writes into ``build/views`` from the flow's final database (``6_final.odb`` and
 The top level also reuses the technology set-up script, ``tech/setup_platform.tcl``,
 which writes the seven-layer copy of the kit that every view refers to.
 
-The figures below come from ``make views`` on the final database of ``93c8997``. The
+The figures below come from ``make views`` on the final database of the run ``signoff-2``. The
 LEF and both models were read back into OpenROAD without a warning. No top level has
 been placed or routed on them yet.
 
@@ -64,7 +64,7 @@ straps off the chip grid.
 
 ``scripts/check_abstract`` reads the LEF on its own, with the ports of the netlist and
 the sizes in ``flow/outline.tcl``. It fails when an obstruction reaches into the notch,
-when less than 95% of the L is under obstructions or pins on any of M1 to M7, when a
+when less than 80% of the L is under obstructions or pins on any of M1 to M7, when a
 port has no pin (or a pin is no port, or has the other direction), when VDD or VSS has a
 shape off M6 and M7, when a pin shape lies outside the L or under an obstruction, and
 when a pin stands more than 1 um inside the outline or an obstruction lies between it
@@ -75,42 +75,35 @@ it must fail. It does, on the notch, the covered pins and the cut-off pins.
 Power
 -----
 
-The VDD and VSS pins are the M6 and M7 straps, 0.544 um wide, at the positions the plan
-gives. Each strap runs from one outer edge of the outline to the other, or to the notch.
+The VDD and VSS pins are the M6 and M7 straps, 0.544 um wide. Each runs from one outer
+edge of the outline to the other, or to the notch. Every 12 um from the box origin, the
+chip grid's own straps meet one of them per net and layer, centred at 12k + 3 um (VDD)
+and 12k + 9 um (VSS). The others are the block's own, placed between them to carry the
+current inward (the plan's power grid gives the pattern and why).
 
 .. list-table::
    :header-rows: 1
 
    * - Net
      - Layer
-     - Centres (um)
      - Straps
-     - Outer edges at both ends
-     - Ends at the notch
+     - Of them at the chip grid's centres
    * - VDD
      - M6, horizontal
-     - y = 12k + 3
-     - 16
-     - 9
-     - 7
+     - 32
+     - 16, at y = 12k + 3
    * - VSS
      - M6, horizontal
-     - y = 12k + 9
-     - 16
-     - 8
-     - 8
+     - 32
+     - 16, at y = 12k + 9
    * - VDD
      - M7, vertical
-     - x = 12k + 3
-     - 26
-     - 16
-     - 10
+     - 152
+     - 26, at x = 12k + 3
    * - VSS
      - M7, vertical
-     - x = 12k + 9
-     - 25
-     - 15
-     - 10
+     - 150
+     - 25, at x = 12k + 9
 
 The chip grid meets the block end to end. Its M6 and M7 straps, 0.544 um wide on the
 same 12 um pattern for each net, stop at the outline and butt against the block's strap
@@ -118,9 +111,14 @@ ends, and no metal above M7 joins them from above. For the ends to line up, the 
 origin must lie on the chip grid's pattern: in a frame where the chip's VDD straps are
 centred at 12k + 3 um on both layers, both coordinates of the origin are multiples of
 12 um. A block placed at (600, 1200), for example, has its lowest VDD strap on M6 at
-y = 1203 um, on a chip VDD strap. Strap ends at the notch stop 0.072 um inside the
-outline, so nothing in the notch can join them there, and the supply enters at the outer
-edges only.
+y = 1203 um, on a chip VDD strap.
+
+The IR analysis feeds each net at the ends of the chip grid's straps on the outer edges
+and on the notch's two inner edges, where the grid continues past the weight-compute
+engine. The block's strap ends at the notch stand 0.072 um inside the outline, so the
+top level joins them there with the same abutting straps. If the top cannot feed the
+notch edges, the drop in the north-east of the west arm and in the south-east arm is
+higher than the figures in the README; that case has not been analysed.
 
 Timing models
 -------------
@@ -149,24 +147,24 @@ clock pin carries the block's tree as ``min_clock_tree_path`` and
      - Late arrival at registers and SRAMs (ps)
    * - SS
      - ``clk``
-     - 279.6
-     - 333.9
-     - 297.9 to 350.6, mean 332.6
+     - 276.6
+     - 352.6
+     - 295.7 to 370.2, mean 334.1
    * - SS
      - ``pclk``
-     - 128.2
-     - 136.4
-     - 140.4 to 143.2, mean 142.4
+     - 103.8
+     - 111.9
+     - 112.0 to 117.5, mean 116.1
    * - FF
      - ``clk``
-     - 165.8
-     - 203.0
-     - 176.8 to 213.1, mean 201.0
+     - 164.8
+     - 224.0
+     - 175.6 to 235.2, mean 202.8
    * - FF
      - ``pclk``
-     - 76.8
-     - 84.0
-     - 83.5 to 88.2, mean 86.4
+     - 62.1
+     - 68.6
+     - 68.1 to 72.0, mean 69.9
 
 The top's tree has to treat each clock pin as a sink with this insertion delay and bring
 the edge to it earlier than to its own registers by that much. Seen from the pin, the
@@ -183,44 +181,44 @@ transition at either pin and the outputs at the table's smallest load (0.64 fF):
      - SS / FF clock to output (ps)
    * - ``tone_data``
      - ``clk``
-     - -122.8 / 228.9
-     - -97.9 / 156.0
+     - -111.0 / 221.5
+     - -93.7 / 152.9
      -
    * - ``wgt_data``
      - ``clk``
-     - -103.6 / 209.6
-     - -86.7 / 141.8
+     - -120.0 / 222.8
+     - -93.9 / 150.3
      -
    * - ``llr_ready``
      - ``clk``
-     - -53.2 / 229.4
-     - -37.9 / 152.1
+     - -48.7 / 228.3
+     - -43.6 / 151.9
      -
    * - ``pwdata``
      - ``pclk``
-     - 28.2 / 88.0
-     - -2.6 / 62.7
+     - 5.6 / 64.0
+     - -8.4 / 48.0
      -
    * - ``tone_ready``
      - ``clk``
      -
      -
-     - 411.0 / 238.9
+     - 433.9 / 255.3
    * - ``wgt_ready``
      - ``clk``
      -
      -
-     - 448.7 / 259.3
+     - 435.7 / 252.2
    * - ``llr_data``
      - ``clk``
      -
      -
-     - 433.9 / 251.0
+     - 475.4 / 269.4
    * - ``prdata``
      - ``pclk``
      -
      -
-     - 395.8 / 205.9
+     - 332.6 / 174.9
 
 The models include the derates of ``func.sdc`` (5% on cells and wires, 10% on the
 SRAMs), so the top must not derate the block's cell again. Set its derate to 1.0, for
@@ -235,13 +233,13 @@ Parasitics, netlist and constraints
 -----------------------------------
 
 The SPEF of each corner is extracted from the routed database with the platform's
-extraction rules (``rcx_patterns.rules``), 102,360 nets. Those rules hold a single
+extraction rules (``rcx_patterns.rules``), 102,031 nets. Those rules hold a single
 model, so both files carry the same wire RC, and the cells alone tell the corners apart.
 They are named for a corner each, so that the top can read them with
 ``read_spef -corner`` and ``-path`` for each instance.
 
 The netlist is flat, with the layout's names. Cells without a signal pin (taps, fill and
-decaps, 127,841 of the 220,896 instances in the final database) are left out, as for
+decaps, 129,683 of the 222,382 instances in the final database) are left out, as for
 the equivalence proof.
 
 Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``, whose

@@ -519,13 +519,17 @@ width and 45% of the height) left for the weight-compute engine. Utilization is
 standard cells, taps and macros over the L-shaped core, 56% at the start. The outline
 is fixed at RTL freeze from the synthesized area. The plan's estimate (about
 11,300 um2 of cells and 14,650 um2 of macros) gave a box of about 300 x 188 um with a
-notch of 120 x 85 um. The current outline comes from the synthesized netlist: 11,239 um2
+notch of 120 x 85 um. RTL freeze is at commit ``35cba24``, whose synthesized netlist has
+77,824 cells (16 of them SRAMs) and 25,743 um2 of Liberty area, 11,092 um2 of standard
+cells and 14,651 um2 of SRAMs. The outline comes from that netlist: 11,239 um2
 of cells (LEF sizes), 14,651 um2 of macros and about 205 um2 of taps, so 26,096 um2 in
 all, need a core L of 46,600 um2 at 56%. With the core 1.08 um inside the die, a box of
 1.6:1 and the notch at 40% x 45%, that is a box of 304.992 x 190.620 um (5,648 sites by
 706 rows). The notch is 120.960 x 86.670 um (39.7% x 45.5%), because its inner edges
-are kept at least 1 um from the M6 and M7 straps, so the grid does not lose a strap at
-the notch. ``flow/outline.tcl`` holds these figures.
+are kept at least 1 um from the centres of the chip grid's M6 and M7 straps, so the
+grid does not lose one of them at the notch. ``flow/outline.tcl`` holds these figures.
+On the placed design of the frozen netlist the floorplan check reads 56.4% of the L core
+at the start and 61.5% after routing (run ``signoff-2``).
 
 .. list-table::
    :header-rows: 1
@@ -573,16 +577,48 @@ Power grid
 ----------
 
 M1 and M2 follow the rails, and M5 straps join the rails to M6. M6 (horizontal) and M7
-(vertical) straps run at a 12 um pitch for each net, aligned to the bounding-box
-origin, with VDD centred at 12k + 3 um and VSS at 12k + 9 um. They reach the outline's
-edges, stop at the notch, and are the block's power pins. Nothing is drawn above M7.
+(vertical) straps, 0.544 um wide, run from edge to edge of the outline, stop at the
+notch, and are the block's power pins. Nothing is drawn above M7.
 
-The chip grid meets the block only at the ends of these straps, so current enters only
-where a strap meets the outline. The IR analysis feeds each net only at those strap ends
-(its sources are points at the outline, never the whole strap), and the strap widths
-come from that analysis. The limit is 3% of the supply on each rail at full-load
-activity from the testbench's workload, with 2.5 mW for each ``fakeram_256x64`` and
-5 mW for each ``fakeram7_64x256``.
+The chip grid meets the block only at the ends of its straps, one strap a net every
+12 um from the bounding-box origin, with VDD centred at 12k + 3 um and VSS at 12k + 9 um
+on both layers. Current therefore enters only where those straps meet the outline. The
+IR analysis feeds each net only at those strap ends (its sources are points at the
+outline, never a whole strap, generated from ``flow/outline.tcl`` into
+``signoff/aragats_sdm.power.toml``). The limit is 3% of the supply on each rail at
+full-load activity from the testbench's workload, with 2.5 mW for each
+``fakeram_256x64`` and 5 mW for each ``fakeram7_64x256``. The kit's SRAM views carry
+placeholder power of their own (3.8 mW a macro in the workload), so sign-off reads
+copies of them without power tables and the SRAMs count exactly these figures.
+
+The strap widths are at the widest that the M6 and M7 width table allows, 0.544 um, so
+the analysis sets the number of straps instead. The block draws about 87 mW, and since
+it is fed only at its edges, the drop grows with the square of the distance from them.
+The deepest point is in the middle of the west arm, about 90 um from every fed edge.
+With only the chip grid's straps the drop was 11.2% of VDD (run ``signoff-1``, with the
+SRAMs' placeholder power on top, about 6.5% without it). Each 12 um step therefore
+carries straps of the block's own between the chip grid's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - VDD centres (um)
+     - VSS centres (um)
+     - Share of the layer
+   * - M6
+     - 12k + 3, 12k + 4.5
+     - 12k + 7.5, 12k + 9
+     - 18%
+   * - M7
+     - 12k + 0, 1, 2, 3, 4, 5
+     - 12k + 6, 7, 8, 9, 10, 11
+     - 54%
+
+M7 takes most of the metal because its signal demand is low, while M6 carries the
+lanes' buses. With two straps a net on M6 and four on M7 the drop was 3.21% (run
+``ir-1``); the sheet model of the L that picked the final pattern expected about 0.8 of
+that with six on M7. Straps that would reach over the notch's edge end at the notch.
 
 The technology set-up script writes a copy of the installed platform without M8, M9,
 V7 and V8 into the build folder, and every step uses that copy.

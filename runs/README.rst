@@ -4,6 +4,8 @@ Runs
 One row for each run that decided something, failed ones too. Slack is in ps at the
 slow corner (setup) and the fast corner (hold), as the flow's own report gives it,
 unless the row says otherwise. The record of each run is beside this file.
+``signoff.csv`` holds the main figures of the last whole sign-off run (``signoff-2``),
+as the sign-off command writes them with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +76,36 @@ unless the row says otherwise. The record of each run is beside this file.
      - see record
      - 14,542 (cells)
      - ``route-2.rst``
+   * - signoff-1
+     - ``93c8997``
+     - GDS, whole sign-off (FAIL)
+     - +23.3 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 26
+     - 0
+     - 93,039
+     - 13,816 (cells)
+     - ``signoff-1.rst``
+   * - ir-1
+     - ``b840066``, denser grid
+     - GDS, sign-off power and IR (FAIL, 3.21%)
+     - +20.5 (global route)
+     - 0
+     - +3.8 (global route)
+     - 52
+     - 0
+     - see record
+     - see record
+     - ``ir-1.rst``
+   * - signoff-2
+     - ``e2da5bd``
+     - GDS, whole sign-off (PASS)
+     - +19.2 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 7 (none short of tracks)
+     - 0
+     - 92,683
+     - 13,787 (cells)
+     - ``signoff-2.rst``

@@ -11,40 +11,63 @@ north-east corner to the weight-compute engine.
 
 ![Routed layout](doc/layout_routed.png)
 
-The block is **not signed off**. Open items are listed with their figures in
-`signoff/pending`, and the table below gives each target against the latest
-measurement and the run that made it.
+The block is signed off: the whole sign-off run `signoff-2` on the layout of commit
+`e2da5bd` ended in **SIGNOFF PASS** (28 checks passed, six not applicable), and the
+project's own checks pass on the same database. `signoff/pending` is empty. Two
+points of that verdict rest on our modelling, and are stated here so that the chip
+team can weigh them. The SRAMs have typical timing views only, so paths through them
+and their power are estimates. The kit's SRAM views also carry placeholder power
+(3.8 mW a macro in the workload), which the sign-off command would add to the
+specification's SRAM power for the IR analysis; sign-off therefore reads copies of those
+views without power tables (`scripts/sram_power_view`), so that each SRAM counts the
+specification's 2.5 or 5 mW. With the placeholder power on top, the same layout has
+not been analysed.
+
+**RTL freeze** is at commit `35cba24`. Its synthesized netlist has 77,824 cells (16 of
+them SRAMs) and 25,743 um2 of cell area by Liberty (11,092 um2 of standard cells and
+14,651 um2 of SRAMs). The outline that 56% utilization gives is a 304.992 x 190.620 um
+bounding box with a 120.960 x 86.670 um notch at the north-east corner, derived in
+`doc/plan.rst` (Floorplan). Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
-Runs are named as in `runs/README.rst`. `ci-1` is the CI run of commit `5a890b9` on a
-clean checkout (synthesis to detailed routing at 4 threads, 25 minutes in all);
-`route-2` is the same flow with its final stage and the timing, layout and clock
-groups of the sign-off command.
+Runs are named as in `runs/README.rst`. `signoff-2` is the whole sign-off run of commit
+`e2da5bd` (layout from synthesis to GDS at 4 threads, then every check of the sign-off
+command in both modes). `ir-1` and `signoff-1` are the runs before it that decided the
+power grid and the last RTL change.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 740.7 ps | slack at least 0 | +0.8 ps at global route; +15 ps in sign-off timing | ci-1, route-2 |
-| Hold at FF and SS | slack at least 0 | met in `func` at every corner; in `shift`, -18 ps hold and -60 ps removal on `rst_n` | route-2 (pending) |
-| Cells | about 84,000 placed | 77,808 synthesized, 90,554 after routing (no fill, tap or decap) | ci-1 |
-| Macros | 12 of 256x64, 4 of 64x256 | 12 and 4, R0 and MY only | ci-1 |
-| Throughput | at most 2 cycles a tone | 2.000 | testbench `workload` |
-| Latency | at most 16 cycles | 13 at `LANES = 4`, 15 at `LANES = 2` | `workload`, `make lanes2` |
-| SLVT share | at most 25% | 15.2% | ci-1 |
-| Start utilization | 56% | 56.0% | ci-1 (floorplan check) |
-| Router DRC | none | 0 | ci-1 |
-| Routing layers | M1 to M7 only | nothing above M7 in the routed database | route-2 (sign-off routing) |
-| Port registers | about 30 um from their pins | all within 30 um | ci-1 |
-| Hold buffers | 4,000 to 10,000 planned | 5,182 (2,895 after the tree, 2,287 at global route) | ci-1 |
-| Equivalence | proved | synthesized and routed netlists proved | ci-1 |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, one control survivor | ci-1 |
-| Static IR drop | at most 3% a rail | not yet analysed | none |
-| DRC and LVS of the GDS | clean | not yet run | none |
+| Setup at SS, 740.7 ps | slack at least 0 | +19.2 ps in `func`, TNS 0; +4,924 ps in `shift` | signoff-2 |
+| Hold at FF and SS | slack at least 0 | `func` +4.5 ps at FF, +21.1 ps at SS; `shift` the same | signoff-2 |
+| Cells | about 84,000 placed | 77,808 synthesized besides SRAMs, 92,683 placed after routing (no fill, tap or decap) | signoff-2 |
+| Macros | 12 of 256x64, 4 of 64x256 | 12 and 4, R0 and MY only | signoff-2 |
+| Throughput | at most 2 cycles a tone | 2.000 | signoff-2 (bench `workload`) |
+| Latency | at most 16 cycles | 13 at `LANES = 4`, 15 at `LANES = 2` | signoff-2, `make lanes2` |
+| SLVT share | at most 25% | 16.0% | signoff-2 (final layout check) |
+| Start utilization | 56% | 56.4% of the L core; 61.5% after routing | signoff-2 (floorplan check) |
+| Static IR drop | at most 3% a rail | VDD 2.97% (20.8 mV), VSS 2.76% (19.3 mV), at 85.7 mW | signoff-2 |
+| Router DRC | none | 0 | signoff-2 |
+| Global route overflow | none | 7 gcell edges over the layers' reserve by one track, none short of tracks | signoff-2 |
+| DRC and LVS of the GDS | clean | DRC 0 on 124 of 620 windows, LVS pass | signoff-2 |
+| Routing layers | M1 to M7 only | 0 shapes above M7 in the final DEF and GDS | signoff-2 (layer check) |
+| Port registers | within 37 ps of the mean clock arrival | 19.1 ps at most | signoff-2 |
+| Clock skew | | 46.4 ps (`clk`), slew 30.7 ps | signoff-2 |
+| Hold buffers | 4,000 to 10,000 planned | 5,512 (3,047 after the tree, 2,465 at global route) | signoff-2 |
+| Equivalence | proved | synthesized and final netlists proved equal to the RTL | signoff-2 |
+| Coverage | 90% of lines and branches | 99.29% of lines, 98.66% of branches | signoff-2 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | signoff-2 |
+| Scan shift | every chain | 32 chains, 14,182 cells, no mismatch | signoff-2 (`make check-scan`) |
+| Reset, four-state | no unknown control output | none, on the RTL and the netlist | `make check-reset-x` |
 
-Not run yet: the full sign-off (gate simulation, coverage, structure, crossings,
-power, IR drop, DRC, LVS), the scan shift simulation, the hand-off views and the
-abstract. The placed design, before the clock tree, times at -118.6 ps (ci-1), which
-the repair after the tree closes; see `runs/ci-1.rst`.
+Open: the global route ends with a few edges over the reserve that each layer keeps
+back (none short of tracks, and detailed routing is clean). The DRC deck runs on the
+windows that the sign-off command draws, 124 of 620 in `signoff-2`. The `rtl` check
+proves 11,525 of 14,216 registers and rests the lanes' metric and search registers on
+random runs; our own equivalence proofs cover them in full. The IR drop is 0.9% of
+the supply under its limit, with the notch's edges fed as the integration notes
+describe.
 
 ## Building and testing
 
@@ -52,10 +75,15 @@ The test command, which CI runs on a clean checkout, is:
 
     bash .ci/run
 
-It runs the model's tests, the sign-off command on the lock, the design files and the
-testbench, the layout at full size through detailed routing with the gate script of
-the routed layout (`make check-route`), the floorplan check, the equivalence proofs of
-the synthesized and routed netlists, and the early sign-off run on the placed design.
+It runs the model's tests and the sign-off command on the lock, the design files, the
+testbench, coverage and mutants, beside the layout at full size through detailed routing
+and the final stage with its GDS. On the layout it then runs, side by side, the gate
+script of the routed layout (`make check-route`: unplaced cells, illegal macros,
+unconnected supplies, unrouted nets, router violations and negative slack that
+`signoff/pending` does not list), the layer check of the final DEF and GDS, the
+floorplan, Vt and port-register checks of the final layout, the scan shift simulation,
+the equivalence proofs of the synthesized and final netlists, and the early sign-off run
+on the placed design.
 
 Other targets of the `Makefile`:
 
@@ -64,12 +92,13 @@ Other targets of the `Makefile`:
 | `make platform` | seven-layer copy of the ASAP7 platform in `build/platform` and its check |
 | `make synth` | synthesis at the slow corner into `build/synth` |
 | `make floorplan place cts route final` | the layout flow, one database for each stage |
+| `make views` | hand-off views in `build/views`: GDS, LEF abstract of the L, Liberty and SPEF at SS and FF, netlist, SDC (`doc/integration.rst`) |
 | `make sim` | every testbench run in the simulator |
 | `make lanes2` | synthesis and the workload at `LANES = 2`, with its latency |
-| `make equiv`, `make equiv-layout` | equivalence of the synthesized and routed netlists with the RTL |
+| `make equiv`, `make equiv-layout` | equivalence of the synthesized and final netlists with the RTL |
 | `make early` | early sign-off of constraints and taps on the placed design |
 | `make check-*` | the project's own checks (`doc/checks.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, then the full sign-off |
+| `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off |
 
 A stage is rebuilt when the content of its inputs changes, not their dates. `build/`
 may be a link to a larger disk.
@@ -85,7 +114,7 @@ may be a link to a larger disk.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, own checks |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes, design review, own checks |
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbench (`tb/README.rst`) and the SRAM models |
