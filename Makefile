@@ -343,7 +343,8 @@ check: model-test sram-power
 
 ci: check route final check-route check-layers check-final check-scan equiv equiv-layout early
 
-signoff: final sram-power
+# The whole sign-off, after the project's own checks of what it does not measure
+signoff: final sram-power check-route check-layers check-final check-scan check-reset-x equiv equiv-layout views
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:

@@ -98,7 +98,7 @@ Other targets of the `Makefile`:
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized and final netlists with the RTL |
 | `make early` | early sign-off of constraints and taps on the placed design |
 | `make check-*` | the project's own checks (`doc/checks.rst`) |
-| `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off |
+| `make signoff` | every stage from a clean checkout to GDS, the project's own checks and the views, then the whole sign-off |
 
 A stage is rebuilt when the content of its inputs changes, not their dates. `build/`
 may be a link to a larger disk.
