@@ -109,3 +109,25 @@ as the sign-off command writes them with ``--record``.
      - 92,683
      - 13,787 (cells)
      - ``signoff-2.rst``
+   * - route-3
+     - ``a1acb23``, keep-out at prior pin edges
+     - detailed routing (dropped)
+     - +5.8 (global route)
+     - 0
+     - +7.5 (global route)
+     - 11 (none short of tracks)
+     - 0
+     - see record
+     - see record
+     - ``route-3.rst``
+   * - ci-2
+     - ``671a778``
+     - CI, final layout and own checks
+     - +6.5 (final report)
+     - 0
+     - see record
+     - 7 (none short of tracks)
+     - 0
+     - as ``signoff-2``
+     - as ``signoff-2``
+     - ``ci-2.rst``
