@@ -61,8 +61,10 @@ power grid and the last RTL change.
 | Scan shift | every chain | 32 chains, 14,182 cells, no mismatch | signoff-2 (`make check-scan`) |
 | Reset, four-state | no unknown control output | none, on the RTL and the netlist | `make check-reset-x` |
 
-Open: the global route ends with a few edges over the reserve that each layer keeps
-back (none short of tracks, and detailed routing is clean). The DRC deck runs on the
+Open: the global route ends with 7 gcell edges over the reserve that each layer keeps
+back, one track each (none short of tracks, and detailed routing is clean); a keep-out
+beside the prior macros' pin edges moved them rather than removing them (run
+`route-3`). The DRC deck runs on the
 windows that the sign-off command draws, 124 of 620 in `signoff-2`. The `rtl` check
 proves 11,525 of 14,216 registers and rests the lanes' metric and search registers on
 random runs; our own equivalence proofs cover them in full. The IR drop is 0.9% of
@@ -75,7 +77,8 @@ The test command, which CI runs on a clean checkout, is:
 
     bash .ci/run
 
-It runs the model's tests and the sign-off command on the lock, the design files, the
+It takes about 8 minutes on this machine (run `ci-2`). It runs the model's tests and
+the sign-off command on the lock, the design files, the
 testbench, coverage and mutants, beside the layout at full size through detailed routing
 and the final stage with its GDS. On the layout it then runs, side by side, the gate
 script of the routed layout (`make check-route`: unplaced cells, illegal macros,
