@@ -168,9 +168,9 @@ from the log or reported with another length or clock, on fewer bits compared th
 chain's length implies, on a ``SCAN`` line that it cannot parse, and on a run without
 its end line.
 
-The last run was on the netlist of ``6_final.odb`` (93,055 instances without fill and
-tap cells). ``make check-scan`` took 6 s, of which the simulation took 4 s. The run on
-``5_route.odb`` gave the same figures.
+The figures below are from the final database of run ``signoff-2``. CI gave the same
+on its clean checkout (run ``ci-2``, 9 s for the whole target), and so did the earlier
+layout of ``93c8997`` on its routed and final databases.
 
 .. list-table::
    :header-rows: 1
