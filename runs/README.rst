@@ -131,3 +131,14 @@ as the sign-off command writes them with ``--record``.
      - as ``signoff-2``
      - as ``signoff-2``
      - ``ci-2.rst``
+   * - release-1
+     - ``e02a563``
+     - whole sign-off, release bars (PASS)
+     - +19.2 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - as ``signoff-2``
+     - 0
+     - 92,683
+     - 13,787 (cells)
+     - ``release-1.rst``

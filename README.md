@@ -12,8 +12,9 @@ north-east corner to the weight-compute engine.
 ![Routed layout](doc/layout_routed.png)
 
 The block is signed off: the whole sign-off run `signoff-2` on the layout of commit
-`e2da5bd` ended in **SIGNOFF PASS** (28 checks passed, six not applicable), and the
-project's own checks pass on the same database. `signoff/pending` is empty. Two
+`e2da5bd` ended in **SIGNOFF PASS** (28 checks passed, six not applicable), the same
+database passed again under the release bars (run `release-1`), and the project's own
+checks pass on it. `signoff/pending` is empty. Two
 points of that verdict rest on our modelling, and are stated here so that the chip
 team can weigh them. The SRAMs have typical timing views only, so paths through them
 and their power are estimates. The kit's SRAM views also carry placeholder power
