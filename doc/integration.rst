@@ -242,6 +242,6 @@ The netlist is flat, with the layout's names. Cells without a signal pin (taps, 
 decaps, 129,683 of the 222,382 instances in the final database) are left out, as for
 the equivalence proof.
 
-Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``, whose
+Both SDC files source the sign-off command's procedures in ``/opt/signoff/sdc.tcl``, whose
 ``at_mean_arrival`` counts each port budget from the mean clock arrival at the block's
 registers, so the top needs it at the same path.
