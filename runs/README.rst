@@ -111,7 +111,7 @@ as the sign-off command writes them with ``--record``.
      - ``signoff-2.rst``
    * - route-3
      - ``a1acb23``, keep-out at prior pin edges
-     - detailed routing (dropped)
+     - detailed routing, and global routing (both dropped)
      - +5.8 (global route)
      - 0
      - +7.5 (global route)

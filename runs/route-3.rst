@@ -36,3 +36,11 @@ The overflow moved and grew rather than going away, so it is spread over the sou
 arm and not held by the pin edges alone. The change was dropped, and the layout of
 ``signoff-2`` stands. With the IR drop 0.9% of the supply under its limit, a new
 placement would also need a new IR run before it could replace that layout.
+
+A second trial in the same scratch checkout let the regions of lanes 2 and 3 grow to
+the whole height of their halves of the south-east arm (46% density against 52%),
+with the pin-edge keep-out taken out again. Global routing then overflowed on 72 edges
+over the reserve, the tightest at the notch's inner corner (183.5, 95.8 um, 124%), and
+the repair step after it stopped with no buffer left to use, so that trial was
+dropped as well. Spreading the lanes moves their buses toward the notch's corner, which
+the plan's known risks name as the worst place for them.
