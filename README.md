@@ -64,8 +64,8 @@ power grid and the last RTL change.
 
 Open: the global route ends with 7 gcell edges over the reserve that each layer keeps
 back, one track each (none short of tracks, and detailed routing is clean); a keep-out
-beside the prior macros' pin edges moved them rather than removing them (run
-`route-3`). The DRC deck runs on the
+beside the prior macros' pin edges moved them rather than removing them, and spreading
+lanes 2 and 3 over their halves of the arm made it worse (run `route-3`). The DRC deck runs on the
 windows that the sign-off command draws, 124 of 620 in `signoff-2`. The `rtl` check
 proves 11,525 of 14,216 registers and rests the lanes' metric and search registers on
 random runs; our own equivalence proofs cover them in full. The IR drop is 0.9% of
