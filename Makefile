@@ -25,7 +25,7 @@ RTL_FILES := $(filter %.sv %.v,$(shell cat rtl/files.f))
 
 .PHONY: all platform synth floorplan place cts route final vectors model-test sim lanes2 \
 	equiv equiv-layout equiv-mutant early check ci signoff clean check-route check-floorplan check-ports \
-	check-vt check-final check-layers sram-power check-reset-x check-damage check-scan check-scan-damage views
+	check-vt check-final check-layers sram-power ir-outer pictures check-reset-x check-damage check-scan check-scan-damage views
 
 all: place
 
@@ -159,6 +159,13 @@ views: final
 	scripts/check_abstract --lef $(VIEWS_WORK)/bounding_box.lef --netlist $(VIEWS_DIR)/$(TOP).v \
 	  --outline flow/outline.tcl --expect-fail
 	ls -l $(VIEWS_DIR)
+
+# Pictures of the final layout for the documents
+PICTURES_DIR := $(BUILD)/pictures
+
+pictures: final
+	rm -rf $(PICTURES_DIR) && mkdir -p $(PICTURES_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) OUT_DIR=$(PICTURES_DIR) scripts/layout_pictures
 
 # Model and vectors
 vectors:
@@ -337,6 +344,17 @@ EARLY_DESIGN ?= $(RESULTS)/3_place.odb.def
 
 early: $(if $(filter %.def,$(EARLY_DESIGN)),place,synth) sram-power
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN)
+
+# Static IR drop with the strap ends on the notch's two inner edges left
+# unfed, for a top level that feeds the outer edges of the L only
+IR_OUTER_DIR := $(BUILD)/ir_outer
+
+ir-outer: final sram-power
+	rm -rf $(IR_OUTER_DIR) && mkdir -p $(IR_OUTER_DIR)
+	scripts/power_sources --feed outer flow/outline.tcl $(IR_OUTER_DIR)/$(TOP).power.toml
+	sed 's|signoff/$(TOP).power.toml|$(IR_OUTER_DIR)/$(TOP).power.toml|' $(SIGNOFF_CONFIG) > $(IR_OUTER_DIR)/$(TOP).toml
+	grep -q '$(IR_OUTER_DIR)/$(TOP).power.toml' $(IR_OUTER_DIR)/$(TOP).toml
+	signoff run $(IR_OUTER_DIR)/$(TOP).toml --only ir --out $(IR_OUTER_DIR)/signoff
 
 check: model-test sram-power
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/check
