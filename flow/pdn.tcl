@@ -19,9 +19,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_connect -grid core -layers {M1 M2}
 
 # M5 straps that carry the rails up to M6
+# The macros' halo keeps the rails' vias 1.08 um from them, so a row in a
+# weight store pin channel reaches only the M5 straps in the channel's middle.
+# At this offset the middle and east channels hold two pairs each, where the
+# offset of 0.3 um left one VSS pair in the middle channel and its rows 5 um
+# of rail, the deepest drop of the block.
 set m5_width 0.12
 set m5_pitch 5.4
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.05
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
@@ -31,13 +36,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 # from the edges alone, that mesh dropped 11% of VDD at the weight store, so
 # each net gets more straps of its own inside each 12 um step: two on M6,
 # which the lanes' buses crowd, and six on M7, which has the spare tracks.
-# All run edge to edge like the chip grid's and are the block's supply pins. 0.544 um is the widest width of the
-# M6 and M7 table. pdngen counts the offset to a strap's centre from the
-# core's corner.
+# All run edge to edge like the chip grid's and are the block's supply pins.
+# 0.544 um is the widest width of the M6 and M7 table. pdngen counts the
+# offset to a strap's centre from the core's corner.
+#
+# A fed strap end carries 2 to 4 mA, alone until it meets a strap of its net
+# on the other layer, at 0.74 ohm/um. So the nets' straps interleave, which
+# puts an M7 strap of each net within 2 um of the west and east edges and a
+# VDD M6 strap 2.8 um from the north edge.
 set mesh_pitch 12.0
 set strap_width 0.544
-set m6_centres {VDD {3.0 4.5} VSS {7.5 9.0}}
-set m7_centres {VDD {0.0 1.0 2.0 3.0 4.0 5.0} VSS {6.0 7.0 8.0 9.0 10.0 11.0}}
+set m6_centres {VDD {3.0 7.5} VSS {4.5 9.0}}
+set m7_centres {VDD {0.0 1.0 3.0 4.0 5.0 8.0} VSS {2.0 6.0 7.0 9.0 10.0 11.0}}
 foreach {layer centres origin} [list M6 $m6_centres $core_bottom M7 $m7_centres $core_left] {
   foreach {net offsets} $centres {
     foreach centre $offsets {
@@ -45,6 +55,18 @@ foreach {layer centres origin} [list M6 $m6_centres $core_bottom M7 $m7_centres 
         -offset [expr {fmod($centre - $origin + $mesh_pitch, $mesh_pitch)}] -extend_to_boundary
     }
   }
+}
+
+# Edge straps
+# The pattern leaves the south edge's M7 feeds 2.7 um (VDD) and 4.2 um (VSS)
+# from an M6 strap of their net, and the north edge's VDD feeds 2.8 um. So
+# both nets get an M6 strap along the south edge, and VDD one 0.75 um under
+# the chip grid's last VSS strap at the north edge.
+set north_vss [expr {floor(($core_top - 9.0) / $mesh_pitch) * $mesh_pitch + 9.0}]
+set edge_centres [list VDD [expr {$core_bottom + $strap_width / 2}] VSS 2.25 VDD [expr {$north_vss - 0.75}]]
+foreach {net centre} $edge_centres {
+  add_pdn_stripe -grid core -layer M6 -nets $net -width $strap_width -pitch $mesh_pitch \
+    -offset [expr {$centre - $core_bottom}] -number_of_straps 1 -extend_to_boundary
 }
 
 # The default M6-M7 via arrays put cuts 34 nm apart, and V6 needs 45 nm.
