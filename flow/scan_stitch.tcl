@@ -79,6 +79,32 @@ proc curve_index {inst} {
   return $index
 }
 
+# Clock gate of a flip-flop, through buffers and inverters; empty where the
+# flip-flop hangs on the ungated tree
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net != "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == {}} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^ICGx} $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|INV)x} $master]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
 # Scan flip-flops by clock
 set flops(clk) {}
 set flops(pclk) {}
@@ -93,6 +119,7 @@ foreach inst [$block getInsts] {
   }
   lappend flops($clock) [list [curve_index $inst] $inst]
   set ::scan_clock([$inst getName]) $clock
+  set ::scan_gate([$inst getName]) [clock_gate $inst]
 }
 
 # A synchronizer's first stage samples a flip-flop of the other clock, seen
@@ -121,15 +148,54 @@ proc first_stage {inst} {
   return 0
 }
 
-# Chains in curve order: 0 to 30 share the clk domain, 31 takes pclk
-set clk_order [lmap item [lsort -integer -index 0 $flops(clk)] {lindex $item 1}]
+# Curve order, each clock gate's flip-flops in runs
+# A hop between flip-flops of two clock gates has no logic, and its clocks
+# part above both gates, so the derates on the two gated subtrees take most
+# of the hold slack that clock to QN leaves at the fast corner. Such hops
+# took three quarters of the hold buffers, and hops within one gate almost
+# none. So the curve is cut into windows of gate_window flip-flops, and in
+# each window a gate's flip-flops form one run at the place of their median.
+# Flip-flops on the ungated tree keep their own places. A run over a whole
+# gate would double the scan wire, since the gates' flip-flops interleave.
+set gate_window 512
+proc gate_order {items window} {
+  set items [lsort -integer -index 0 $items]
+  set position 0
+  set listed {}
+  foreach item $items {
+    set inst [lindex $item 1]
+    set gate $::scan_gate([$inst getName])
+    set group "[expr {$position / $window}] $gate"
+    if {$gate != {}} {
+      lappend positions($group) $position
+    }
+    lappend listed [list $position $inst $gate $group]
+    incr position
+  }
+  set keyed {}
+  foreach entry $listed {
+    lassign $entry position inst gate group
+    if {$gate == {}} {
+      lappend keyed [list $position {} $position $inst]
+    } else {
+      set run $positions($group)
+      lappend keyed [list [lindex $run [expr {[llength $run] / 2}]] $group $position $inst]
+    }
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -index 1 $keyed]
+  lmap item [lsort -integer -index 0 $keyed] {lindex $item 3}
+}
+
+# Chains in that order: 0 to 30 share the clk domain, 31 takes pclk
+set clk_order [gate_order $flops(clk) $gate_window]
 set count [llength $clk_order]
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set first [expr {$chain * $count / $clk_chains}]
   set last [expr {($chain + 1) * $count / $clk_chains - 1}]
   set members($chain) [lrange $clk_order $first $last]
 }
-set members($pclk_chain) [lmap item [lsort -integer -index 0 $flops(pclk)] {lindex $item 1}]
+set members($pclk_chain) [gate_order $flops(pclk) $gate_window]
 
 # No chain ends on a synchronizer's first stage
 set moved 0
@@ -213,6 +279,22 @@ for {set chain 0} {$chain <= $pclk_chain} {incr chain} {
   $buffer setPlacementStatus PLACED
 }
 close $table
+
+# Hops between clock gates and the chains' length, placement estimate
+set crossings 0
+set length 0
+for {set chain 0} {$chain <= $pclk_chain} {incr chain} {
+  foreach from [lrange $members($chain) 0 end-1] to [lrange $members($chain) 1 end] {
+    if {$::scan_gate([$from getName]) != $::scan_gate([$to getName])} {
+      incr crossings
+    }
+    lassign [$from getLocation] x0 y0
+    lassign [$to getLocation] x1 y1
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+}
+utl::info FLW 855 [format "Scan chains: %d hops between clock gates, %.1f mm from flip-flop to flip-flop." \
+  $crossings [expr {$length / 1e3 / [$block getDbUnitsPerMicron]}]]
 
 # scan_en tree. The functional constraints hold scan_en at 0, so repair
 # would leave the net alone. A leaf buffer drives every 32 scan flip-flops
