@@ -3,9 +3,10 @@
 # Threshold voltages
 # Repair on global routes resizes most of the design for slack and area. Left
 # free, it took SLVT from 20% to 25% of the cells, over the specification's
-# limit, to mend a few dozen endpoints. Here every cell keeps its threshold
-# voltage and no new cell is SLVT, so the share stays where the tree left it.
-set_opt_config -keep_sizing_vt 1
+# limit, to mend a few dozen endpoints. Here no new cell is SLVT, so the share
+# can only fall from where the tree left it. Sizing that keeps each cell's
+# threshold voltage (set_opt_config -keep_sizing_vt) stopped buffering with
+# no buffer to use (RSZ-0022) once the scan chains kept to their clock gates.
 set ::env(SKIP_VT_SWAP) 1
 set_dont_use [get_lib_cells $::env(SLVT_CELLS)]
 
