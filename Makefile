@@ -25,7 +25,7 @@ RTL_FILES := $(filter %.sv %.v,$(shell cat rtl/files.f))
 
 .PHONY: all platform synth floorplan place cts route final vectors model-test sim lanes2 \
 	equiv equiv-layout equiv-mutant early check ci signoff clean check-route check-floorplan check-ports \
-	check-vt check-final check-layers sram-power ir-outer pictures check-reset-x check-damage check-scan check-scan-damage views
+	check-vt check-final check-layers sram-power ir-outer pictures hold-report check-reset-x check-damage check-scan check-scan-damage views
 
 all: place
 
@@ -153,7 +153,16 @@ views: final
 	    VIEWS_RC_RULES="$$rules" VIEWS_SDC=$(VIEWS_WORK)/func_timing_model.sdc \
 	    VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef VIEWS_TIMING_MODEL=$(VIEWS_DIR)/$(TOP)_$$corner.lib); \
 	  grep -h 'FLW-092[135]\|^worst slack' $(VIEWS_WORK)/timing_$$corner.log; \
+	  $(call views_run,compare.tcl,compare_$$corner.log,VIEWS_CORNER=$$corner VIEWS_LIBERTY="$$libraries" \
+	    VIEWS_SDC=$(VIEWS_WORK)/func_timing_model.sdc VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef); \
+	  grep -h 'FLW-093[12]' $(VIEWS_WORK)/compare_$$corner.log; \
 	done
+	scripts/compare_views $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_DIR)/$(TOP)_$(corner).lib \
+	  $(VIEWS_WORK)/compare_$(corner).log) --output $(VIEWS_DIR)/model_vs_flat.rst
+	cp $(SCAN_CHAINS) $(VIEWS_DIR)/scan_chains.tsv
+	scripts/integration_tables --views $(VIEWS_DIR) --chains $(VIEWS_DIR)/scan_chains.tsv \
+	  --output $(VIEWS_DIR)/integration
+	cp $(VIEWS_DIR)/model_vs_flat.rst $(VIEWS_DIR)/integration/
 	scripts/check_abstract --lef $(VIEWS_DIR)/$(TOP).lef --netlist $(VIEWS_DIR)/$(TOP).v --outline flow/outline.tcl
 	scripts/check_abstract --lef $(VIEWS_DIR)/$(TOP).lef --damage $(VIEWS_WORK)/bounding_box.lef
 	scripts/check_abstract --lef $(VIEWS_WORK)/bounding_box.lef --netlist $(VIEWS_DIR)/$(TOP).v \
@@ -305,6 +314,20 @@ check-scan: | $(PLACE_STAMP)
 	$(call simulate_gates,$(SCAN_DIR)/netlist/netlist.v $(SCAN_DIR)/cells.v $(SIM_MODELS) $(SCAN_DIR)/scan_tb.sv,$(SCAN_TOP),1,,$(SCAN_DIR)/layout.log); \
 	  scripts/scan_shift judge $(SCAN_DIR)/layout.log --chains $(SCAN_CHAINS) --status $$? --run $(LAYOUT_STAGE)
 
+# Hold buffers of the final layout by the path each one fixes, at FF in
+# functional mode; the tree stage's DEF tells its buffers from those of
+# global route
+HOLD_DIR := $(CHECK_DIR)/hold
+
+hold-report: final
+	rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	libraries=$$($(ORFS) print-FAST_LIB_FILES | cut -d: -f2- | xargs); \
+	HOLD_CORNER=fast HOLD_LIBERTY="$$libraries" HOLD_DATABASE=$(RESULTS)/6_final.odb \
+	  HOLD_SPEF=$(RESULTS)/6_final.spef HOLD_SDC=constraints/func.sdc HOLD_PATHS=$(CURDIR)/$(HOLD_DIR)/paths.tsv \
+	  $(PNR_RUN) scripts/hold_buffers.tcl > $(HOLD_DIR)/paths.log 2>&1 || { tail -5 $(HOLD_DIR)/paths.log; exit 1; }
+	scripts/hold_buffers --paths $(HOLD_DIR)/paths.tsv --config $(SIGNOFF_CONFIG) \
+	  --tree-def $(RESULTS)/4_cts.odb.def --out $(HOLD_DIR)/classes.tsv
+
 # Each check once on a damaged copy of a real input, where it must fail
 DAMAGE_DIR := $(CHECK_DIR)/damage
 
@@ -329,7 +352,9 @@ check-scan-damage: check-scan
 	  scripts/scan_shift judge $(SCAN_DIR)/broken.log --chains $(SCAN_CHAINS) --status $$? --run broken --expect-fail 7
 
 # Sign-off
+# SIGNOFF_FLAGS passes options to the whole run, such as -j 8 --record.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_FLAGS ?=
 
 # SRAM views for sign-off, without the kit's placeholder power
 SRAM_POWER_DIR := $(BUILD)/sram_power
@@ -363,7 +388,7 @@ ci: check route final check-route check-layers check-final check-scan equiv equi
 
 # The whole sign-off, after the project's own checks of what it does not measure
 signoff: final sram-power check-route check-layers check-final check-scan check-reset-x equiv equiv-layout views
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/platform $(SYNTH_DIR) $(FLOW_WORK) $(SIM_DIR) $(LANES2_DIR) $(BUILD)/equiv $(CHECK_DIR) $(VIEWS_DIR)
