@@ -21,12 +21,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 # M5 straps that carry the rails up to M6
 # The macros' halo keeps the rails' vias 1.08 um from them, so a row in a
 # weight store pin channel reaches only the M5 straps in the channel's middle.
-# At this offset the middle and east channels hold two pairs each, where the
-# offset of 0.3 um left one VSS pair in the middle channel and its rows 5 um
-# of rail, the deepest drop of the block.
+# At this offset the middle and east channels hold two pairs each. At 0.3 um
+# a VSS strap of the middle channel reached 12 nm into the halo and got no
+# vias, which left its rows 5 um of rail and the block's deepest drop. At
+# 0.05 um a strap stood in the halo beside lane 2's pin edge, and global
+# route overflowed along that edge.
 set m5_width 0.12
 set m5_pitch 5.4
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.05
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.27
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
