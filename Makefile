@@ -25,7 +25,7 @@ RTL_FILES := $(filter %.sv %.v,$(shell cat rtl/files.f))
 
 .PHONY: all platform synth floorplan place cts route final vectors model-test sim lanes2 \
 	equiv equiv-layout equiv-mutant early check ci signoff clean check-route check-floorplan check-ports \
-	check-vt check-final check-layers sram-power ir-outer pictures hold-report check-reset-x check-damage check-scan check-scan-damage views
+	check-vt check-final check-layers sram-power ir-outer pictures hold-report check-views-netlist check-reset-x check-damage check-scan check-scan-damage views
 
 all: place
 
@@ -386,8 +386,15 @@ check: model-test sram-power
 
 ci: check route final check-route check-layers check-final check-scan equiv equiv-layout early
 
+# The hand-off netlist is the one that equiv-layout proved: both are written
+# from the final database the same way.
+check-views-netlist: views equiv-layout
+	cmp $(VIEWS_DIR)/$(TOP).v $(EQUIV_LAYOUT_DIR)/netlist/netlist.v
+	@echo "pass  views netlist is the proved netlist of $(LAYOUT_STAGE).odb"
+
 # The whole sign-off, after the project's own checks of what it does not measure
-signoff: final sram-power check-route check-layers check-final check-scan check-reset-x equiv equiv-layout views
+signoff: final sram-power check-route check-layers check-final check-scan check-reset-x equiv equiv-layout views \
+	check-views-netlist
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:

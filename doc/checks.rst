@@ -54,6 +54,11 @@ crash) also fails, so a check is never passed by default.
      - see the integration notes, Abstract
      - ``scripts/check_abstract --lef LEF --netlist NETLIST --outline flow/outline.tcl``
        (run by ``make views``, with a bounding-box copy on which it must fail)
+   * - views netlist
+     - the hand-off netlist is byte for byte the layout netlist that ``make
+       equiv-layout`` proved equal to the RTL
+     - identical files
+     - ``make check-views-netlist``
 
 Four-state reset
 ----------------
