@@ -12,6 +12,7 @@ export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)macros.tcl
 export TAPCELL_TCL = $(LAYOUT_DIR)tapcell.tcl
 export POST_TAPCELL_TCL = $(LAYOUT_DIR)port_registers.tcl
 export PDN_TCL = $(LAYOUT_DIR)pdn.tcl
+export POST_PDN_TCL = $(LAYOUT_DIR)post_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
