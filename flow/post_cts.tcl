@@ -10,11 +10,11 @@ source $::env(BLOCK_SDC)
 
 # Macros on the register tree
 # The SRAMs get a small tree of their own, hung on the register tree right
-# behind its root buffer and delayed there by whole buffers until they are
-# clocked a little ahead of the flip-flops' mean. Being ahead spares hold
-# buffers at the macro inputs, whose stages have time to spare, and gives
-# the read paths that time.
-set macro_lead 20.0
+# behind its root buffer and delayed there until they are clocked about
+# 35 ps ahead of the flip-flops' mean. Being ahead spares hold buffers at the
+# macro inputs, whose stages have time to spare, and gives the read paths
+# that time. At 25 ps ahead they took 615 hold buffers, at 35 ps about 250.
+set macro_lead 35.0
 set root_net [$block findNet [lindex $::macro_clocks 0 1]]
 set root_buffer {}
 foreach iterm [$root_net getITerms] {
@@ -62,21 +62,46 @@ proc macro_offset {} {
   expr {[mean_arrival $macro_pins] - [mean_arrival $flop_pins]}
 }
 
-# Delay buffers go in one at a time, each timed, while the macros stay more
-# than half a buffer's delay ahead of the lead.
-set delays 0
-while {$delays < 8} {
-  set stage [expr {[get_property [get_pins macro_clock_root/Y] arrival_max_rise]
-                   - [get_property [get_pins macro_clock_root/A] arrival_max_rise]}]
-  if {[macro_offset] + $macro_lead + $stage / 2 > 0} break
+# Delay buffers go in one at a time, each timed: whole tree buffers while the
+# next one would not take the macros past the lead, then small ones until the
+# macros are within half a small buffer's delay of it. Whole buffers alone
+# (about 25 ps at SS) left the macros anywhere within 12 ps of the lead, and
+# the hold buffers at their inputs followed where they landed.
+proc stage_delay {name} {
+  expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}
+}
+proc add_delay {master} {
+  upvar block block macro_root macro_root delays delays root_buffer root_buffer
   set input [[$macro_root findITerm A] getNet]
   set net [odb::dbNet_create $block macro_clock_stage_$delays]
   $net setSigType CLOCK
   [$macro_root findITerm A] disconnect
   [$macro_root findITerm A] connect $net
-  clock_buffer macro_clock_delay_$delays $input $net
+  set buffer [clock_buffer macro_clock_delay_$delays $input $net]
+  $buffer swapMaster $master
   incr delays
   estimate_parasitics -placement
+  return $buffer
+}
+set delays 0
+set whole [$root_buffer getMaster]
+while {$delays < 8 && [macro_offset] + [stage_delay macro_clock_root] <= -$macro_lead} {
+  add_delay $whole
+}
+set small [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+while {$delays < 12} {
+  set buffer [add_delay $small]
+  if {[macro_offset] <= -$macro_lead + [stage_delay [$buffer getName]] / 2} continue
+
+  # One small buffer too many: take it back
+  set output [[$buffer findITerm Y] getNet]
+  [$macro_root findITerm A] disconnect
+  [$macro_root findITerm A] connect [[$buffer findITerm A] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr delays -1
+  estimate_parasitics -placement
+  break
 }
 global_connect
 
