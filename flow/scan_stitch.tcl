@@ -308,7 +308,10 @@ utl::info FLW 855 [format "Scan chains: %d hops between clock gates, %.1f mm fro
 # 16 leaves, each at the centre of its loads, and the port drives the
 # branches. The clock gates' test enables were left on the buffers that
 # placement had put on scan_en, 50 gates across the die on one of them, and
-# their slew broke the library's limit.
+# their slew broke the library's limit. A group also ends where the curve
+# jumps more than span um from the group's first member: a branch whose
+# leaves lay at both ends of the die stood at the notch's corner, where it
+# was sized down to BUFx2, and its slew broke the limit.
 proc centre {insts} {
   set x 0
   set y 0
@@ -319,14 +322,29 @@ proc centre {insts} {
   }
   list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
-proc tree_level {loads pins group master prefix driver_net} {
+proc tree_level {loads pins group span master prefix driver_net} {
   set block [ord::get_db_block]
+  set limit [expr {$span * [$block getDbUnitsPerMicron]}]
+  set groups {}
+  set members {}
+  foreach load $loads {
+    if {$members != {}} {
+      lassign [[lindex $members 0] getLocation] x0 y0
+      lassign [$load getLocation] x1 y1
+      if {[llength $members] == $group || abs($x1 - $x0) + abs($y1 - $y0) > $limit} {
+        lappend groups $members
+        set members {}
+      }
+    }
+    lappend members $load
+  }
+  lappend groups $members
   set drivers {}
-  for {set first 0} {$first < [llength $loads]} {incr first $group} {
-    set number [expr {$first / $group}]
-    set members [lrange $loads $first [expr {$first + $group - 1}]]
+  set number 0
+  foreach members $groups {
     set buffer [odb::dbInst_create $block $master ${prefix}_$number]
     set net [odb::dbNet_create $block ${prefix}_net_$number]
+    incr number
     [$buffer findITerm Y] connect $net
     foreach member $members {
       set iterm [$member findITerm $pins]
@@ -355,8 +373,8 @@ foreach inst [$block getInsts] {
 }
 set enabled [lmap item [lsort -integer -index 0 [concat $flops(clk) $flops(pclk) $gates]] {lindex $item 1}]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set leaves [tree_level $enabled SE 32 [$db findMaster BUFx4_ASAP7_75t_L] scan_en_leaf $scan_enable]
-set branches [tree_level $leaves A 16 [$db findMaster BUFx12_ASAP7_75t_L] scan_en_branch $scan_enable]
+set leaves [tree_level $enabled SE 32 30 [$db findMaster BUFx4_ASAP7_75t_L] scan_en_leaf $scan_enable]
+set branches [tree_level $leaves A 16 60 [$db findMaster BUFx12_ASAP7_75t_L] scan_en_branch $scan_enable]
 foreach inst [lsort -unique $old_drivers] {
   remove_if_dead $inst
 }
