@@ -70,7 +70,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 keep_old = $(foreach file,$(1),-o $(RESULTS)/$(file))
 
 # The hand-off views' scripts (flow/views) are no input of the layout.
-FLOW_INPUTS := $(filter-out flow/views,$(wildcard flow/*)) constraints/func.sdc
+FLOW_INPUTS := $(filter-out flow/views,$(wildcard flow/*)) constraints/func.sdc tools/hold_repair.tcl
 LAYOUT_HASH := $(call hash,$(FLOW_INPUTS),$(SYNTH_HASH) $(PNR_VERSION) $(THREADS))
 
 SYNTH_RESULTS := 1_2_yosys.v 1_2_yosys.sdc

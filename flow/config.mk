@@ -48,7 +48,11 @@ export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 5
+# Hold repair mends only the ends under this margin (tools/hold_repair.tcl).
+# With 5 ps and padding above it, 3,434 hold buffers went in, 1,761 of them on
+# paths that met the margin without any; without padding, 8 ps leaves sign-off
+# a few ps at FF.
+export HOLD_SLACK_MARGIN = 8
 
 # Repair aims 10 ps past setup. The lanes' minimum searches are the tightest
 # paths, and extraction moves them by several ps either way from the

@@ -10,6 +10,9 @@
 set ::env(SKIP_VT_SWAP) 1
 set_dont_use [get_lib_cells $::env(SLVT_CELLS)]
 
+# Hold repair pads no end that meets its margin (tools/hold_repair.tcl)
+source [file join [file dirname [info script]] .. tools hold_repair.tcl]
+
 # Layer adjustment
 # The M6 and M7 straps already take their tracks out of the capacity, and
 # neither layer has pins. With two straps a net in each 12 um of M6, 15% kept

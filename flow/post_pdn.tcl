@@ -26,6 +26,19 @@ if {"NULL" in $stack || $m56 == "NULL"} {
   utl::error FLW 803 "The grid has none of the vias that the channel straps use."
 }
 
+# The M3 pads of the M2-M3 and M3-M4 vias cross, and M3 takes rectangles
+# only, so each stack gets the fill rectangle that pdngen gives its own.
+set m3 [[ord::get_db_tech] findLayer M3]
+set fill {0 0 0 0}
+foreach via [lrange $stack 0 1] {
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] == $m3} {
+      set fill [list [expr {min([lindex $fill 0], [$box xMin])}] [expr {min([lindex $fill 1], [$box yMin])}] \
+        [expr {max([lindex $fill 2], [$box xMax])}] [expr {max([lindex $fill 3], [$box yMax])}]]
+    }
+  }
+}
+
 # Pin channels: facing pin edges of two weight macros, about 10 um apart
 set macros {}
 foreach inst [$block getInsts] {
@@ -138,9 +151,13 @@ foreach channel $channels {
       foreach rail $rails($net) {
         lassign $rail x0 y0 x1 y1
         if {$centre > $x0 && $centre < $x1} {
+          set y [expr {($y0 + $y1) / 2}]
           foreach via $stack {
-            odb::dbSBox_create $swire $via $centre [expr {($y0 + $y1) / 2}] STRIPE
+            odb::dbSBox_create $swire $via $centre $y STRIPE
           }
+          lassign $fill fx0 fy0 fx1 fy1
+          odb::dbSBox_create $swire $m3 [expr {$centre + $fx0}] [expr {$y + $fy0}] \
+            [expr {$centre + $fx1}] [expr {$y + $fy1}] DRCFILL
         }
       }
       foreach strap [net_shapes $net_object $m6] {

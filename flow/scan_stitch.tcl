@@ -255,18 +255,25 @@ proc output_net {inst} {
   return $net
 }
 
+# Point of the core nearest a pin's box
+proc inside_core {box} {
+  set core [[ord::get_db_block] getCoreArea]
+  list [expr {max([$core xMin], min([$box xMin], [$core xMax]))}] [expr {max([$core yMin], min([$box yMin], [$core yMax]))}]
+}
+
 # Stitch, and the chain order for the shift simulation. The scan flip-flops
 # have only QN, so each one passes its bit on inverted. Each scan port meets a
-# buffer, as every other port does.
+# buffer, as every other port does, the inputs' buffers at their pins.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set table [open [file join [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "."}] scan_chains.tsv] w]
 puts $table "chain\tposition\tclock\tinstance"
 for {set chain 0} {$chain <= $pclk_chain} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
   set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
-  [$buffer findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  [$buffer findITerm A] connect [$port getNet]
   set previous [odb::dbNet_create $block scan_in_buffered_$chain]
   [$buffer findITerm Y] connect $previous
-  $buffer setLocation {*}[[lindex $members($chain) 0] getLocation]
+  $buffer setLocation {*}[inside_core [$port getBBox]]
   $buffer setPlacementStatus PLACED
   set position 0
   foreach inst $members($chain) {
