@@ -167,6 +167,15 @@ views: final
 	scripts/check_abstract --lef $(VIEWS_DIR)/$(TOP).lef --damage $(VIEWS_WORK)/bounding_box.lef
 	scripts/check_abstract --lef $(VIEWS_WORK)/bounding_box.lef --netlist $(VIEWS_DIR)/$(TOP).v \
 	  --outline flow/outline.tcl --expect-fail
+	scripts/check_abstract --lef $(VIEWS_DIR)/$(TOP).lef --damage-grid $(VIEWS_WORK)/grid_gap.lef
+	scripts/check_abstract --lef $(VIEWS_WORK)/grid_gap.lef --netlist $(VIEWS_DIR)/$(TOP).v \
+	  --outline flow/outline.tcl --expect-fail
+	$(call views_run,read_back.tcl,read_back.log,VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef VIEWS_TIMING_MODELS="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)")
+	grep -h 'FLW-094[24]' $(VIEWS_WORK)/read_back.log
+	! grep -h '^\[\(WARNING\|ERROR\)' $(VIEWS_WORK)/read_back.log
+	cmp $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP).gds
+	scripts/check_layers $(VIEWS_DIR)/$(TOP).gds
 	ls -l $(VIEWS_DIR)
 
 # Pictures of the final layout for the documents
