@@ -50,10 +50,18 @@ crash) also fails, so a check is never passed by default.
    * - abstract
      - the hand-off LEF: the notch free of obstructions on every layer, the L covered,
        every port a pin of its direction and reachable from the outline, supply pins on
-       M6 and M7 only
+       M6 and M7 only, and a strap of each net on the chip grid's pattern wherever one
+       fits
      - see the integration notes, Abstract
      - ``scripts/check_abstract --lef LEF --netlist NETLIST --outline flow/outline.tcl``
-       (run by ``make views``, with a bounding-box copy on which it must fail)
+       (run by ``make views``, with a bounding-box copy and a copy without one chip grid
+       strap, on both of which it must fail)
+   * - views read back
+     - the abstract on the seven-layer platform copy's technology LEF and both timing
+       models, in a session of their own, without a warning; the views' GDS is the file
+       that sign-off judged and holds nothing above M7
+     - no warning, identical files
+     - ``make views`` (``flow/views/read_back.tcl``, ``cmp``, ``scripts/check_layers``)
    * - views netlist
      - the hand-off netlist is byte for byte the layout netlist that ``make
        equiv-layout`` proved equal to the RTL
@@ -173,9 +181,9 @@ from the log or reported with another length or clock, on fewer bits compared th
 chain's length implies, on a ``SCAN`` line that it cannot parse, and on a run without
 its end line.
 
-The figures below are from the final database of run ``signoff-2``. CI gave the same
-on its clean checkout (run ``ci-2``, 9 s for the whole target), and so did the earlier
-layout of ``93c8997`` on its routed and final databases.
+The figures below are from the final database of run ``signoff-3``, whose chains keep
+each clock gate's flip-flops together. The layouts of ``signoff-2`` and of CI's run
+``ci-2``, with the chains of the earlier order, gave the same counts.
 
 .. list-table::
    :header-rows: 1

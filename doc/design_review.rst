@@ -91,8 +91,9 @@ reader (R3 rows).
      - medium
      - Macro clock pins hang on the register tree after clock tree synthesis, and the
        placed estimate is 86,000 to 90,000 cells.
-     - the routed runs: 5,512 hold buffers and 92,683 placed cells, port skew 19.1 ps
-       of the 37 ps window (run ``signoff-2``)
+     - the routed runs: 1,126 hold buffers and 90,073 placed cells, port skew 17.2 ps
+       of the 37 ps window (run ``signoff-3``; 5,511 hold buffers in ``signoff-2``
+       before the scan order by clock gate, see ``hold-1``)
    * - DR-12
      - The latency reserve held only at ``LANES = 4``.
      - medium
@@ -116,8 +117,9 @@ reader (R3 rows).
      - medium
      - The analysis feeds each net only at the strap ends on the outline, and the strap
        widths come from it.
-     - the static IR run (sources listed in the sign-off configuration): 2.97% on VDD,
-       2.76% on VSS (run ``signoff-2``)
+     - the static IR run (sources listed in the sign-off configuration): 2.34% on VDD,
+       2.38% on VSS (run ``signoff-3``), and 3.26% on VDD with the outer edges fed alone
+       (``make ir-outer``)
    * - R2-3
      - A frame of two OFDM symbols: the group index never restarted at the second
        symbol, so its tones all used group 255. The model shared the rule and agreed.
@@ -213,9 +215,11 @@ reader (R3 rows).
        1.9 um at 100 mW, which the plan did not derive.
      - low
      - Straps are at the widest width of the M6 and M7 table (0.544 um), and the IR
-       analysis fed at the strap ends set their number instead: two a net on M6 and six
-       on M7 in each 12 um.
-     - the static IR run (``ir-1`` at 3.21%, ``signoff-2`` at 2.97%)
+       analysis fed at the strap ends set their number and places instead: two a net on
+       M6 and six on M7 in each 12 um, interleaved, with edge straps and more M5 straps
+       in the weight store's pin channels.
+     - the static IR runs (``ir-1`` at 3.21%, ``signoff-2`` at 2.97%, ``signoff-3`` at
+       2.38%)
    * - R3-15
      - A SPLIT set and a SPLIT clear at one edge had no stated outcome.
      - low

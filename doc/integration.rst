@@ -1,12 +1,19 @@
 Integration notes
 =================
 
-``aragats_sdm`` goes to the modem as a hard block on the seven-layer stack (M1 to
-M7). Its outline is an L of 304.992 x 190.620 um, and the weight-compute engine sits in
-the north-east notch of 120.960 x 86.670 um (the plan gives the floorplan and the power
-grid). The top level reads the block through the views below, which ``make views``
-writes into ``build/views`` from the flow's final database (``6_final.odb`` and
-``6_final.gds``) in about half a minute.
+``aragats_sdm`` is the MIMO detector and soft demapper of the modem, delivered as a hard
+block. Each of the modem's two instances takes one OFDM tone of four antennas every two
+``clk`` cycles on a valid/ready port from the west, its weights from the weight-compute
+engine over a 64-bit port at the notch, and gives 20 LLRs a beat to the LDPC decoder on
+the south edge. ``clk`` runs at 1.35 GHz (740.7 ps) and the APB3 control port runs on
+``pclk`` at 100 MHz, asynchronous to it. The interface specification gives the ports,
+registers and access rules, and the design specification the floorplan and power grid.
+
+The block is laid out on the seven-layer stack (M1 to M7). Its outline is an L in a box
+of 304.992 x 190.620 um, and the weight-compute engine sits in the north-east notch of
+120.960 x 86.670 um. The top level reads the block through the views below, which
+``make views`` writes into ``build/views`` from the flow's final database
+(``6_final.odb`` and ``6_final.gds``).
 
 .. list-table::
    :header-rows: 1
@@ -33,31 +40,40 @@ writes into ``build/views`` from the flow's final database (``6_final.odb`` and
    * - ``func.sdc``, ``shift.sdc``
      - constraints of both modes
      - copies of ``constraints/``
+   * - ``model_vs_flat.rst``
+     - the models' port figures beside flat timing of the routed block
+     - ``flow/views/compare.tcl``, then ``scripts/compare_views``
 
-The top level also reuses the technology set-up script, ``tech/setup_platform.tcl``,
-which writes the seven-layer copy of the kit that every view refers to.
+The GDS names the twelve ``fakeram_256x64`` and four ``fakeram7_64x256`` instances but
+holds no layout for them, because the kit ships none. The sign-off decks took them as
+black boxes with their LEF pins, and the top's merge has to do the same or bring in
+their layout.
 
-The figures below come from ``make views`` on the final database of the run ``signoff-2``. The
-LEF and both models were read back into OpenROAD without a warning. No top level has
-been placed or routed on them yet.
+The tables in these notes that depend on the layout are generated, so they must be
+written again whenever the layout changes. ``make views`` writes them into
+``build/views/integration``: ``scripts/integration_tables`` writes ``pins.rst``,
+``clocks.rst``, ``chains.rst`` and ``supply.rst`` from the views and the scan chain
+table of the same layout, and ``scripts/compare_views`` writes ``model_vs_flat.rst``.
+Copies of all five are kept in ``doc/integration/``::
+
+   cp build/views/integration/*.rst doc/integration/
+
+The script fails, and writes nothing, when an input is missing, a pin or strap end lies
+on no edge of the L, a log line that it reads is absent, or the chain table does not
+match the netlist link by link. The present tables come from the final database of run
+``signoff-3``. No top level has been placed or routed on the views yet.
 
 Abstract
 --------
 
 The macro is ``CLASS BLOCK``, its size is the bounding box and its origin is the box's
 south-west corner. OpenROAD's ``write_abstract_lef`` blocks each layer over the whole
-box, which would close the notch to the top level, so the abstract is written from the
-database by our own script. Every routing layer from M1 to M7 is obstructed over the L,
-taken from the die polygon, less a window around each pin shape on that layer. The
-window is the layer's spacing to a shape of that size, 0.024 um around the signal pins
-and 0.072 um along the straps, and it runs on from the shape to the nearest edge of the
-outline. The notch is free on every layer. Cut layers carry no obstruction.
-
-The 453 signal pins are one shape each, 0.024 x 0.084 um, on M4 along the west edge and
-the notch's west edge and on M5 along the south edges, where the plan's pin plan puts
-them. On the outer edges they touch the outline. On the notch's edges (``wgt_*``) they
-stand 0.096 um inside it, so the top's wires reach them through the open window.
-``clk`` and ``pclk`` are ``USE CLOCK``, at y = 94.800 and 97.824 um on the west edge.
+box, which would close the notch to the top level, so our own script writes the abstract
+from the database. Each routing layer from M1 to M7 is obstructed over the L, taken from
+the die polygon, less a window around each pin shape on that layer. The window is the
+layer's spacing to a shape of that size (0.024 um around the signal pins and 0.072 um
+along the straps), and it runs on from the shape to the nearest edge of the outline. The
+notch is free on every layer, and cut layers carry no obstruction.
 
 The macro has no ``SYMMETRY`` and must be placed R0, because a flipped block puts its
 straps off the chip grid.
@@ -66,59 +82,124 @@ straps off the chip grid.
 the sizes in ``flow/outline.tcl``. It fails when an obstruction reaches into the notch,
 when less than 80% of the L is under obstructions or pins on any of M1 to M7, when a
 port has no pin (or a pin is no port, or has the other direction), when VDD or VSS has a
-shape off M6 and M7, when a pin shape lies outside the L or under an obstruction, and
-when a pin stands more than 1 um inside the outline or an obstruction lies between it
-and the outline. ``make views`` runs it on the new LEF, and then on a copy with one
-bounding-box obstruction on each layer, as ``write_abstract_lef`` would write it, where
-it must fail. It does, on the notch, the covered pins and the cut-off pins.
+shape off M6 and M7, when a strap of the chip grid's pattern is missing (VDD at
+12k + 3 um and VSS at 12k + 9 um on both layers, from the outline to the outline or the
+notch, wherever one fits 1 um clear of an edge), when a pin shape lies outside the L or
+under an obstruction, and when a pin stands more than 1 um inside the outline or an
+obstruction lies between it and the outline. ``make views`` runs it on the new LEF, and
+then on two copies where it must fail: one with a bounding-box obstruction on each
+layer, as ``write_abstract_lef`` would write it (it fails on the notch, the covered pins
+and the cut-off pins), and one without the VDD strap at y = 15 um. ``make views`` also
+reads the abstract on the technology LEF of the seven-layer platform copy, and both
+timing models, in a session of their own, and fails on any warning there.
 
-Power
------
+Pins
+----
 
-The VDD and VSS pins are the M6 and M7 straps, 0.544 um wide. Each runs from one outer
-edge of the outline to the other, or to the notch. Every 12 um from the box origin, the
-chip grid's own straps meet one of them per net and layer, centred at 12k + 3 um (VDD)
-and 12k + 9 um (VSS). The others are the block's own, placed between them to carry the
-current inward (the plan's power grid gives the pattern and why).
+Signal pins are on M4 along the vertical edges and on M5 along the horizontal ones. The
+tone port, the APB, the clocks, the resets and the test pins are on the west edge, the
+LLR port on the south edge, and the weight port on the notch's two inner edges, where
+the weight-compute engine reaches them through the open windows. A bus is one row when
+its bits follow each other along the edge.
+
+.. include:: integration/pins.rst
+
+Clocks
+------
+
+``clk`` and ``pclk`` are ``USE CLOCK`` pins, each the root of its own tree inside the
+block. The two clocks are asynchronous and every crossing between them is synchronized
+inside the block, so the top need not relate them. Each clock pin of the models carries
+the block's tree as ``min_clock_tree_path`` and ``max_clock_tree_path``. The views
+sessions also report the late arrival of a rising edge at the clock pins of the block's
+registers and SRAMs, with the derates of ``func.sdc`` and no transition at the pin. The
+skew is the latest arrival less the earliest.
+
+.. include:: integration/clocks.rst
+
+The model's clock tree paths are without the 5% derate and the arrivals are with it
+(see Timing models), so the latest arrival is the maximum path times 1.05.
+
+The top's tree has to treat each clock pin as a sink with the block's insertion delay,
+and bring the edge to it earlier than to its own registers by the mean late arrival of
+the table. The block's port budgets count from that mean, so only then do the block's
+port registers and the top's registers see the same edge. The same delay is why, seen
+from the pin, the inputs have large hold times and negative setup times in the models.
+The skew inside the block is the block's own and is already in its arcs and
+checks. In shift mode both pins take the tester's 100 MHz clocks.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active
+low and asynchronous at the pins, and the two are independent, so either may be
+asserted alone and in any order. Each enters a synchronizer of two flip-flops with an
+asynchronous clear, which clear at once and release two edges after the pin rises. The
+synchronizer's output then passes three plain stages on its own clock before it resets
+anything, because every other register has a synchronous reset. The clock must
+therefore run while its reset is low. After ``rst_n`` falls the port registers clear at
+the third edge (fourth if the first stage goes metastable) and the logic behind them one
+edge later. ``presetn`` acts the same way in the ``pclk`` domain.
 
 .. list-table::
    :header-rows: 1
+   :widths: 15 85
 
-   * - Net
-     - Layer
-     - Straps
-     - Of them at the chip grid's centres
-   * - VDD
-     - M6, horizontal
-     - 32
-     - 16, at y = 12k + 3
-   * - VSS
-     - M6, horizontal
-     - 32
-     - 16, at y = 12k + 9
-   * - VDD
-     - M7, vertical
-     - 152
-     - 26, at x = 12k + 3
-   * - VSS
-     - M7, vertical
-     - 150
-     - 25, at x = 12k + 9
+   * - Reset alone
+     - Effect
+   * - ``rst_n``
+     - The pipeline and the output buffer are flushed, bank 0 becomes active, ``CFG``
+       returns to its reset value, and ``STATUS.SPLIT`` and the open record clear.
+       ``tone_ready``, ``wgt_ready`` and ``llr_valid`` stay low until the reset ends.
+       Weight words taken before the ports went low still reach their SRAMs, and the
+       SRAM contents are kept. APB accesses to ``ID``, ``PARAM`` and ``CTRL`` are served
+       normally, and those that need the ``clk`` domain end with ``pslverr``. After the
+       reset the block takes no tone until it has seen ``CTRL.ENABLE`` low and then
+       high, so software clears ENABLE, writes ``CFG`` again and sets ENABLE.
+   * - ``presetn``
+     - ``CTRL.ENABLE`` clears at the fourth ``pclk`` edge after ``presetn`` falls, and
+       the ``clk`` domain stops taking tones two to three ``clk`` edges later. The tones
+       taken until then finish and their beats leave normally. ``pready`` stays low
+       while the ``pclk`` domain is in reset, and an access phase still held when it
+       leaves reset is served as a new access.
 
-The chip grid meets the block end to end. Its M6 and M7 straps, 0.544 um wide on the
-same 12 um pattern for each net, stop at the outline and butt against the block's strap
-ends, and no metal above M7 joins them from above. For the ends to line up, the block's
-origin must lie on the chip grid's pattern: in a frame where the chip's VDD straps are
-centred at 12k + 3 um on both layers, both coordinates of the origin are multiples of
-12 um. A block placed at (600, 1200), for example, has its lowest VDD strap on M6 at
-y = 1203 um, on a chip VDD strap.
+The interface specification gives the exact windows of each case. With ``test_mode``
+high the two synchronizer flip-flops, which are not scan flops, are bypassed and the
+pin drives the three stages directly, so the tester controls reset. In that mode the
+reset pins are synchronous inputs of their clocks and are timed as such.
 
-The IR analysis feeds each net at the ends of the chip grid's straps on the outer edges
-and on the notch's two inner edges, where the grid continues past the weight-compute
-engine. The block's strap ends at the notch stand 0.072 um inside the outline, so the
-top level joins them there with the same abutting straps. If the top cannot feed the
-notch edges, the drop in the north-east of the west arm and in the south-east arm is
-higher than the figures in the README; that case has not been analysed.
+Test pins and scan chains
+-------------------------
+
+Functional use holds ``scan_en`` and ``test_mode`` low. In shift, ``scan_en`` high
+makes every scan flop take its scan input and opens every clock gate, and ``test_mode``
+high bypasses the reset synchronizers. Every flip-flop is a scan flop except the two
+synchronizer stages of each domain. The 32 chains shift at 100 MHz. Chains 0 to 30 are
+on ``clk`` and balanced by length, chain 31 holds the ``pclk`` domain, and no chain mixes
+the clocks. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The scan flops have
+only a QN output, so each passes its bit on inverted.
+
+.. include:: integration/chains.rst
+
+The chains are stitched by location after placement, so their order changes with every
+layout. The cell order of each chain is in ``scan_chains.tsv``, which the layout writes
+beside its final database. It is not among the views. ``make check-scan`` shifts a
+pseudo-random pattern through every chain of the layout netlist and compares it at
+``scan_out`` and at every cell.
+
+Shift mode at the top
+---------------------
+
+The timing models describe functional mode only, so the top times shift mode flat. It
+reads the block's netlist with the SPEF of each corner (``read_spef -path`` with the
+instance name) in place of the model, and takes the block's side from ``shift.sdc``,
+where both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high, and every port
+has 4 ns on either side of its clock. The paths that meet the top are ``scan_in`` to the
+first flop of each chain, the last flop to ``scan_out``, ``scan_en`` to every scan flop
+and clock gate, ``test_mode`` to the reset bypass, and ``rst_n`` and ``presetn`` through
+the bypass to their delay stages. The crossing bounds and the reset pins' dropped hold
+checks of ``shift.sdc`` name the block's registers, so in the top's session they need
+the instance's name in front.
 
 Timing models
 -------------
@@ -130,118 +211,235 @@ session reads the SPEF of its corner and sources ``func.sdc`` without its
 ``set_driving_cell`` line, with the clock tree marked as built, so the clocks are
 propagated. The driving cell is left out because ``write_timing_model`` would add the
 clock port's driver to every arc. The models therefore describe functional mode, with
-``scan_en`` and ``test_mode`` held low. Shift mode is timed flat at the top, with the
-netlist, the SPEF and ``shift.sdc``.
+``scan_en`` and ``test_mode`` held low, and those two pins have no arcs. The top holds
+them low by case analysis as well.
 
-Every arc and check is measured from the edge at the ``clk`` or ``pclk`` pin, and each
-clock pin carries the block's tree as ``min_clock_tree_path`` and
-``max_clock_tree_path``. For a rising edge with no transition at the pin:
+Every arc and check is measured from the edge at the ``clk`` or ``pclk`` pin. ``make
+views`` times the routed block flat in a session of its own with the same constraints,
+no clock uncertainty and zero port delays, and sets the result beside the models. Each
+group gives its worst bit, with each table of the model read at the slew and load that
+the flat design has at the pin.
+
+.. include:: integration/model_vs_flat.rst
+   :start-line: 3
+
+The setup and hold figures agree exactly, and the clock-to-output and clock tree
+figures of the models are 5% short (late) or long (early). ``write_timing_model`` keeps
+the derates of ``func.sdc`` in the setup and hold checks but leaves them out of the
+clock-to-output and clock tree arcs. The top therefore applies its normal 5% cell delay
+derate to the block's delay arcs, which gives back the flat figures, and no
+``-cell_check`` derate, which would count the one in the checks twice::
+
+   set_timing_derate -early 0.95 -cell_delay
+   set_timing_derate -late 1.05 -cell_delay
+
+If the top derates checks, it sets 1.0 for the block, for example
+``set_timing_derate -cell_check -late 1.0 [get_lib_cells aragats_sdm_*/aragats_sdm]``.
+The block's own wires are inside its arcs, and ``func.sdc`` derates wires and cells by the
+same 5%, so the cell derate covers them. No port arc passes through an SRAM, so the 10%
+on the SRAMs plays no part at the ports.
+
+``write_timing_model`` leaves out exceptions given with ``-to`` or ``-through``. In
+``func.sdc`` those are the setup false path to ``scan_out``, whose arcs therefore stay in
+the models, the bounds on the internal crossings, which no port arc passes, and the
+bound and dropped hold check of each reset pin. ``rst_n`` and ``presetn`` therefore
+carry setup and hold arcs to their clocks, which come from the recovery and removal
+checks of the synchronizer's first two stages. The pins are asynchronous, so the top
+drops their hold check and bounds the path from its reset source by one ``clk`` period,
+as ``func.sdc`` does for both.
+
+Power
+-----
+
+The VDD and VSS pins are the M6 and M7 straps. Each runs from one outer edge of the
+outline to the other, or to the notch, where it ends 0.072 um inside the outline. Every
+12 um from the box origin one strap of each net and layer lies on the chip grid, centred
+at 12k + 3 um (VDD) or 12k + 9 um (VSS). The others are the block's own, placed between
+them to carry the current inward (the design specification's power grid gives the
+pattern and the reason).
+
+.. include:: integration/supply.rst
+
+The chip grid meets the block end to end. Its M6 and M7 straps, 0.544 um wide on the
+same 12 um pattern for each net, stop at the outline and butt against the block's strap
+ends, and no metal above M7 joins them. For the ends to line up, the block's origin must
+lie on the chip grid's pattern. In a frame where the chip's VDD straps are centred at
+12k + 3 um on both layers, both coordinates of the origin are multiples of 12 um, and the
+block is placed R0. A block placed at (600, 1200), for example, has its chip grid VDD
+straps on M6 at y = 1203, 1215 and so on, on the chip's VDD straps.
+
+The IR analysis feeds each net only at the ends of the chip grid's straps counted in the
+table, never along a strap. It is static, at the full-load activity of the testbench's
+workload, with 2.5 mW for each ``fakeram_256x64`` and 5 mW for each
+``fakeram7_64x256``. The limit is 3% of the supply on each rail.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Pin
-     - Min clock tree path (ps)
-     - Max clock tree path (ps)
-     - Late arrival at registers and SRAMs (ps)
-   * - SS
-     - ``clk``
-     - 276.6
-     - 352.6
-     - 295.7 to 370.2, mean 334.1
-   * - SS
-     - ``pclk``
-     - 103.8
-     - 111.9
-     - 112.0 to 117.5, mean 116.1
-   * - FF
-     - ``clk``
-     - 164.8
-     - 224.0
-     - 175.6 to 235.2, mean 202.8
-   * - FF
-     - ``pclk``
-     - 62.1
-     - 68.6
-     - 68.1 to 72.0, mean 69.9
+   * - Strap ends fed
+     - VDD drop
+     - VSS drop
+     - Made by
+   * - outer edges and the notch's two inner edges
+     - 2.34% (16.3 mV)
+     - 2.38% (16.7 mV)
+     - sign-off, run ``signoff-3``
+   * - outer edges only
+     - 3.26% (22.8 mV)
+     - 2.99% (20.9 mV)
+     - ``make ir-outer``, run ``signoff-3``
 
-The top's tree has to treat each clock pin as a sink with this insertion delay and bring
-the edge to it earlier than to its own registers by that much. Seen from the pin, the
-inputs then have large hold times and negative setup times. Worst bit, with no
-transition at either pin and the outputs at the table's smallest load (0.64 fF):
+The block was signed off with the notch's edges fed, where the chip grid continues past
+the weight-compute engine. The top level must join its straps to the block's strap ends
+on the notch's two inner edges as well as on the outer edges, with the same abutting
+straps. Fed at the outer edges only, the block's VDD drop is 3.26%, over the 3% limit,
+at the top of the south-east arm under the notch, whose M7 straps are then fed from the
+south edge alone. The drop of the top's own grid comes on top of these figures, so the
+top's share of the limit is what the block leaves (0.6% of the supply with every strap
+end fed).
+
+Parasitics, netlist and constraints
+-----------------------------------
+
+The SPEF of each corner is extracted from the routed database with the platform's
+extraction rules (``rcx_patterns.rules``). Those rules hold a single model, so both files
+carry the same wire RC and the cells alone tell the corners apart. They are named for a
+corner each, so that the top can read them with ``read_spef -corner`` and ``-path`` for
+each instance.
+
+The netlist is flat, with the layout's names. Cells without a signal pin (taps, fill and
+decaps) are left out. ``make equiv-layout`` writes its netlist from the same final
+database with the same command and the same cells left out, and proves it equal to the
+RTL in functional mode (``scan_en`` low, ``scan_out`` left out of both sides). Sign-off
+proves the final netlist equal to the synthesized one under the same conditions.
+``make check-views-netlist``, which ``make signoff`` runs, compares the two files byte
+for byte, so the netlist of the views is the proven one. The scan paths are checked by
+simulation (``make check-scan``).
+
+Both SDC files source the sign-off command's procedures in ``/opt/signoff/sdc.tcl``,
+whose ``at_mean_arrival`` counts each port budget from the mean clock arrival at the
+block's registers, so the top needs that file at the same path to read them. The
+functional budgets are below. Every minimum delay is 0, every input is driven by a
+``BUFx4_ASAP7_75t_L``, and every output has 4 fF of load except the LLR outputs, which
+have 10 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - SS setup / hold (ps)
-     - FF setup / hold (ps)
-     - SS / FF clock to output (ps)
-   * - ``tone_data``
+     - Maximum input delay (ps)
+     - Maximum output delay (ps)
+   * - ``tone_valid``, ``tone_sof``, ``tone_data``, ``tone_ready``
      - ``clk``
-     - -111.0 / 221.5
-     - -93.7 / 152.9
-     -
-   * - ``wgt_data``
+     - 330
+     - 330
+   * - ``wgt_valid``, ``wgt_addr``, ``wgt_data``, ``wgt_ready``, ``wgt_swap``
      - ``clk``
-     - -120.0 / 222.8
-     - -93.9 / 150.3
-     -
-   * - ``llr_ready``
+     - 260
+     - 260
+   * - ``llr_ready``, ``llr_valid``, ``llr_sof``, ``llr_data``
      - ``clk``
-     - -48.7 / 228.3
-     - -43.6 / 151.9
-     -
-   * - ``pwdata``
+     - 400
+     - 400
+   * - APB
      - ``pclk``
-     - 5.6 / 64.0
-     - -8.4 / 48.0
-     -
-   * - ``tone_ready``
+     - 4000
+     - 4000
+   * - ``scan_in[0..30]``, ``scan_out[0..30]``
      - ``clk``
-     -
-     -
-     - 433.9 / 255.3
-   * - ``wgt_ready``
-     - ``clk``
-     -
-     -
-     - 435.7 / 252.2
-   * - ``llr_data``
-     - ``clk``
-     -
-     -
-     - 475.4 / 269.4
-   * - ``prdata``
+     - 4000, hold only
+     - 4000, hold only
+   * - ``scan_in[31]``, ``scan_out[31]``
      - ``pclk``
-     -
-     -
-     - 332.6 / 174.9
+     - 4000, hold only
+     - 4000, hold only
 
-The models include the derates of ``func.sdc`` (5% on cells and wires, 10% on the
-SRAMs), so the top must not derate the block's cell again. Set its derate to 1.0, for
-example ``set_timing_derate -early 1.0 -late 1.0 -cell_delay [get_lib_cells */aragats_sdm]``.
-Every port path ends or starts at a port register, so no arc of the models passes
-through an SRAM. ``write_timing_model`` leaves out exceptions given with ``-to`` or
-``-through``. In ``func.sdc`` those are the setup false paths to ``scan_out``, whose
-arcs therefore stay in the models, and the bounds on the internal crossings, which no
-port arc passes.
+The scan ports keep their shift budgets in functional mode, where only their hold is
+timed. ``shift.sdc`` gives every port, the reset and test pins included, 4 ns on either
+side of its clock.
 
-Parasitics, netlist and constraints
------------------------------------
+Estimates
+---------
 
-The SPEF of each corner is extracted from the routed database with the platform's
-extraction rules (``rcx_patterns.rules``), 102,031 nets. Those rules hold a single
-model, so both files carry the same wire RC, and the cells alone tell the corners apart.
-They are named for a corner each, so that the top can read them with
-``read_spef -corner`` and ``-path`` for each instance.
+Both SRAMs have typical-only timing views, which the SDC derates by 10% either way on
+their arcs and by 10% on their setup checks. Every path into or out of an SRAM is
+therefore an estimate, at every corner and in both modes, and so is the SRAM power that
+the IR analysis uses (the specification's 2.5 and 5 mW a macro, since the kit's views
+carry placeholder power). The port arcs of the models pass through no SRAM.
 
-The netlist is flat, with the layout's names. Cells without a signal pin (taps, fill and
-decaps, 129,683 of the 222,382 instances in the final database) are left out, as for
-the equivalence proof.
+Checks and their coverage
+-------------------------
 
-Both SDC files source the sign-off command's procedures in ``/opt/signoff/sdc.tcl``, whose
-``at_mean_arrival`` counts each port budget from the mean clock arrival at the block's
-registers, so the top needs it at the same path.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - What it covered
+   * - static timing
+     - the whole netlist in both modes at SS, TT and FF, with the extracted parasitics
+   * - router rule check
+     - every wire and via of the routed database, over the whole die
+   * - DRC deck
+     - the windows of 10 um that the sign-off command draws, 124 of 620 in run ``signoff-3``, with the
+       SRAMs as black boxes. Markers of the rules that stock blocks break too are
+       counted but not judged.
+   * - LVS
+     - the whole die, with the metal and vias of the GDS traced to every cell pin (the
+       kit has no LVS deck, so no device is extracted) and the SRAMs as black boxes
+   * - IR drop
+     - static, at the feed points of the Power section
+   * - equivalence
+     - functional mode, ``scan_out`` left out
+   * - scan shift
+     - every chain of the layout netlist, by simulation
+   * - layers
+     - no shape above M7 in the final DEF and GDS
+
+Technology set-up script
+------------------------
+
+The block and its views refer to a seven-layer copy of the installed ASAP7 platform.
+``tech/setup_platform.tcl`` writes that copy, and the top reuses it to build the same
+stack. The ``platform`` target of the ``Makefile`` runs it as::
+
+   tclsh tech/setup_platform.tcl $FLOW_HOME/platforms/asap7 build/platform/asap7_m7
+
+Its input is the platform of OpenROAD-flow-scripts, and its output a full copy at the
+second path, which it first deletes. The copy drops M8, M9 and their vias V7 and V8, and
+also V9 and the Pad layer, which stand on M9 alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File of the copy
+     - Change
+   * - technology LEF
+     - the ``LAYER``, ``VIA`` and ``VIARULE`` blocks of the removed layers, and those
+       that use them, are gone
+   * - ``openRoad/make_tracks.tcl``, ``setRC.tcl``, ``openlane/config.tcl``
+     - lines that name a removed layer are gone
+   * - ``rcx_patterns.rules``
+     - sections of layers above M7, or coupling to one, are gone, and ``LayerCount`` is 7
+   * - KLayout ``.lyt`` and ``.lyp``
+     - the layer map, connectivity and layer views lose the removed layers (GDS layers
+       75 to 95)
+   * - ``config.mk``
+     - ``MAX_ROUTING_LAYER`` is set to M7, no longer as a default
+
+The cells, Liberty, GDS and the DRC and LVS rules stay as shipped. The DRC deck
+therefore still reads layers 75 to 95, which must be empty. The target then runs
+``tech/check_platform.tcl`` in the place-and-route tool, with ``PLATFORM_DIR`` and
+``CHECK_DIR`` set, and keeps its log in ``build/platform/check.log``. The check fails
+when the LEF stack goes on past M7, when a via or via rule uses a removed layer, when a
+settings file names one or a KLayout file maps GDS layers 75 to 95, when the extraction
+rules do not hold seven layers, when ``config.mk`` does not cap routing at M7, or when a
+small register design does not place, route without violations and extract on the copy.
+It ends with ``platform check passed``, or lists its findings and exits with 1.
+
+The top builds its copy with the same two steps from its own installation of the
+platform and points its flow's ``PLATFORM_DIR`` at it, so that the block's LEF, GDS and
+SPEF and the top's own layers come from one stack. The ``Makefile`` hashes both scripts
+into the platform's stamp, so a change to either rebuilds the copy and everything after
+it.

@@ -529,7 +529,7 @@ all, need a core L of 46,600 um2 at 56%. With the core 1.08 um inside the die, a
 are kept at least 1 um from the centres of the chip grid's M6 and M7 straps, so the
 grid does not lose one of them at the notch. ``flow/outline.tcl`` holds these figures.
 On the placed design of the frozen netlist the floorplan check reads 56.4% of the L core
-at the start and 61.5% after routing (run ``signoff-2``).
+at the start and 61.1% after routing (run ``signoff-3``).
 
 .. list-table::
    :header-rows: 1
@@ -573,6 +573,49 @@ by query for the size built. ``wgt_data`` is on the
 notch's west edge, and ``wgt_valid``, ``wgt_ready``, ``wgt_addr`` and ``wgt_swap`` on
 its south edge near the inner corner. The north and east edges carry no signal pins.
 
+Planned size
+------------
+
+The specification planned about 84,000 placed cells. At ``LANES = 4`` synthesis gives
+77,808 standard cells and 16 SRAMs, and the layout of run ``signoff-3`` places 90,073
+standard cells, 16% more. A derivative should be planned from this breakdown of the
+placed cells by origin (``scripts/cell_breakdown`` on the final DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - Cells
+   * - synthesis, as the layout keeps it (repair resizes, remaps or removes the rest)
+     - 75,721
+   * - logic that repair rebuilt
+     - 1,720
+   * - repair buffers (slew, load and setup)
+     - 9,677
+   * - hold buffers
+     - 1,126
+   * - clock trees, the SRAMs' included
+     - 945
+   * - port buffers
+     - 383
+   * - scan enable tree and scan port buffers
+     - 495
+   * - delay on the test-mode reset path
+     - 6
+   * - placed standard cells
+     - 90,073
+   * - taps, end caps, fill and decaps (physical only, apart)
+     - 125,244
+
+A lane is about 14,400 of the cells from synthesis, so ``LANES = 2`` places roughly
+30,000 fewer. The repair buffers vary most from one layout to the next (4,900 to 9,700
+in the trials of runs ``hold-1`` and ``ir-2``). The hold buffers were the largest
+addition that the flow controls: 5,511 in run ``signoff-2``, three quarters of them on
+scan hops between flip-flops of different clock gates and most of the rest on paths
+that the repair padded beyond its margin. With the scan chains ordered by clock gate
+and hold repair that pads nothing (run ``hold-1``), 1,126 remain, mostly at the input
+ports with a minimum delay of 0.
+
 Power grid
 ----------
 
@@ -592,12 +635,12 @@ placeholder power of their own (3.8 mW a macro in the workload), so sign-off rea
 copies of them without power tables and the SRAMs count exactly these figures.
 
 The strap widths are at the widest that the M6 and M7 width table allows, 0.544 um, so
-the analysis sets the number of straps instead. The block draws about 87 mW, and since
-it is fed only at its edges, the drop grows with the square of the distance from them.
-The deepest point is in the middle of the west arm, about 90 um from every fed edge.
-With only the chip grid's straps the drop was 11.2% of VDD (run ``signoff-1``, with the
-SRAMs' placeholder power on top, about 6.5% without it). Each 12 um step therefore
-carries straps of the block's own between the chip grid's:
+the analysis sets the number and the places of the straps instead. The block draws about
+87 mW, more than half of it in the SRAMs, and since it is fed only at its edges, the
+drop grows with the distance from them. The deepest point is in the middle of the west
+arm, under the weight store. With only the chip grid's straps the drop was 11.2% of VDD
+(run ``signoff-1``, with the SRAMs' placeholder power on top, about 6.5% without it).
+Each 12 um step therefore carries straps of the block's own between the chip grid's:
 
 .. list-table::
    :header-rows: 1
@@ -607,18 +650,62 @@ carries straps of the block's own between the chip grid's:
      - VSS centres (um)
      - Share of the layer
    * - M6
-     - 12k + 3, 12k + 4.5
-     - 12k + 7.5, 12k + 9
+     - 12k + 3, 12k + 7.5
+     - 12k + 4.5, 12k + 9
      - 18%
    * - M7
-     - 12k + 0, 1, 2, 3, 4, 5
-     - 12k + 6, 7, 8, 9, 10, 11
+     - 12k + 0, 1, 3, 4, 5, 8
+     - 12k + 2, 6, 7, 9, 10, 11
      - 54%
 
 M7 takes most of the metal because its signal demand is low, while M6 carries the
 lanes' buses. With two straps a net on M6 and four on M7 the drop was 3.21% (run
-``ir-1``); the sheet model of the L that picked the final pattern expected about 0.8 of
-that with six on M7. Straps that would reach over the notch's edge end at the notch.
+``ir-1``), and with six on M7, 2.97% (run ``signoff-2``). Straps that would reach over
+the notch's edge end at the notch.
+
+The current maps of ``signoff-2`` showed where the rest of the drop was. Each fed strap
+end carries 2 to 4 mA into a single 0.544 um strap, 0.74 ohm/um on M7, and that strap
+carries it alone until it meets a strap of its net on the other layer. With the M6
+straps of a net bunched in pairs (VDD at 12k + 3 and 4.5), the south edge's VDD feeds
+ran 2.7 um and the north edge's 5.8 um before their first M6 strap, and the VSS feeds on
+the west and east edges 5.7 um before their first M7 strap. Those few microns took 7 to
+13 mV of the 20.8 mV. So the straps of the two nets now alternate, which puts an M7
+strap of each net within 2 um of the west and east edges and a VDD M6 strap 2.8 um from
+the north edge. A pair of M6 straps (VDD at 1.352 um, VSS at 2.25 um) runs along the
+south edge, and one more VDD strap 0.75 um under the chip grid's last VSS strap at the
+north edge. The layers' shares stay the same, and no signal track near the notch's
+inner corner is taken.
+
+The rows of a weight store pin channel end 1.08 um from the macros on each side, with
+an end cap, and pdngen puts no rail via on an M5 strap that the macros' halo or an end
+cap covers. With the M5 straps at 5.4 um, a 10 um channel's rows could then reach
+their net's M5 at one place only, and the clock buffers that the tree puts there took
+the deepest drop of the block, with 5 um of rail to their via (run ``ir-2``). A hook
+after the grid (``flow/post_pdn.tcl``) adds VDD and VSS straps to each channel, with
+vias to every rail and M6 strap of their net, until no point of a row is more than
+3 um from a via of its net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strap ends fed
+     - VDD
+     - VSS
+     - Run
+   * - outer edges and the notch's two inner edges (sign-off)
+     - 2.34% (16.3 mV)
+     - 2.38% (16.7 mV)
+     - ``signoff-3``
+   * - outer edges only (``make ir-outer``)
+     - 3.26% (22.8 mV)
+     - 2.99% (20.9 mV)
+     - ``signoff-3``
+
+So the grid leaves 0.6% of the supply on each rail, enough for 25% more power, with
+the chip grid fed at every strap end of the block. Fed at the outer edges alone, the
+south-east arm under the notch goes over the limit on VDD, because its M7 straps are
+then fed from the south edge only, 103 um away. The top level must therefore feed the
+strap ends on the notch's edges (see the integration notes).
 
 The technology set-up script writes a copy of the installed platform without M8, M9,
 V7 and V8 into the build folder, and every step uses that copy.

@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something, failed ones too. Slack is in ps at the
 slow corner (setup) and the fast corner (hold), as the flow's own report gives it,
 unless the row says otherwise. The record of each run is beside this file.
-``signoff.csv`` holds the main figures of the last whole sign-off run (``signoff-2``),
+``signoff.csv`` holds the main figures of the last whole sign-off run (``signoff-3``),
 as the sign-off command writes them with ``--record``.
 
 .. list-table::
@@ -142,3 +142,47 @@ as the sign-off command writes them with ``--record``.
      - 92,683
      - 13,787 (cells)
      - ``release-1.rst``
+   * - hold-1
+     - ``e2da5bd`` and trials of the scan order
+     - detailed routing (scratch checkouts)
+     - +10.0 (final report, windows of 512)
+     - 0
+     - see record
+     - 8 (16 before repair)
+     - 0
+     - 89,171
+     - see record
+     - ``hold-1.rst``
+   * - ir-2
+     - trials of the power grid
+     - detailed routing, IR check (scratch checkouts)
+     - see record
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - see record
+     - ``ir-2.rst``
+   * - route-4
+     - own M6 straps cut over the prior macros (dropped)
+     - detailed routing (scratch checkout)
+     - see record
+     - 0
+     - see record
+     - 24 (25 before repair)
+     - 0
+     - 88,342
+     - see record
+     - ``route-4.rst``
+   * - signoff-3
+     - ``eceec50``
+     - whole sign-off, both modes (PASS)
+     - +19.5 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 5 (13 before repair, none short of tracks)
+     - 0
+     - 90,073
+     - 13,639 (cells)
+     - ``signoff-3.rst``

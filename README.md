@@ -11,18 +11,24 @@ north-east corner to the weight-compute engine.
 
 ![Routed layout](doc/layout_routed.png)
 
-The block is signed off: the whole sign-off run `signoff-2` on the layout of commit
-`e2da5bd` ended in **SIGNOFF PASS** (28 checks passed, six not applicable), the same
-database passed again under the release bars (run `release-1`), and the project's own
-checks pass on it. `signoff/pending` is empty. Two
-points of that verdict rest on our modelling, and are stated here so that the chip
-team can weigh them. The SRAMs have typical timing views only, so paths through them
-and their power are estimates. The kit's SRAM views also carry placeholder power
+*The routed block (run `signoff-3`), its standard cells coloured by unit as the key shows and the SRAMs hatched over their unit's colour; grey cells belong to no unit (clock trees, hold and repair buffers, top-level logic), and fill, decap and tap cells are left out.*
+
+![M6 and M7 at the notch's inner corner](doc/layout_corner.png)
+
+*The M6 and M7 wires in a 40 x 30 um window around the notch's inner corner at (184.0, 104.0) um, the power straps pale under the signal wires, most of which belong to lanes 2 and 3.*
+
+The block is signed off: the whole sign-off run `signoff-3`, on the layout of commit
+`eceec50` rebuilt from synthesis, ended in **SIGNOFF PASS** (28 checks passed, six not
+applicable), and the project's own checks pass on the same database. `signoff/pending`
+is empty. Two points of that verdict rest on our modelling, and are stated here so that
+the chip team can weigh them. The SRAMs have typical timing views only, so paths through
+them and their power are estimates. The kit's SRAM views also carry placeholder power
 (3.8 mW a macro in the workload), which the sign-off command would add to the
 specification's SRAM power for the IR analysis; sign-off therefore reads copies of those
 views without power tables (`scripts/sram_power_view`), so that each SRAM counts the
-specification's 2.5 or 5 mW. With the placeholder power on top, the same layout has
-not been analysed.
+specification's 2.5 or 5 mW. With the placeholder power on top, the layout has not been
+analysed. The IR limit holds only when the top level feeds the block's strap ends on
+the notch's edges as well as on the outer edges (`doc/integration.rst`, Power).
 
 **RTL freeze** is at commit `35cba24`. Its synthesized netlist has 77,824 cells (16 of
 them SRAMs) and 25,743 um2 of cell area by Liberty (11,092 um2 of standard cells and
@@ -33,44 +39,49 @@ failing test.
 
 ## Targets and results
 
-Runs are named as in `runs/README.rst`. `signoff-2` is the whole sign-off run of commit
-`e2da5bd` (layout from synthesis to GDS at 4 threads, then every check of the sign-off
-command in both modes). `ir-1` and `signoff-1` are the runs before it that decided the
-power grid and the last RTL change.
+Runs are named as in `runs/README.rst`. `signoff-3` is the whole sign-off run of commit
+`eceec50` (layout from synthesis to GDS at 4 threads, the project's own checks and the
+views, then every check of the sign-off command in both modes). `ir-2`, `hold-1` and
+`route-4` are the runs before it that decided the power grid, the scan order and hold
+repair, and the last overflow attempt.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 740.7 ps | slack at least 0 | +19.2 ps in `func`, TNS 0; +4,924 ps in `shift` | signoff-2 |
-| Hold at FF and SS | slack at least 0 | `func` +4.5 ps at FF, +21.1 ps at SS; `shift` the same | signoff-2 |
-| Cells | about 84,000 placed | 77,808 synthesized besides SRAMs, 92,683 placed after routing (no fill, tap or decap) | signoff-2 |
-| Macros | 12 of 256x64, 4 of 64x256 | 12 and 4, R0 and MY only | signoff-2 |
-| Throughput | at most 2 cycles a tone | 2.000 | signoff-2 (bench `workload`) |
-| Latency | at most 16 cycles | 13 at `LANES = 4`, 15 at `LANES = 2` | signoff-2, `make lanes2` |
-| SLVT share | at most 25% | 16.0% | signoff-2 (final layout check) |
-| Start utilization | 56% | 56.4% of the L core; 61.5% after routing | signoff-2 (floorplan check) |
-| Static IR drop | at most 3% a rail | VDD 2.97% (20.8 mV), VSS 2.76% (19.3 mV), at 85.7 mW | signoff-2 |
-| Router DRC | none | 0 | signoff-2 |
-| Global route overflow | none | 7 gcell edges over the layers' reserve by one track, none short of tracks | signoff-2 |
-| DRC and LVS of the GDS | clean | DRC 0 on 124 of 620 windows, LVS pass | signoff-2 |
-| Routing layers | M1 to M7 only | 0 shapes above M7 in the final DEF and GDS | signoff-2 (layer check) |
-| Port registers | within 37 ps of the mean clock arrival | 19.1 ps at most | signoff-2 |
-| Clock skew | | 46.4 ps (`clk`), slew 30.7 ps | signoff-2 |
-| Hold buffers | 4,000 to 10,000 planned | 5,512 (3,047 after the tree, 2,465 at global route) | signoff-2 |
-| Equivalence | proved | synthesized and final netlists proved equal to the RTL | signoff-2 |
-| Coverage | 90% of lines and branches | 99.29% of lines, 98.66% of branches | signoff-2 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | signoff-2 |
-| Scan shift | every chain | 32 chains, 14,182 cells, no mismatch | signoff-2 (`make check-scan`) |
-| Reset, four-state | no unknown control output | none, on the RTL and the netlist | `make check-reset-x` |
+| Setup at SS, 740.7 ps | slack at least 0 | +19.5 ps in `func`, TNS 0; +4,938 ps in `shift` | signoff-3 |
+| Hold at FF and SS | slack at least 0 | `func` +3.4 ps at FF, +6.1 ps at SS; `shift` the same | signoff-3 |
+| Cells | about 84,000 placed | 77,808 synthesized besides SRAMs, 90,073 placed after routing (no fill, tap or decap); breakdown in `doc/plan.rst` (Planned size) | signoff-3 |
+| Macros | 12 of 256x64, 4 of 64x256 | 12 and 4, R0 and MY only | signoff-3 |
+| Throughput | at most 2 cycles a tone | 2.000 | signoff-3 (bench `workload`) |
+| Latency | at most 16 cycles | 13 at `LANES = 4`, 15 at `LANES = 2` | signoff-3, `make lanes2` |
+| Die area (goal at RTL freeze) | at most 58,138 um2 | 58,137.6 um2 (304.992 x 190.620 um box) | signoff-3 |
+| SLVT share | at most 25% | 15.2% | signoff-3 (final layout check) |
+| Start utilization | 56% | 56.4% of the L core; 61.1% after routing | signoff-3 (floorplan check) |
+| Static IR drop | at most 3% a rail | VDD 2.34% (16.3 mV), VSS 2.38% (16.7 mV), at 85.8 mW, every strap end fed | signoff-3 |
+| Static IR drop, outer edges fed alone | | VDD 3.26% (22.8 mV), VSS 2.99% (20.9 mV): the top must feed the notch's edges | signoff-3 (`make ir-outer`) |
+| Router DRC | none | 0 | signoff-3 |
+| Global route overflow | none | 5 gcell edges over the layers' reserve after repairs (13 in the first pass), none short of tracks | signoff-3 |
+| DRC and LVS of the GDS | clean | DRC 0 on 124 of 620 windows, LVS pass | signoff-3 |
+| Routing layers | M1 to M7 only | 0 shapes above M7 in the final DEF, the GDS and the views' GDS | signoff-3 (layer check) |
+| Port registers | within 37 ps of the mean clock arrival | 17.2 ps at most | signoff-3 |
+| Clock skew | | 45.7 ps (`clk`), slew 27.2 ps | signoff-3 |
+| Hold buffers | 4,000 to 10,000 planned | 1,126 (790 after the tree, 336 at global route); 839 at input ports | signoff-3 (`make hold-report`) |
+| Equivalence | proved | synthesized and final netlists proved equal to the RTL; the views' netlist is the proved one | signoff-3 |
+| Coverage | 90% of lines and branches | 99.29% of lines, 98.66% of branches | signoff-3 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | signoff-3 |
+| Scan shift | every chain | 32 chains, 14,182 cells, no mismatch | signoff-3 (`make check-scan`) |
+| Reset, four-state | no unknown control output | none, on the RTL and the netlist | signoff-3 (`make check-reset-x`) |
 
-Open: the global route ends with 7 gcell edges over the reserve that each layer keeps
-back, one track each (none short of tracks, and detailed routing is clean); a keep-out
-beside the prior macros' pin edges moved them rather than removing them, and spreading
-lanes 2 and 3 over their halves of the arm made it worse (run `route-3`). The DRC deck runs on the
-windows that the sign-off command draws, 124 of 620 in `signoff-2`. The `rtl` check
-proves 11,525 of 14,216 registers and rests the lanes' metric and search registers on
-random runs; our own equivalence proofs cover them in full. The IR drop is 0.9% of
-the supply under its limit, with the notch's edges fed as the integration notes
-describe.
+Open: the global route ends with 5 gcell edges over the reserve that each layer keeps
+back (one track each, none short of tracks, and detailed routing is clean). They sit over
+and beside the prior macros of lanes 1 and 2, where M6 is the only horizontal layer
+over a macro; a keep-out at the pin edges, lanes 2 and 3 spread, and the block's own M6
+straps taken off the macros each moved or grew the overflow (runs `route-3` and
+`route-4`). Fed at the outer edges alone, VDD drops 3.26% in the south-east arm, so
+the top must feed the notch's edges. The DRC deck runs on the windows that the sign-off
+command draws, 124 of 620 in `signoff-3`. The `rtl` check proves 11,523 of 14,216
+registers and rests the lanes' metric and search registers on random runs; our own
+equivalence proofs cover them in full. Hold at FF has 3.4 ps, at an input port whose
+minimum delay is 0.
 
 ## Building and testing
 
@@ -96,13 +107,16 @@ Other targets of the `Makefile`:
 | `make platform` | seven-layer copy of the ASAP7 platform in `build/platform` and its check |
 | `make synth` | synthesis at the slow corner into `build/synth` |
 | `make floorplan place cts route final` | the layout flow, one database for each stage |
-| `make views` | hand-off views in `build/views`: GDS, LEF abstract of the L, Liberty and SPEF at SS and FF, netlist, SDC (`doc/integration.rst`) |
+| `make views` | hand-off views in `build/views`: GDS, LEF abstract of the L, Liberty and SPEF at SS and FF, netlist, SDC, the models beside flat timing and the integration notes' tables (`doc/integration.rst`) |
+| `make ir-outer` | the static IR check with the block fed at the outer edges of the L only |
+| `make hold-report` | the hold buffers of the final layout by the path each one fixes |
+| `make pictures` | the layout pictures of this README |
 | `make sim` | every testbench run in the simulator |
 | `make lanes2` | synthesis and the workload at `LANES = 2`, with its latency |
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized and final netlists with the RTL |
 | `make early` | early sign-off of constraints and taps on the placed design |
 | `make check-*` | the project's own checks (`doc/checks.rst`) |
-| `make signoff` | every stage from a clean checkout to GDS, the project's own checks and the views, then the whole sign-off |
+| `make signoff` | every stage from a clean checkout to GDS, the project's own checks and the views, then the whole sign-off (`SIGNOFF_FLAGS` passes options such as `--record`) |
 
 A stage is rebuilt when the content of its inputs changes, not their dates. `build/`
 may be a link to a larger disk.
