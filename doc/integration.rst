@@ -61,7 +61,8 @@ Copies of all five are kept in ``doc/integration/``::
 The script fails, and writes nothing, when an input is missing, a pin or strap end lies
 on no edge of the L, a log line that it reads is absent, or the chain table does not
 match the netlist link by link. The present tables come from the final database of run
-``signoff-3``. No top level has been placed or routed on the views yet.
+``signoff-3``, whose final database release 1.0 rebuilt byte for byte. No top level has
+been placed or routed on the views yet.
 
 Abstract
 --------
@@ -113,7 +114,9 @@ inside the block, so the top need not relate them. Each clock pin of the models 
 the block's tree as ``min_clock_tree_path`` and ``max_clock_tree_path``. The views
 sessions also report the late arrival of a rising edge at the clock pins of the block's
 registers and SRAMs, with the derates of ``func.sdc`` and no transition at the pin. The
-skew is the latest arrival less the earliest.
+skew is the latest arrival less the earliest. The SRAMs' clock pins are clocked about
+35 ps ahead of the flip-flops' mean by design, and that spread is in the ``clk`` rows;
+sign-off's own clock skew figure is 45.7 ps (run ``signoff-3``).
 
 .. include:: integration/clocks.rst
 

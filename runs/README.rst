@@ -186,3 +186,25 @@ as the sign-off command writes them with ``--record``.
      - 90,073
      - 13,639 (cells)
      - ``signoff-3.rst``
+   * - ci-3
+     - ``3d655bc``
+     - CI, final layout and own checks
+     - +17.4 (final report)
+     - 0
+     - +4.3 (final report)
+     - 5 (none short of tracks)
+     - 0
+     - as ``signoff-3``
+     - as ``signoff-3``
+     - ``ci-3.rst``
+   * - release-1.0
+     - ``3d655bc``
+     - fresh clone: ``make signoff``, then the release bars (both PASS)
+     - +19.5 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - as ``signoff-3``
+     - 0
+     - 90,073
+     - 13,639 (cells)
+     - ``release-1.0.rst``

@@ -123,9 +123,9 @@ Runs over whole gates remove a few hundred more buffers, but their chains cross 
 gate's area again and again, and the extra wire showed as overflow. The windows keep
 most of the gain.
 
-The padding was taken up next. ``tools/hold_repair.tcl`` gives the repair after the
-tree and at global route ``-hold_missed_only``, so that it mends only ends under the
-margin, and the margin went from 5 to 8 ps: in a trial at 5 ps without padding,
+The padding was taken up next. ``tools/hold_repair.tcl`` sets the router's repair after
+the tree and at global route to mend only the ends under the margin, and the margin
+went from 5 to 8 ps: in a trial at 5 ps without padding,
 sign-off found one scan input at -3.7 ps at SS and several ends under 1 ps at FF. The
 macros' clock, which whole delay buffers had left 24 to 32 ps ahead of the flip-flops,
 now lands within half a small buffer of 35 ps ahead (33 to 42 ps), and the class into

@@ -11,16 +11,17 @@ north-east corner to the weight-compute engine.
 
 ![Routed layout](doc/layout_routed.png)
 
-*The routed block (run `signoff-3`), its standard cells coloured by unit as the key shows and the SRAMs hatched over their unit's colour; grey cells belong to no unit (clock trees, hold and repair buffers, top-level logic), and fill, decap and tap cells are left out.*
+*The routed block of release 1.0, its standard cells coloured by unit as the key shows and the SRAMs hatched over their unit's colour; grey cells belong to no unit (clock trees, hold and repair buffers, top-level logic), and fill, decap and tap cells are left out.*
 
 ![M6 and M7 at the notch's inner corner](doc/layout_corner.png)
 
 *The M6 and M7 wires in a 40 x 30 um window around the notch's inner corner at (184.0, 104.0) um, the power straps pale under the signal wires, most of which belong to lanes 2 and 3.*
 
-The block is signed off: the whole sign-off run `signoff-3`, on the layout of commit
-`eceec50` rebuilt from synthesis, ended in **SIGNOFF PASS** (28 checks passed, six not
-applicable), and the project's own checks pass on the same database. `signoff/pending`
-is empty. Two points of that verdict rest on our modelling, and are stated here so that
+**Release 1.0** is commit `3d655bc`. On a fresh clone with an empty `build/`, `make
+signoff` rebuilt everything from the technology set-up script to the GDS, ran the
+project's own checks and the views, and ended in **SIGNOFF PASS** (29 checks passed,
+five not applicable); the sign-off with the release bars then passed the same way (run
+`release-1.0`). `signoff/pending` is empty. Two points of that verdict rest on our modelling, and are stated here so that
 the chip team can weigh them. The SRAMs have typical timing views only, so paths through
 them and their power are estimates. The kit's SRAM views also carry placeholder power
 (3.8 mW a macro in the workload), which the sign-off command would add to the
@@ -39,37 +40,48 @@ failing test.
 
 ## Targets and results
 
-Runs are named as in `runs/README.rst`. `signoff-3` is the whole sign-off run of commit
-`eceec50` (layout from synthesis to GDS at 4 threads, the project's own checks and the
-views, then every check of the sign-off command in both modes). `ir-2`, `hold-1` and
+Runs are named as in `runs/README.rst`. Every figure below is from `release-1.0`, the
+release run of commit `3d655bc` on a fresh clone (layout from synthesis to GDS at 4
+threads, the project's own checks and the views, then every check of the sign-off
+command in both modes, and the release bars). Its final DEF is byte for byte that of
+`signoff-3`, the whole sign-off run that closed the margins. `ir-2`, `hold-1` and
 `route-4` are the runs before it that decided the power grid, the scan order and hold
 repair, and the last overflow attempt.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 740.7 ps | slack at least 0 | +19.5 ps in `func`, TNS 0; +4,938 ps in `shift` | signoff-3 |
-| Hold at FF and SS | slack at least 0 | `func` +3.4 ps at FF, +6.1 ps at SS; `shift` the same | signoff-3 |
-| Cells | about 84,000 placed | 77,808 synthesized besides SRAMs, 90,073 placed after routing (no fill, tap or decap); breakdown in `doc/plan.rst` (Planned size) | signoff-3 |
-| Macros | 12 of 256x64, 4 of 64x256 | 12 and 4, R0 and MY only | signoff-3 |
-| Throughput | at most 2 cycles a tone | 2.000 | signoff-3 (bench `workload`) |
-| Latency | at most 16 cycles | 13 at `LANES = 4`, 15 at `LANES = 2` | signoff-3, `make lanes2` |
-| Die area (goal at RTL freeze) | at most 58,138 um2 | 58,137.6 um2 (304.992 x 190.620 um box) | signoff-3 |
-| SLVT share | at most 25% | 15.2% | signoff-3 (final layout check) |
-| Start utilization | 56% | 56.4% of the L core; 61.1% after routing | signoff-3 (floorplan check) |
-| Static IR drop | at most 3% a rail | VDD 2.34% (16.3 mV), VSS 2.38% (16.7 mV), at 85.8 mW, every strap end fed | signoff-3 |
-| Static IR drop, outer edges fed alone | | VDD 3.26% (22.8 mV), VSS 2.99% (20.9 mV): the top must feed the notch's edges | signoff-3 (`make ir-outer`) |
-| Router DRC | none | 0 | signoff-3 |
-| Global route overflow | none | 5 gcell edges over the layers' reserve after repairs (13 in the first pass), none short of tracks | signoff-3 |
-| DRC and LVS of the GDS | clean | DRC 0 on 124 of 620 windows, LVS pass | signoff-3 |
-| Routing layers | M1 to M7 only | 0 shapes above M7 in the final DEF, the GDS and the views' GDS | signoff-3 (layer check) |
-| Port registers | within 37 ps of the mean clock arrival | 17.2 ps at most | signoff-3 |
-| Clock skew | | 45.7 ps (`clk`), slew 27.2 ps | signoff-3 |
-| Hold buffers | 4,000 to 10,000 planned | 1,126 (790 after the tree, 336 at global route); 839 at input ports | signoff-3 (`make hold-report`) |
-| Equivalence | proved | synthesized and final netlists proved equal to the RTL; the views' netlist is the proved one | signoff-3 |
-| Coverage | 90% of lines and branches | 99.29% of lines, 98.66% of branches | signoff-3 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | signoff-3 |
-| Scan shift | every chain | 32 chains, 14,182 cells, no mismatch | signoff-3 (`make check-scan`) |
-| Reset, four-state | no unknown control output | none, on the RTL and the netlist | signoff-3 (`make check-reset-x`) |
+| Setup at SS, 740.7 ps | slack at least 0 | +19.5 ps in `func`, TNS 0; +4,938 ps in `shift` | release-1.0 |
+| Hold at FF and SS | slack at least 0 | `func` +3.4 ps at FF, +6.1 ps at SS; `shift` the same | release-1.0 |
+| Cells | about 84,000 placed | 77,808 synthesized besides SRAMs, 90,073 placed after routing (no fill, tap or decap); breakdown in `doc/plan.rst` (Planned size) | release-1.0 |
+| Macros | 12 of 256x64, 4 of 64x256 | 12 and 4, R0 and MY only | release-1.0 |
+| Throughput | at most 2 cycles a tone | 2.000 | release-1.0 (bench `workload`) |
+| Latency | at most 16 cycles | 13 at `LANES = 4`, 15 at `LANES = 2` | release-1.0, `make lanes2` |
+| Die area (goal at RTL freeze) | at most 58,138 um2 | 58,137.6 um2 (304.992 x 190.620 um box) | release-1.0 |
+| SLVT share | at most 25% | 15.2% | release-1.0 (final layout check) |
+| Start utilization | 56% | 56.4% of the L core; 61.1% after routing | release-1.0 (floorplan check) |
+| Static IR drop | at most 3% a rail | VDD 2.34% (16.3 mV), VSS 2.38% (16.7 mV), at 85.8 mW, every strap end fed | release-1.0 |
+| Static IR drop, outer edges fed alone | | VDD 3.26% (22.8 mV), VSS 2.99% (20.9 mV): the top must feed the notch's edges | release-1.0 (`make ir-outer`) |
+| Router DRC | none | 0 | release-1.0 |
+| Global route overflow | none | 5 gcell edges over the layers' reserve after repairs (13 in the first pass), none short of tracks | release-1.0 |
+| DRC and LVS of the GDS | clean | DRC 0 on 124 of 620 windows, LVS pass | release-1.0 |
+| Routing layers | M1 to M7 only | 0 shapes above M7 in the final DEF, the GDS and the views' GDS | release-1.0 (layer check) |
+| Port registers | within 37 ps of the mean clock arrival | 17.2 ps at most | release-1.0 |
+| Clock skew | | 45.7 ps (`clk`), slew 27.2 ps | release-1.0 |
+| Hold buffers | 4,000 to 10,000 planned | 1,126 (790 after the tree, 336 at global route); 839 at input ports | release-1.0 (`make hold-report`) |
+| Equivalence | proved | synthesized and final netlists proved equal to the RTL; the views' netlist is the proved one | release-1.0 |
+| Coverage | 90% of lines and branches | 99.29% of lines, 98.66% of branches | release-1.0 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | release-1.0 |
+| Scan shift | every chain | 32 chains, 14,182 cells, no mismatch | release-1.0 (`make check-scan`) |
+| Reset, four-state | no unknown control output | none, on the RTL and the netlist | release-1.0 (`make check-reset-x`) |
+
+Closed in release 1.0: the IR drop has 0.6% of the supply in hand on each rail
+(2.97% in `signoff-2`), with the feed points on the outer edges alone analysed as well;
+the hold buffers are down from 5,511 to 1,126, classified by the path each one fixes
+(`hold-1`); the worst setup and hold paths are on record with their make-up
+(`runs/signoff-3.rst`); the planned size is corrected with its breakdown
+(`doc/plan.rst`); the views are checked as the top level uses them, and the
+integration notes give pins, clocks, resets, chains, shift-mode timing, power feeds and
+the models' fidelity (`doc/integration.rst`).
 
 Open: the global route ends with 5 gcell edges over the reserve that each layer keeps
 back (one track each, none short of tracks, and detailed routing is clean). They sit over
@@ -78,7 +90,7 @@ over a macro; a keep-out at the pin edges, lanes 2 and 3 spread, and the block's
 straps taken off the macros each moved or grew the overflow (runs `route-3` and
 `route-4`). Fed at the outer edges alone, VDD drops 3.26% in the south-east arm, so
 the top must feed the notch's edges. The DRC deck runs on the windows that the sign-off
-command draws, 124 of 620 in `signoff-3`. The `rtl` check proves 11,523 of 14,216
+command draws, 124 of 620 in `release-1.0`. The `rtl` check proves 11,523 of 14,216
 registers and rests the lanes' metric and search registers on random runs; our own
 equivalence proofs cover them in full. Hold at FF has 3.4 ps, at an input port whose
 minimum delay is 0.
@@ -89,7 +101,7 @@ The test command, which CI runs on a clean checkout, is:
 
     bash .ci/run
 
-It takes about 8 minutes on this machine (run `ci-2`). It runs the model's tests and
+It takes about 8 minutes on this machine (run `ci-3`). It runs the model's tests and
 the sign-off command on the lock, the design files, the
 testbench, coverage and mutants, beside the layout at full size through detailed routing
 and the final stage with its GDS. On the layout it then runs, side by side, the gate
