@@ -132,6 +132,9 @@ VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_DATABASE ?= $(RESULTS)/6_final.odb
 VIEWS_GDS ?= $(RESULTS)/6_final.gds
 VIEWS_CORNERS := slow fast
+# Pin and strap shapes of the abstract handed over with release 1.0. A later
+# abstract keeps them, or the integration notes state each difference.
+RELEASED_PINS := doc/integration/abstract_pins_1.0.txt
 # $(call views_run,SCRIPT,LOG,SETTINGS)
 views_run = $(3) VIEWS_DATABASE=$(VIEWS_DATABASE) $(PNR_RUN) flow/views/$(1) > $(VIEWS_WORK)/$(2) 2>&1 \
 	|| { tail -5 $(VIEWS_WORK)/$(2); exit 1; }
@@ -170,6 +173,9 @@ views: final
 	scripts/check_abstract --lef $(VIEWS_DIR)/$(TOP).lef --damage-grid $(VIEWS_WORK)/grid_gap.lef
 	scripts/check_abstract --lef $(VIEWS_WORK)/grid_gap.lef --netlist $(VIEWS_DIR)/$(TOP).v \
 	  --outline flow/outline.tcl --expect-fail
+	scripts/compare_abstract_pins --lef $(VIEWS_DIR)/$(TOP).lef --reference $(RELEASED_PINS)
+	scripts/compare_abstract_pins --lef $(VIEWS_DIR)/$(TOP).lef --damage $(VIEWS_WORK)/pin_moved.lef
+	scripts/compare_abstract_pins --lef $(VIEWS_WORK)/pin_moved.lef --reference $(RELEASED_PINS) --expect-fail
 	$(call views_run,read_back.tcl,read_back.log,VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef VIEWS_TIMING_MODELS="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)")
 	grep -h 'FLW-094[24]' $(VIEWS_WORK)/read_back.log

@@ -56,6 +56,12 @@ crash) also fails, so a check is never passed by default.
      - ``scripts/check_abstract --lef LEF --netlist NETLIST --outline flow/outline.tcl``
        (run by ``make views``, with a bounding-box copy and a copy without one chip grid
        strap, on both of which it must fail)
+   * - abstract pins
+     - every pin and supply strap shape of the hand-off LEF against the pin table of the
+       abstract of release 1.0 (``doc/integration/abstract_pins_1.0.txt``)
+     - identical shapes, directions and uses
+     - ``scripts/compare_abstract_pins --lef LEF --reference TABLE`` (run by ``make
+       views``, and on a copy with ``wgt_valid`` moved by one track, where it must fail)
    * - views read back
      - the abstract on the seven-layer platform copy's technology LEF and both timing
        models, in a session of their own, without a warning; the views' GDS is the file
