@@ -61,7 +61,7 @@ crash) also fails, so a check is never passed by default.
        abstract of release 1.0 (``doc/integration/abstract_pins_1.0.txt``)
      - identical shapes, directions and uses
      - ``scripts/compare_abstract_pins --lef LEF --reference TABLE`` (run by ``make
-       views``, and on a copy with ``wgt_valid`` moved by one track, where it must fail)
+       views``, and on a copy with ``wgt_valid`` moved 0.144 um, where it must fail)
    * - views read back
      - the abstract on the seven-layer platform copy's technology LEF and both timing
        models, in a session of their own, without a warning; the views' GDS is the file
