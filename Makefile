@@ -201,6 +201,9 @@ BENCH_RUNS = $(shell $(call BENCH," ".join(run.replace(" ", "$(comma)") for run 
 BENCH_PERIOD = +period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 SIM_DIR := $(BUILD)/sim
 SIM_MODELS := -f tb/models/models.f tb/models/ICGx1_ASAP7_75t_L.sv
+# A netlist takes its tie cells from the synthesis tool's cell models, so only
+# runs on RTL add these.
+RTL_SIM_MODELS := $(SIM_MODELS) tb/models/TIEHIx1_ASAP7_75t_L.sv tb/models/TIELOx1_ASAP7_75t_L.sv
 
 sim:
 	mkdir -p $(SIM_DIR)
@@ -208,7 +211,7 @@ sim:
 	for run in $(BENCH_RUNS); do \
 	  log=$(SIM_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '-_').log; \
 	  plusargs="$$(echo $$run | tr ',' ' ') $(BENCH_PERIOD)"; \
-	  if $(call simulate,-f rtl/files.f $(SIM_MODELS) $(BENCH_FILES),$(BENCH_TOP),1,$$plusargs,$$log) \
+	  if $(call simulate,-f rtl/files.f $(RTL_SIM_MODELS) $(BENCH_FILES),$(BENCH_TOP),1,$$plusargs,$$log) \
 	     && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
 	    echo "pass $$run"; \
 	  else \
@@ -309,7 +312,7 @@ check-layers: final
 
 check-reset-x: synth
 	mkdir -p $(XCHECK_DIR)
-	$(call simulate,-f rtl/files.f $(SIM_MODELS) $(XCHECK_BENCH),$(XCHECK_TOP),1,$(BENCH_PERIOD),$(XCHECK_DIR)/rtl.log); \
+	$(call simulate,-f rtl/files.f $(RTL_SIM_MODELS) $(XCHECK_BENCH),$(XCHECK_TOP),1,$(BENCH_PERIOD),$(XCHECK_DIR)/rtl.log); \
 	  scripts/check_reset_x judge $(XCHECK_DIR)/rtl.log --status $$? --run rtl
 	$(call cell_models,$(XCHECK_DIR)/cells.v) > $(XCHECK_DIR)/models.log 2>&1
 	$(call simulate_gates,$(SYNTH_DIR)/$(TOP).v $(XCHECK_DIR)/cells.v $(SIM_MODELS) $(XCHECK_BENCH),$(XCHECK_TOP),1,$(BENCH_PERIOD),$(XCHECK_DIR)/netlist.log); \
@@ -343,7 +346,7 @@ DAMAGE_DIR := $(CHECK_DIR)/damage
 check-damage: place
 	rm -rf $(DAMAGE_DIR) && mkdir -p $(DAMAGE_DIR)
 	scripts/check_reset_x damage --out $(DAMAGE_DIR)/rtl
-	$(call simulate,-f $(DAMAGE_DIR)/rtl/files.f $(SIM_MODELS) $(XCHECK_BENCH),$(XCHECK_TOP),1,$(BENCH_PERIOD),$(DAMAGE_DIR)/xcheck.log); \
+	$(call simulate,-f $(DAMAGE_DIR)/rtl/files.f $(RTL_SIM_MODELS) $(XCHECK_BENCH),$(XCHECK_TOP),1,$(BENCH_PERIOD),$(DAMAGE_DIR)/xcheck.log); \
 	  scripts/check_reset_x judge $(DAMAGE_DIR)/xcheck.log --status $$? --run damaged --expect-unknown llr_valid
 	scripts/check_vt_mix $(SYNTH_DIR)/$(TOP).v --damage $(DAMAGE_DIR)/vt.v
 	scripts/check_vt_mix $(DAMAGE_DIR)/vt.v --expect-fail slvt_share --expect-fail lvt_clocking

@@ -2,6 +2,7 @@
   "top": "aragats_sdm",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/tie_cell.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_256x64.sv",

@@ -40,7 +40,8 @@ module apb_regs #(
   input  logic [LANES-1:0][31:0] prior_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5344_4D01;
+  localparam logic [23:0] ID_BASE  = 24'h5344_4D;
+  localparam logic [7:0]  REVISION = 8'h01;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -61,6 +62,7 @@ module apb_regs #(
   logic        bad;
   logic        local_reg;
   logic        remote;
+  logic [7:0]  revision;
   logic [31:0] local_rdata;
   logic        enable_q;
   logic        req_q;
@@ -100,9 +102,18 @@ module apb_regs #(
   assign local_reg = sel_id | sel_param | sel_ctrl;
   assign remote    = !bad & !local_reg;
 
+  // Revision byte of ID
+  // Each bit comes from a tie cell of its own, not a constant, so that a
+  // change of metal alone can set the revision.
+  for (genvar b = 0; b < 8; b++) begin : g_revision
+    tie_cell #(.VALUE(REVISION[b])) u_revision_tie (
+      .level (revision[b])
+    );
+  end
+
   always_comb begin
     if (sel_id)
-      local_rdata = ID_VALUE;
+      local_rdata = {ID_BASE, revision};
     else if (sel_param)
       local_rdata = 32'(LANES);
     else

@@ -1,4 +1,5 @@
 rtl/clock_gate.sv
+rtl/tie_cell.sv
 rtl/sync_2ff.sv
 rtl/reset_sync.sv
 rtl/sram_256x64.sv
