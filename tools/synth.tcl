@@ -78,6 +78,21 @@ read_slang -top $top {*}$parameters {*}$sources
 set ::unit_separator /
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SYNTH_SDC)
 
+# Revision ties
+# The tie cells of ID[7:0] that the RTL places must stay with their names and
+# feed the read logic as cells, since only then can a metal change set the
+# revision. dont_touch keeps them and their nets out of constant folding.
+set revision_ties {}
+foreach cell [get_cells -hierarchical -filter {ref_name =~ TIE*} *] {
+  if {[string match *revision* [get_full_name $cell]]} {
+    lappend revision_ties $cell
+  }
+}
+if {[llength $revision_ties] != 8} {
+  error "found [llength $revision_ties] revision tie cells, not 8"
+}
+set_dont_touch $revision_ties
+
 # Synthesis
 synthesize -effort high -stages $out/stages
 
