@@ -88,10 +88,10 @@ must be 0 or 1, ``llr_data`` whenever ``llr_valid`` is high and ``prdata`` whene
 also fails if fewer than 16 tones and 32 beats go through, or if an APB access of the
 set-up fails.
 
-The same bench runs on the RTL (``rtl/files.f`` with the memory and clock-gate models
-of ``tb/models``) and on a netlist. For a netlist the cell models come from the
+The same bench runs on the RTL (``rtl/files.f`` with the memory, clock-gate and tie-cell
+models of ``tb/models``) and on a netlist. For a netlist the cell models come from the
 synthesis tool's Liberty reader, written to ``build/checks/xcheck/cells.v``, and the
-clock gate keeps its model from ``tb/models``.
+clock gate and memories keep their models from ``tb/models``.
 
 SLVT share and Vt mix
 ---------------------

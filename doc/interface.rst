@@ -183,7 +183,7 @@ the access phase whatever ``rst_n`` does.
      - ``ID``
      - pclk
      - read
-     - ``0x5344_4D01``
+     - ``[31:8]`` ``0x5344_4D``, ``[7:0]`` REVISION (``0x01``)
    * - ``0x0004``
      - ``PARAM``
      - pclk
@@ -214,6 +214,11 @@ the access phase whatever ``rst_n`` does.
 Unlisted bits read as 0 and ignore writes. An access to any other address, a write to
 ``ID`` or ``PARAM``, and a read of a prior-table copy that does not exist end with
 ``pslverr``, ``prdata`` of 0 and no effect.
+
+``ID`` reads ``0x5344_4D01`` in this release. Bits 31:8 are fixed. Each bit of
+REVISION is driven by a tie cell of its own rather than by logic, so a later revision
+can be set by a change of metal alone, by moving a bit's net to a tie cell of the other
+polarity placed beside it.
 
 ``CTRL.ENABLE`` lets the datapath take tones. The ``clk`` domain sees a change two to
 three ``clk`` cycles later. After a reset of the ``clk`` domain it takes no tone until
