@@ -17,8 +17,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Global placement
-# The regions in macros.tcl are sized for this density.
-export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)scan_stitch.tcl
+# The regions in macros.tcl are sized for this density. The hook stitches the
+# scan chains and then adds the spare cells (spares.tcl).
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)post_global_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
@@ -28,6 +29,7 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export PRE_RESIZE_TCL = $(LAYOUT_DIR)resize.tcl
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export ENABLE_DPO = 1
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)spares_lock.tcl
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)global_route.tcl

@@ -110,6 +110,14 @@ set offsets [lmap pin $macro_pins {expr {[get_property $pin arrival_max_rise] - 
 utl::info FLW 872 [format "Macro tree behind %d delay buffers: macros clocked %+.1f to %+.1f ps from the flip-flops' mean." \
   $delays [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
+# Spare flip-flops
+# They are clocked by the tree now, and from here on nothing may touch them.
+foreach inst [$block getInsts] {
+  if {[string match spare_g*_sdfh_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Hold repair pads no end that meets its margin (tools/hold_repair.tcl)
 source [file join [file dirname [info script]] .. tools hold_repair.tcl]
 

@@ -1,4 +1,4 @@
-# Hook POST_GLOBAL_PLACE_TCL: scan chains by location, and the scan_en tree.
+# Scan chains by location, and the scan_en tree (post_global_place.tcl).
 # All pins are fixed at the floorplan, so the flow skips its placement
 # without pins, and this is the first placement that the chains can follow.
 
