@@ -25,7 +25,7 @@ RTL_FILES := $(filter %.sv %.v,$(shell cat rtl/files.f))
 
 .PHONY: all platform synth floorplan place cts route final vectors model-test sim lanes2 \
 	equiv equiv-layout equiv-mutant early check ci signoff clean check-route check-floorplan check-ports \
-	check-vt check-final check-layers sram-power ir-outer pictures hold-report check-views-netlist check-reset-x check-damage check-scan check-scan-damage views
+	check-vt check-final check-spares check-spares-damage check-layers sram-power ir-outer pictures hold-report check-views-netlist check-reset-x check-damage check-scan check-scan-damage views
 
 all: place
 
@@ -301,10 +301,16 @@ check-vt: place
 # The final layout against the same floorplan, Vt and port-register targets
 FINAL_DEF := $(RESULTS)/6_final.def
 
-check-final: final
+check-final: final check-spares
 	scripts/check_floorplan --platform $(PLATFORM_DIR) --netlist $(SYNTH_DIR)/$(TOP).v --layout $(FINAL_DEF)
 	scripts/check_vt_mix $(FINAL_DEF)
 	scripts/check_port_registers --platform $(PLATFORM_DIR) $(FINAL_DEF)
+
+# Spare cells of the final layout against the record of detailed placement
+SPARES_RECORD := $(RESULTS)/spare_cells.tsv
+
+check-spares: final
+	scripts/check_spares $(FINAL_DEF) --platform $(PLATFORM_DIR) --record $(SPARES_RECORD)
 
 check-layers: final
 	scripts/check_layers $(RESULTS)/6_final.def
@@ -362,6 +368,16 @@ check-scan-damage: check-scan
 	  --out $(SCAN_DIR)/broken/netlist.v
 	$(call simulate_gates,$(SCAN_DIR)/broken/netlist.v $(SCAN_DIR)/cells.v $(SIM_MODELS) $(SCAN_DIR)/scan_tb.sv,$(SCAN_TOP),1,,$(SCAN_DIR)/broken.log); \
 	  scripts/scan_shift judge $(SCAN_DIR)/broken.log --chains $(SCAN_CHAINS) --status $$? --run broken --expect-fail 7
+
+# The spare check on a copy of the final DEF without the group whose loss
+# leaves a register farthest from the rest
+SPARES_DAMAGE_DIR := $(CHECK_DIR)/spares_damage
+
+check-spares-damage: final
+	rm -rf $(SPARES_DAMAGE_DIR) && mkdir -p $(SPARES_DAMAGE_DIR)
+	scripts/check_spares $(FINAL_DEF) --platform $(PLATFORM_DIR) --damage $(SPARES_DAMAGE_DIR)/final.def
+	scripts/check_spares $(SPARES_DAMAGE_DIR)/final.def --platform $(PLATFORM_DIR) --record $(SPARES_RECORD) \
+	  --expect-fail reach --expect-fail record
 
 # Sign-off
 # SIGNOFF_FLAGS passes options to the whole run, such as -j 8 --record.
