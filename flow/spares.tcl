@@ -251,6 +251,8 @@ while {1} {
 
 # Groups
 # Inputs go to the group's ties, tie_loads on each; CLK goes on the clock.
+# A tie net is spare_gNN_tie_<i>, never its tie's name: a netlist reader
+# refuses a cell named as a net.
 # Outputs stay open. A dont_touch cell refuses any new connection
 # (ODB-0369), so it is set once the group is wired, and the flip-flops get
 # it only once the tree stands (post_cts.tcl), because the tree builder
@@ -300,7 +302,7 @@ foreach origin $origins {
   }
   set index 0
   foreach tie $ties {
-    set net [odb::dbNet_create $block [$tie getName]]
+    set net [odb::dbNet_create $block ${prefix}_tie_$index]
     [$tie findITerm L] connect $net
     foreach iterm [lrange $inputs [expr {$index * $tie_loads}] [expr {($index + 1) * $tie_loads - 1}]] {
       $iterm connect $net
