@@ -30,7 +30,7 @@ set tie_loads 12
 # Every register must have a group within spare_reach (Manhattan, cell
 # centres). Groups are placed to spare_reach less a margin, because the
 # detailed placer moves registers and spares by a few um.
-set group_count 64
+set group_count 56
 set spare_reach 30.0
 set reach_margin 3.0
 set extra_groups_limit 32
