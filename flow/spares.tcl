@@ -29,7 +29,10 @@ set tie_loads 12
 # Groups and reach
 # Every register must have a group within spare_reach (Manhattan, cell
 # centres). Groups are placed to spare_reach less a margin, because the
-# detailed placer moves registers and spares by a few um.
+# detailed placer moves registers and spares by a few um. With 64 or 72
+# shares the repair after the tree swapped about 21,000 cells to SLVT, over
+# the specification's share, to mend the one or two setup misses that hold
+# repair had left; 56 did not trip it.
 set group_count 56
 set spare_reach 30.0
 set reach_margin 3.0
