@@ -62,6 +62,13 @@ crash) also fails, so a check is never passed by default.
        that sign-off judged and holds nothing above M7
      - no warning, identical files
      - ``make views`` (``flow/views/read_back.tcl``, ``cmp``, ``scripts/check_layers``)
+   * - spare cells
+     - groups, their mix, count and reach from every register, tie and clock connections, open
+       outputs, the revision ties' opposites, and every spare and revision tie where detailed
+       placement left it
+     - see below
+     - ``scripts/check_spares DEF --platform build/platform/asap7_m7 --record spare_cells.tsv``
+       (``make check-spares``, part of ``make check-final``)
    * - views netlist
      - the hand-off netlist is byte for byte the layout netlist that ``make
        equiv-layout`` proved equal to the RTL
@@ -139,6 +146,59 @@ macro keep-outs and channels (9 to 11 um between facing pin edges, an 11 to 13 u
 write-port column), macros R0 or MY on the grid, pin sides, no routing layer or
 supply shape above M7, M6 and M7 straps at a 12 um pitch with VDD at 12k + 3 um and
 VSS at 12k + 9 um, and 32 scan chains with chain 31 on ``pclk``.
+
+Spare cells
+-----------
+
+The layout adds groups of spare cells after global placement and locks every spare
+and revision tie after detailed placement, writing their masters, places and
+orientations to ``spare_cells.tsv`` beside the databases (design specification,
+Spare cells). ``scripts/check_spares`` reads a DEF, the platform's LEF files for cell
+sizes and pin directions, and that record, and judges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``mix``
+     - each group ``spare_gNN`` holds exactly the specification's mix, every cell LVT
+   * - ``count``
+     - spare cells (groups and revision opposites) are 1% to 2% of the placed standard
+       cells, which leave out taps, end caps, fill, decaps and the SRAMs
+   * - ``reach``
+     - every register that is not a spare has a group within 30 um, measured in x plus y
+       from the centre of the register's cell to the mean of the centres of the group's
+       cells
+   * - ``ties``
+     - every input of a spare gate or flip-flop, but a flip-flop's CLK, is on a net driven
+       by a TIELO of its own group, each with at most 12 loads, all in that group
+   * - ``outputs``
+     - no output of a spare gate or flip-flop reaches another pin
+   * - ``clocks``
+     - every spare flip-flop's CLK is on a net that is reached from the ``clk`` port
+       through buffers and inverters alone, so on the ungated tree
+   * - ``revision``
+     - eight revision ties (TIEHIx1 or TIELOx1 whose name holds ``revision``), one a bit,
+       each with ``spare_revision_<bit>`` of the opposite polarity, output open, within
+       5 um (centres, x plus y)
+   * - ``record``
+     - every spare and revision tie is in the record, and every recorded cell is in the
+       DEF with the same master, place and orientation, and fixed
+
+The script prints the number of groups, the spare cells and their share, and the
+register farthest from a group, and ends with a ``PASS`` or ``FAIL`` line.
+
+Two other checks know the spare flip-flops. These are on no chain by design, because
+their D, SE and SI are tied low until a metal change uses one. So the ``scan_chains``
+check of ``scripts/check_floorplan`` counts them apart instead of as scan flip-flops in
+no chain, and ``scripts/scan_shift bench`` leaves them out of the flip-flops that must
+be on the table and prints their number. Every other scan flip-flop is held to the
+chains as before.
+
+On the final layout of the release 1.1 RTL every item passes, with 70 groups, 1,268
+spare cells (1.42% of 89,581 placed standard cells) and the farthest register 24.5 um
+from a group. The record also matched the DEFs of the tree and routing stages.
 
 Scan shift
 ----------
@@ -267,6 +327,14 @@ made at run time and never committed.
        a run on the copy, then ``judge ... --expect-fail 7`` (``make check-scan-damage``)
      - chain 7 alone fails, with 255 of 513 bits mismatched from cycle 460 and 228 cells
        off their bit from position 227
+   * - spare cells
+     - the final DEF without the spare group whose loss leaves a register farthest from
+       the other groups, its cells, tie nets and clock connections removed
+     - ``scripts/check_spares DEF --damage COPY``, then
+       ``scripts/check_spares COPY ... --expect-fail reach --expect-fail record``
+       (``make check-spares-damage``)
+     - ``reach`` and ``record`` fail: group 58 taken out leaves 13 registers farther
+       than 30 um, the farthest 50.5 um, and 18 recorded cells missing
    * - abstract
      - the hand-off LEF with one obstruction over the whole bounding box on each layer
      - ``scripts/check_abstract --lef LEF --damage COPY``, then

@@ -732,3 +732,212 @@ within about 30 um of their pins.
 Flip-flops and clock buffers are LVT. SLVT goes only where a path needs it, at most 25%
 of cells, and RVT may take non-critical logic. Hold is met at FF and SS with 8 ps of
 uncertainty.
+
+Spare cells
+-----------
+
+From release 1.1 the layout carries groups of spare cells, so that a functional fix
+can later be made by a change of metal alone. The groups are added right after
+global placement, once the scan chains are stitched (``flow/spares.tcl``), and the
+metal-only ECO stage finds the cells by name. Every spare's name starts with
+``spare_``, and a cell of a group is ``spare_g<NN>_<kind>_<i>``. All spares are LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Typical use
+   * - ``inv``
+     - INVx2
+     - 2
+     - a sense turned round, or the select of the mux
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - 2 each
+     - a term added to or taken off an enable or a valid
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - 1 each
+     - a set or clear condition on a register's next state
+   * - ``aoi22``
+     - AOI22x1
+     - 1
+     - two qualified terms into one
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - a 2:1 mux, with one of the group's inverters on the select, because the kit has
+       no mux cell
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     - a sign, a parity or an equality bit
+   * - ``buf2``, ``buf4``
+     - BUFx2, BUFx4
+     - 1 each
+     - drive or delay on a changed net
+   * - ``sdfh``
+     - SDFHx1
+     - 2
+     - a missing pipeline or state bit
+   * - ``tielo``
+     - TIELOx1
+     - 3
+     - hold the group's inputs low
+
+The mix follows the fixes that this block is likely to need. The datapath is
+arithmetic, compare and select, and an error there is a wrong width or a wrong
+formula, which spares cannot mend. Control sits in the APB registers, the
+configuration handshake, the bank swap, the credits and the valid pipeline, and a
+fault there is most often a missing or inverted term in an enable, a valid or a
+next state, a wrong select, or a stage too few. Hence the two-input gates, the
+AOI/OAI pairs, the mux and the flip-flops. The buffers take the sizes that repair
+uses. Of the 5,178 buffers that repair left in the final layout of release 1.0,
+2,553 are BUFx2, 1,730 BUFx3, 526 BUFx6f, 183 BUFx5 and 130 BUFx4. BUFx3 is the
+second most used, but a BUFx4 drives more (1.3 ps/fF at SS, against 1.7) with less
+input capacitance (0.53 fF, against 0.61), so it serves wherever a BUFx3 would, and
+halfway to a BUFx6f. The group keeps BUFx2 and BUFx4.
+
+Each group has 34 tied inputs, on three TIELO cells of at most 12 loads each. The kit
+gives the tie cells no capacitance limit and the constraints set no fanout limit, so
+12 is our choice. A tie net then stays inside its group and carries about 13 fF
+(its longest half-perimeter after routing is 4.8 um).
+
+The spare flip-flops are clocked from ``clk`` on the ungated tree and are kept off
+the scan chains, with D, SE and SI tied low and QN open. A flip-flop with its clock
+pin tied low instead shows up in the timer's setup check as an unclocked register
+pin, which sign-off's ``constrained`` check fails. Clocked, a spare also saves an ECO
+the clock connection.
+
+Reach
+~~~~~
+
+An ECO net is driven by a spare of x1 strength across the distance to the register
+it serves. At SS an x1 spare's delay grows by about 5.2 ps for each fF of load
+(SDFHx1 at QN 5.3, NAND2x1 5.1, the other gates 4.9, from 5.8 to 11.5 fF at a 20 ps
+input slew), so we take a drive of 5.2 kOhm. Short ECO nets are routed on M2 and M3,
+which the platform prices at 41 Ohm/um and 0.17 fF/um on average. A wire of length L
+that ends at a pin of about 1 fF then adds
+
+.. code-block:: none
+
+   dt = Rd c L + r L (c L / 2 + Cpin)
+      = 0.92 L + 0.0035 L^2     (ps, L in um)
+
+We allow that wire 5% of the 740.7 ps stage, 37 ps, which gives L = 35 um. Routed
+nets run about 20% longer than the distance in x plus y, so the largest distance
+from a register to its nearest group is D = 30 um, measured from the centre of the
+register's cell to the centre of the group.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+The standard cells of the L have about 32,000 um2 (the core's 46,600 um2 less the
+SRAMs), and a group covers a diamond of 2 D^2 = 1,800 um2 in x plus y. Reach alone
+thus needs at least 18 groups, more with the arms and the channels. A spare share of
+1% to 2% of the roughly 90,000 placed cells allows 50 to 100 groups of 18, so the
+count sets the number and the reach only fills gaps.
+
+The hook shares the placed registers out into 56 parts of equal count, by cutting
+the longer side of each part at its median, so the groups follow the logic's density.
+Each group goes to the clear place nearest to the mean of its part's registers. A
+clear place lies on rows all along the group's 3.1 um width and three rows, which
+keeps it off the notch, the macros, their halos and the placement blockages. Groups
+are then added, one at a time at the register farthest from any group, until every
+register is within 27 um of one, which leaves the detailed placer 3 um to move
+registers and spares. Ties in the cuts are broken by name, so the same placement
+gives the same groups. The added groups land where the registers are few: the weight
+store's pin channels, the write port column and the west edge. On the layout of the
+release 1.1 RTL, 14 groups were added to the 56, so 70 groups
+of 18 and the eight revision opposites make 1,268 spare cells, 1.42% of the 89,581
+placed standard cells and 153 um2 of cell area. The register farthest from a group
+is 24.5 um from it.
+
+The number of shares was first 64, and then 72 was tried. With either, the repair
+after the tree ended with one or two endpoints short of setup once hold repair was
+done, and its second setup pass swapped about 21,000 cells to SLVT to mend them. The
+tree stage ended at 31% and 34% SLVT and the final layouts at 27.1% and 32.5%, over
+the specification's 25%. With 56 shares the tree stage ends at 19.1% and the final
+layout at 17.3%, against 15.7% for the same netlist without spares. The spares
+themselves need no SLVT cell. Any change of placement can send the repair down that
+path, and the Vt check of the final layout (Project checks) is what catches it.
+
+Cost
+~~~~
+
+The figures below compare release 1.0 with the layout of commit ``dce72ea`` (the
+release 1.1 RTL with spares), both from sign-off's slack, clocks and electrical checks,
+which the spare layout passed together with placement, structure, equiv and
+constrained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - With spares
+   * - placed standard cells
+     - 90,073
+     - 89,581, of which 1,268 spares
+   * - setup slack at SS (``func``)
+     - +19.5 ps
+     - +20.9 ps
+   * - hold slack at FF
+     - +3.4 ps
+     - +4.8 ps
+   * - hold slack at SS
+     - +6.1 ps
+     - +14.8 ps
+   * - SLVT share
+     - 15.2%
+     - 17.3%
+
+The differences in slack come from the repair's path through a changed placement,
+not from the spares, whose inputs are constant and whose outputs are open. The 140
+spare flip-flops cost clock power. Their clock pins take about 1.7 uW each at TT and
+1.35 GHz (Liberty's internal power of SDFHx1 on CLK, with D, SE and SI low), 0.24 mW
+in all. Of the tree's leaf buffers, 11 drive spare flip-flops alone and take 0.15 mW,
+and the other 93 spare clock pins add about 0.03 mW to shared leaves. That is about
+0.4 mW, or 0.5% of the 85.8 mW that release 1.0 draws in the workload. The tree
+builder's buffer count itself moved by up to 230 between layouts with and without
+spares, so it gives no figure of its own. These power figures are from the timer's
+report on the extracted layout at TT, without the workload's activity, which the
+clock does not need.
+
+Protection
+~~~~~~~~~~
+
+After detailed placement nothing may move, resize, remove, buffer or use a spare or
+a revision tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What holds the spares
+   * - global placement hook
+     - gates, ties and tie nets get dont_touch once the group is wired, because a
+       dont_touch cell refuses any new connection (ODB-0369)
+   * - detailed placement hook (``flow/spares_lock.tcl``)
+     - every spare and revision tie LOCKED, and written to ``spare_cells.tsv`` (name,
+       master, place, orientation)
+   * - clock tree
+     - the tree builder moves the spare flip-flops' clock pins to its leaf nets, so they
+       get dont_touch only in the post-tree hook
+   * - repair, hold repair, fill, final
+     - dont_touch and LOCKED
+
+Every repair step reports the 210 spare ties as constant outputs with too many pins,
+left so because of dont_touch (RSZ-9918), which is the intent. The spare check compares the
+final DEF with the record (Project checks, Spare cells).
+
+Revision bits
+~~~~~~~~~~~~~
+
+The revision byte of ``ID`` comes from eight tie cells in the RTL, one a bit
+(``u_regs.g_revision[b].u_revision_tie``). Beside each of them the hook places
+``spare_revision_<b>``, a tie of the opposite polarity with its output open, so that a
+metal change alone can move the bit's net from one tie to the other. The hook stops
+unless there are exactly eight revision ties, one for each bit.
