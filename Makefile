@@ -69,8 +69,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(FLOW_WORK) $(ORFS_TOOLS)
 keep_old = $(foreach file,$(1),-o $(RESULTS)/$(file))
 
-# The hand-off views' scripts (flow/views) are no input of the layout.
-FLOW_INPUTS := $(filter-out flow/views,$(wildcard flow/*)) constraints/func.sdc tools/hold_repair.tcl
+# The hand-off views' scripts (flow/views) and the ECO stage (flow/eco) are no
+# input of the layout.
+FLOW_INPUTS := $(filter-out flow/views flow/eco,$(wildcard flow/*)) constraints/func.sdc tools/hold_repair.tcl
 LAYOUT_HASH := $(call hash,$(FLOW_INPUTS),$(SYNTH_HASH) $(PNR_VERSION) $(THREADS))
 
 SYNTH_RESULTS := 1_2_yosys.v 1_2_yosys.sdc
@@ -406,5 +407,99 @@ signoff: final sram-power check-route check-layers check-final check-scan check-
 	check-views-netlist
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
+# Metal-only ECO
+# A change described in eco/NAME (ECO=NAME, trial by default) is wired on the
+# final database of the base with spare cells and revision ties alone. The
+# layout goes to a flow variant of its own, where the flow's final report and
+# GDS merge run on it as on the base.
+ECO ?= trial
+ECO_INPUT ?= eco/$(ECO)
+ECO_DIR := $(BUILD)/eco/$(ECO)
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_VARIANT := eco_$(ECO)
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_LEFS = $$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | cut -d: -f2- | xargs)
+# $(call eco_run,SCRIPT,LOG,SETTINGS)
+eco_run = $(3) $(PNR_RUN) flow/eco/$(1) > $(ECO_DIR)/$(2) 2>&1 || { tail -5 $(ECO_DIR)/$(2); exit 1; }
+
+.PHONY: eco eco-checks eco-check-def eco-check-layers eco-drc eco-equiv eco-damage eco-signoff
+
+eco: final
+	test -f $(ECO_INPUT)/changes.txt
+	rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_SOURCE) $(ECO_RESULTS)
+	cp -r rtl $(ECO_SOURCE)/
+	if [ -f $(ECO_INPUT)/rtl.patch ]; then patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $(ECO_INPUT)/rtl.patch; fi
+	sed 's|^|$(ECO_SOURCE)/|' $(ECO_SOURCE)/rtl/files.f > $(ECO_SOURCE)/files.f
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = [line.strip() for line in open(sys.argv[1]) if line.strip()]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE)/files.f $(ECO_DIR)/design.json
+	$(call synthesize,$(TOP),$(ECO_SOURCE)/files.f,constraints/func.sdc,$(ECO_DIR)/synth,)
+	$(call eco_run,edit.tcl,edit.log,ECO_DATABASE=$(RESULTS)/6_final.odb ECO_DESCRIPTION=$(ECO_INPUT)/changes.txt \
+	  ECO_NAME=$(ECO) ECO_WORK=$(ECO_DIR))
+	grep -h 'FLW-096[12]' $(ECO_DIR)/edit.log
+	$(call eco_run,route.tcl,route.log,ECO_LEFS="$(ECO_LEFS)" ECO_WORK=$(ECO_DIR))
+	grep -h 'FLW-0963' $(ECO_DIR)/route.log
+	grep -h 'Number of violations' $(ECO_DIR)/route.log | tail -1
+	flow/eco/splice_def --patched $(ECO_DIR)/patched.def --routed $(ECO_DIR)/routed.def \
+	  --touched $(ECO_DIR)/touched_nets.txt --out $(ECO_DIR)/eco.def
+	$(call eco_run,load.tcl,load.log,ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_DIR)/eco.def \
+	  ECO_DATABASE=$(ECO_RESULTS)/6_1_fill.odb)
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_DIR)/finish.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
+	ls -l $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v
+	cat $(ECO_DIR)/spares.tsv
+
+eco-check-def:
+	scripts/check_eco_def --base $(FINAL_DEF) --eco $(ECO_RESULTS)/6_final.def --touched $(ECO_DIR)/touched_nets.txt
+
+eco-check-layers:
+	scripts/check_eco_layers --platform $(PLATFORM_DIR) --base $(RESULTS)/6_final.gds --eco $(ECO_RESULTS)/6_final.gds \
+	  --threads $(THREADS)
+
+eco-drc:
+	$(call eco_run,drc.tcl,drc.log,ECO_DATABASE=$(ECO_RESULTS)/6_final.odb ECO_DRC_REPORT=$(ECO_DIR)/drc.rpt)
+	grep -h '^router DRC' $(ECO_DIR)/drc.log
+
+# The ECO netlist against the patched RTL, proved as equiv-layout proves the
+# final netlist: scan_en held low and the scan outputs left out of both.
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+
+eco-equiv:
+	$(call layout_netlist,$(ECO_RESULTS)/6_final.odb,$(ECO_EQUIV_DIR)/netlist)
+	$(call equivalence_reference,$(ECO_EQUIV_DIR)/reference/reference.v,$(ECO_SOURCE)/files.f,scan_out)
+	$(call prove_equivalence,ECO $(ECO) layout netlist,$(ECO_EQUIV_DIR)/proof,\
+	  $(ECO_EQUIV_DIR)/reference/reference.v,$(ECO_EQUIV_DIR)/netlist/netlist_without_scan_out.v,\
+	  $(ECO_DIR)/synth/stages,scan_en=0)
+
+# A copy of the ECO layout with one cell moved 1 um, streamed as the flow
+# streams the layout, which both layout checks must refuse. The cell is the
+# first spare that the ECO took, or else the first cell on a touched net.
+ECO_DAMAGE_VARIANT := eco_$(ECO)_damaged
+ECO_DAMAGE_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO_DAMAGE_VARIANT)
+
+eco-damage:
+	rm -rf $(ECO_DAMAGE_RESULTS) && mkdir -p $(ECO_DAMAGE_RESULTS) $(FLOW_WORK)/logs/asap7/$(TOP)/$(ECO_DAMAGE_VARIANT)
+	instance=$$(awk -F'\t' 'NR == 2 {print $$3}' $(ECO_DIR)/spares.tsv); \
+	[ -n "$$instance" ] || instance=$$(awk -F'\t' 'NR == 1 {split($$2, pins, " "); sub(/\/[^\/]*$$/, "", pins[1]); print pins[1]}' \
+	  $(ECO_DIR)/touched_nets.txt); \
+	scripts/check_eco_def --base $(FINAL_DEF) --eco $(ECO_RESULTS)/6_final.def --damage "$$instance" $(ECO_DAMAGE_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=$(ECO_DAMAGE_VARIANT) do-gds > $(ECO_DIR)/damage.log 2>&1 || { tail -20 $(ECO_DIR)/damage.log; exit 1; }
+	scripts/check_eco_def --base $(FINAL_DEF) --eco $(ECO_DAMAGE_RESULTS)/6_final.def \
+	  --touched $(ECO_DIR)/touched_nets.txt --expect-fail
+	scripts/check_eco_layers --platform $(PLATFORM_DIR) --base $(RESULTS)/6_final.gds \
+	  --eco $(ECO_DAMAGE_RESULTS)/6_final.gds --threads $(THREADS) --expect-fail
+
+eco-checks: eco-check-def eco-check-layers eco-drc eco-equiv
+
+# Sign-off of the ECO layout with its own configuration; ECO_SIGNOFF_ONLY
+# picks the checks.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_ONLY ?= slack,electrical,frozen
+
+eco-signoff: sram-power
+	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO) --only $(ECO_SIGNOFF_ONLY) -j $(THREADS) --out $(BUILD)/signoff/eco_$(ECO)
+
 clean:
-	rm -rf $(BUILD)/platform $(SYNTH_DIR) $(FLOW_WORK) $(SIM_DIR) $(LANES2_DIR) $(BUILD)/equiv $(CHECK_DIR) $(VIEWS_DIR)
+	rm -rf $(BUILD)/platform $(SYNTH_DIR) $(FLOW_WORK) $(SIM_DIR) $(LANES2_DIR) $(BUILD)/equiv $(CHECK_DIR) $(VIEWS_DIR) \
+	  $(BUILD)/eco

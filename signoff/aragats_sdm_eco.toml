@@ -1,0 +1,102 @@
+include = ["signoff/aragats_sdm.limits.toml", "signoff/aragats_sdm.power.toml"]
+name = "aragats_sdm_eco_$eco"
+design = "build/eco/$eco/design.json"
+
+# The ECO of eco/NAME, made by make eco ECO=NAME; run with -D eco=NAME.
+[vars]
+eco = "trial"
+
+[files]
+synth = "build/eco/$eco/synth/aragats_sdm.v"
+def = "build/flow/results/asap7/aragats_sdm/eco_$eco/6_final.def"
+gds = "build/flow/results/asap7/aragats_sdm/eco_$eco/6_final.gds"
+
+# A metal-only change: cells, fill, ports and outline stay those of the base.
+[frozen]
+start = "build/flow/results/asap7/aragats_sdm/base/6_final.def"
+keep = ["base_layers", "placement", "ports", "pins", "outline"]
+reason = "a metal-only ECO rewires spare cells and revision ties of the routed base, so the base's masks below the routing stay in use"
+
+# The seven-layer copy of the kit that tech/setup_platform.tcl writes
+[platform]
+lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+gds = ["build/platform/asap7_m7/gds/asap7sc7p5t_28_L_220121a.gds",
+       "build/platform/asap7_m7/gds/asap7sc7p5t_28_R_220121a.gds",
+       "build/platform/asap7_m7/gds/asap7sc7p5t_28_SL_220121a.gds"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The kit's SRAM views hold placeholder power, 3.8 mW a macro in the
+# workload. The specification sets each SRAM's power for the IR analysis,
+# which [power] macro_mw adds, so sign-off reads copies of the views without
+# power tables (scripts/sram_power_view); pins, arcs and checks are the kit's.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+lib = { slow = "build/sram_power/fakeram_256x64.lib", typical = "build/sram_power/fakeram_256x64.lib", fast = "build/sram_power/fakeram_256x64.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+lib = { slow = "build/sram_power/fakeram7_64x256.lib", typical = "build/sram_power/fakeram7_64x256.lib", fast = "build/sram_power/fakeram7_64x256.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode takes the reset synchronizers out of the path, so the tester drives reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.enable_q*", "u_regs.req_q*", "u_regs.u_cfg_sync.ack_q*", "u_regs.u_cfg_sync.abort_q*"]
+reason = "CTRL.ENABLE, the APB request, its acknowledge and the abort flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_addr_q*", "u_regs.hold_write_q*", "u_regs.hold_wdata_q*",
+        "u_regs.u_cfg_sync.resp_err_q*", "u_regs.u_cfg_sync.resp_rdata_q*"]
+reason = "held command and response of an APB access, taken only after the synchronized request or acknowledge"
+
+# The scan ports keep their shift budgets in functional mode, where the SDC
+# times only their hold.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Scan flops, chains and their ports come with the layout; functional mode holds
+# the test pins low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into 32 chains after global placement"
+
+# The registers are 32-bit words.
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "the APB registers ignore the byte offset within a word (interface specification, APB registers)"
+
+# The clock gate wrapper is only the kit's cell. Flattened with the rest, its gated
+# clock reaches the registers behind it a step after the main clock in the
+# simulator, which then take the new value of their inputs.
+[[mutants.keep]]
+module = "clock_gate"
+reason = "a wrapper of the kit's integrated clock gate cell, simulated as the bench simulates it"
