@@ -321,8 +321,8 @@ foreach revision $revisions {
   foreach inst [$block getInsts] {
     set name [plain [$inst getName]]
     if {$name eq "spare_revision_$bit"
-        || (![string match spare_* $name] && [regexp "revision.*\\\[$bit\\\]" $name]
-            && [string match TIE* [[$inst getMaster] getName]])} {
+        || (![string match spare_* $name] && [regexp {revision\[(\d+)\]} $name -> index]
+            && $index == $bit && [string match TIE* [[$inst getMaster] getName]])} {
       lappend pair $inst
     }
   }
