@@ -132,7 +132,7 @@ proc port_net {name} {
     set inst [[lindex $others 0] getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
       foreach iterm [$inst getITerms] {
-        if {[$iterm isSignal] && [$iterm getNet] ne $net && [$iterm getNet] ne "NULL"} {
+        if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne $net && [$iterm getNet] ne "NULL"} {
           return [$iterm getNet]
         }
       }
