@@ -15,17 +15,20 @@ revision 1 high
 # WAITED: set while tone_valid is high and tone_ready low, cleared by the clk
 # domain's reset. The flip-flop is clocked by clk and stays off the scan chains.
 # Its next state is !reset & (waited | tone_valid & !tone_ready), with
-# reset = delay3_q/QN and waited = QN of the spare.
+# reset = delay3_q/QN and waited = QN of the spare. The reset goes through a
+# buffer beside delay3_q, whose QN has too little drive left for the long wire.
 spare waited         sdfh
 spare ready_low      inv
 spare refused_n      nand2
 spare waited_next    aoi21
+spare reset_copy     buf4
 connect ready_low/A      port tone_ready
 connect refused_n/A      port tone_valid
 connect refused_n/B      ready_low/Y
 connect waited_next/A1   waited/QN
 connect waited_next/A2   refused_n/Y
-connect waited_next/B    u_clk_reset.delay3_q/QN
+connect reset_copy/A     u_clk_reset.delay3_q/QN
+connect waited_next/B    reset_copy/Y
 connect waited/D         waited_next/Y
 
 # STATUS bit 4 into the response register: its D becomes

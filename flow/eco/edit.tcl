@@ -205,7 +205,7 @@ proc anchor_point {name} {
     lappend xs $x
     lappend ys $y
   }
-  if {[dict exists $::links $name]} {
+  if {$xs eq {} && [dict exists $::links $name]} {
     foreach other [dict get $::links $name] {
       if {[dict exists $::chosen $other]} {
         lassign [inst_center [dict get $::chosen $other]] x y
