@@ -20,8 +20,8 @@ revision 1 high
 spare waited         sdfh
 spare ready_low      inv
 spare refused_n      nand2
-spare waited_next    aoi21
 spare reset_copy     buf4
+spare waited_next    aoi21
 connect ready_low/A      port tone_ready
 connect refused_n/A      port tone_valid
 connect refused_n/B      ready_low/Y
@@ -33,13 +33,18 @@ connect waited/D         waited_next/Y
 
 # STATUS bit 4 into the response register: its D becomes
 # D | (is_status & waited), where is_status = !cmd_addr_q[13] & cmd_addr_q[4],
-# from the QN outputs of the command register.
-spare status_waited  nor2
+# from the QN outputs of the command register. Those outputs also feed the
+# prior-table path, so each is taken through a buffer beside its register.
+spare addr13_copy    buf2
+spare addr4_copy     buf2
 spare read_bit4      ao22
-connect status_waited/A  u_regs.u_cfg_sync.cmd_addr_q[4]/QN
+spare status_waited  nor2
+connect addr13_copy/A    u_regs.u_cfg_sync.cmd_addr_q[13]/QN
+connect addr4_copy/A     u_regs.u_cfg_sync.cmd_addr_q[4]/QN
+connect status_waited/A  addr4_copy/Y
 connect status_waited/B  waited/QN
 connect read_bit4/A1     status_waited/Y
-connect read_bit4/A2     u_regs.u_cfg_sync.cmd_addr_q[13]/QN
+connect read_bit4/A2     addr13_copy/Y
 connect read_bit4/B1     u_regs.u_cfg_sync.resp_rdata_q[4]/D
 connect read_bit4/B2     u_regs.u_cfg_sync.resp_rdata_q[4]/D
 connect u_regs.u_cfg_sync.resp_rdata_q[4]/D  read_bit4/Y

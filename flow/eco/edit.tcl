@@ -184,10 +184,10 @@ foreach connection $connections {
 }
 
 # Choice of spares
-# Each spare goes to the free cell of its kind nearest to the centre of the
-# base pins that it meets; a spare that meets only other spares takes the
-# centre of those already chosen. Ties go to the lower name, so a choice
-# never depends on the order of the database.
+# In the order of the description, each spare goes to the free cell of its
+# kind nearest to the centre of the base pins and the chosen spares that it
+# meets; a spare that meets neither yet waits for a later pass. Ties go to the
+# lower name, so a choice never depends on the order of the database.
 proc anchor_point {name} {
   set xs {}
   set ys {}
@@ -205,7 +205,7 @@ proc anchor_point {name} {
     lappend xs $x
     lappend ys $y
   }
-  if {$xs eq {} && [dict exists $::links $name]} {
+  if {[dict exists $::links $name]} {
     foreach other [dict get $::links $name] {
       if {[dict exists $::chosen $other]} {
         lassign [inst_center [dict get $::chosen $other]] x y
