@@ -67,6 +67,26 @@ crash) also fails, so a check is never passed by default.
        equiv-layout`` proved equal to the RTL
      - identical files
      - ``make check-views-netlist``
+   * - ECO placement and nets
+     - the final DEF of a metal-only ECO against the base's: every section but the nets
+       (components, pins, supply wiring, rows, tracks, vias) identical, and every net
+       that the stage did not touch wired byte for byte as before
+     - no difference outside the touched nets
+     - ``scripts/check_eco_def --base DEF --eco DEF --touched LIST`` (``make eco-check-def``)
+   * - ECO base layers
+     - every GDS layer of the ECO layout except M2 to M7 and V1 to V6, flattened, against
+       the base's
+     - empty XOR on every such layer
+     - ``scripts/check_eco_layers --platform DIR --base GDS --eco GDS`` (``make eco-check-layers``)
+   * - ECO router DRC
+     - the router's rule check and the antenna check on the ECO database
+     - no violation
+     - ``make eco-drc`` (``flow/eco/drc.tcl``)
+   * - ECO equivalence
+     - the ECO layout netlist against the patched RTL, scan held off, as ``make
+       equiv-layout`` proves the base
+     - proved
+     - ``make eco-equiv``
 
 Four-state reset
 ----------------
@@ -220,6 +240,31 @@ The simulation has no timing, so hold and setup on the chain links are left to t
 sign-off command's shift mode. Capture cycles are not simulated, and the clock gate
 runs on its behavioural model.
 
+Metal-only ECO
+--------------
+
+``make eco ECO=NAME`` leaves the touched nets in ``build/eco/NAME/touched_nets.txt``,
+one a line with its pins, and the spares that it took in ``spares.tsv``.
+``scripts/check_eco_def`` cuts both final DEFs into their sections and compares every
+section but ``NETS`` as text. Then it compares the nets entry by entry. A net that
+differs from the base, or that is new, must be on the stage's list, and no net may be
+gone. It prints the touched nets with their pin counts. The comparison is of the DEF
+that the flow's final report writes for each layout, so the base and the ECO are written
+by the same code.
+
+``scripts/check_eco_layers`` reads both GDS files with KLayout's Python module, takes
+every layer and datatype that either holds, leaves out the routing layers by the names
+that the platform's KLayout layer properties give them, and compares each of the rest,
+flattened through the hierarchy, by XOR. It fails on any difference, on a layer map that
+lacks a routing layer, or on a file that it cannot read. Why M1 is held with the cell
+layers is explained in the design specification (Metal-only ECO).
+
+Timing of an ECO layout is judged by the sign-off command with the ECO's own
+configuration, ``signoff/aragats_sdm_eco.toml`` (``make eco-signoff``). It includes the
+same limits, reads the patched RTL through ``build/eco/NAME/design.json``, takes the
+netlist of the patched RTL's synthesis as ``files.synth``, and has a ``[frozen]`` table
+whose start is the base's final DEF.
+
 Seen to fail
 ------------
 
@@ -272,6 +317,13 @@ made at run time and never committed.
      - ``scripts/check_abstract --lef LEF --damage COPY``, then
        ``scripts/check_abstract --lef COPY ... --expect-fail`` (``make views``)
      - the notch, pin-cover and pin-access checks fail
+
+   * - ECO placement and base layers
+     - the ECO's final DEF with its first spare (or, with none, the first cell on a
+       touched net) moved 1 um east, streamed to GDS by the flow's own merge
+     - ``scripts/check_eco_def ... --damage INSTANCE COPY``, then both ECO checks on the
+       copy with ``--expect-fail`` (``make eco-damage``)
+     - the components differ, and the cell layers of the moved cell differ
 
 With ``--expect-fail`` (``--expect-unknown`` for the reset check) a script passes
 only when the damaged copy fails on the damaged item.

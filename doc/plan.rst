@@ -732,3 +732,98 @@ within about 30 um of their pins.
 Flip-flops and clock buffers are LVT. SLVT goes only where a path needs it, at most 25%
 of cells, and RVT may take non-critical logic. Hold is met at FF and SS with 8 ps of
 uncertainty.
+
+Metal-only ECO
+--------------
+
+A later fix that must keep the base layers is made as a metal-only ECO on the routed
+database of the release. The frozen RTL and scripts stay as they are, so ``make final``
+rebuilds the base, and ``make eco ECO=NAME`` (``trial`` by default) builds the change
+described in ``eco/NAME`` on top of it. That folder holds two files:
+
+- ``rtl.patch``, the RTL change as a patch against ``rtl/``. Make applies it to a copy
+  in ``build/eco/NAME/source`` and synthesizes the copy. The netlist of that run is the
+  reference of the sign-off's ``equiv`` check, and its stages guide our own proof.
+- ``changes.txt``, which says how the change is wired from spare cells and revision
+  ties. Nothing else may be used.
+
+The stage reads ``6_final.odb`` of the base, takes the spares, rewires their pins and
+lists every net whose pins changed. It then writes the design as DEF with the wires of
+those nets removed. In a scratch session from that DEF, every other signal net becomes
+a special net whose shapes are special wires, so the router has to route the touched
+nets around them and cannot move them. Only the touched nets' new wiring is copied back
+into the DEF. Because the router moves neighbouring wires, clock trunks included, to
+make way for new ones, and a fixed wire status or ``dont_touch`` does not stop it, this
+is the only way we found to keep every other wire exactly as it was. The result goes to a
+flow variant of its own (``results/asap7/aragats_sdm/eco_NAME``), where the flow's final
+report and GDS merge run on it as they do on the base.
+
+The description has three statements, one a line, and ``#`` starts a comment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Meaning
+   * - ``spare NAME KIND``
+     - take the nearest free spare of ``KIND`` (``inv``, ``nand2``, ``nor2``, ``aoi21``,
+       ``oai21``, ``aoi22``, ``ao22``, ``xor2``, ``buf2``, ``buf4``, ``sdfh``) and call it
+       ``NAME`` in this file
+   * - ``connect NAME/PIN SOURCE``
+     - move an input pin, of a taken spare or of the base, onto the net of ``SOURCE``
+   * - ``revision BIT low|high``
+     - drive bit ``BIT`` of the ``ID`` revision byte from the tie cell of that level
+
+A pin of the base is named by its instance and pin, and a register by its RTL name
+without the suffix that synthesis gives its cell, for example
+``u_regs.u_cfg_sync.resp_rdata_q[4]/D``. Register names stay the same from one layout
+to the next, while gate and net names do not. A ``SOURCE`` is such a pin, an output
+of a taken spare (``waited/QN``), or ``port NAME``, which means the net inside the
+port's buffer. Sources are always read on the base before any change, so
+``connect read_bit4/B1 u_regs.u_cfg_sync.resp_rdata_q[4]/D`` takes the net that
+drove the D input in the base, even when a later line moves that pin. A spare is free
+when none of its outputs drives anything. Spares are chosen in the order of their
+``spare`` lines. Each goes to the free cell of its kind nearest to the centre of the
+base pins that it connects to and of the spares that it connects to and that are
+already chosen. A spare that connects to neither yet is taken in a later pass. Ties go
+to the lower instance name, so the same description always takes the same cells. The
+order therefore matters. A buffer that takes a busy net of the base should come first,
+so that it sits by that net's driver and the long wire hangs on the buffer. A spare input
+that the description does not name stays on its group's tie.
+
+For example, the trial (run ``eco-trial-1``) reads its flag into bit 4 of ``STATUS`` with:
+
+.. code-block:: text
+
+   spare status_waited  nor2
+   spare read_bit4      ao22
+   connect status_waited/A  u_regs.u_cfg_sync.cmd_addr_q[4]/QN
+   connect status_waited/B  waited/QN
+   connect read_bit4/A1     status_waited/Y
+   connect read_bit4/A2     u_regs.u_cfg_sync.cmd_addr_q[13]/QN
+   connect read_bit4/B1     u_regs.u_cfg_sync.resp_rdata_q[4]/D
+   connect read_bit4/B2     u_regs.u_cfg_sync.resp_rdata_q[4]/D
+   connect u_regs.u_cfg_sync.resp_rdata_q[4]/D  read_bit4/Y
+
+Our scan flip-flops have only ``QN``, so the logic has to be worked out from the
+polarities in the base netlist. The spare groups have no OR gate, which is why an
+``ao22`` with both B inputs on the same net serves as one here.
+
+The change may redraw only what the router draws, that is the routing layers M2 to M7
+and the vias V1 to V6. Every other layer of the GDS must equal the base's: wells, fins,
+gates, gate cuts, active, the implant and threshold layers, the local interconnect
+(LIG, LISD), V0 and M1. The router draws no wire on M1, and the M1 enclosure of a V1 lies
+inside the pin that it lands on, so M1 is held as well. That way every mask below V1 is
+reused. The checks of the stage are listed in the project checks (``doc/checks.rst``).
+
+An ECO that uses a spare flip-flop must live with how it was built. Its clock pin is on
+the ``clk`` tree, ungated, so it can only hold state of the ``clk`` domain that is
+clocked every cycle. A register of the ``pclk`` domain or behind a clock gate needs its
+enable built into the D logic, and moving the clock pin to another net is not a
+metal-only change that we can time. It has no reset pin, so a reset comes into the D
+logic from the reset of its domain (``u_clk_reset.delay3_q``, whose ``QN`` is high in
+reset). Its ``SE`` and ``SI`` stay tied low. The flip-flop is therefore on no scan chain,
+so its state can be neither loaded nor observed in test, and the logic around it is
+covered by the functional tests alone. Stitching it into a chain would change the
+chain order that the test patterns are built from, so we do not do that in an ECO.
+Every ECO that uses a spare flip-flop states this in its run record.

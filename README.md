@@ -128,6 +128,7 @@ Other targets of the `Makefile`:
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized and final netlists with the RTL |
 | `make early` | early sign-off of constraints and taps on the placed design |
 | `make check-*` | the project's own checks (`doc/checks.rst`) |
+| `make eco`, `make eco-checks`, `make eco-damage`, `make eco-signoff` | the metal-only ECO of `eco/NAME` (`ECO=NAME`, `trial` by default) on the final layout, its checks, a damaged copy that they must refuse, and its own sign-off (`doc/plan.rst`, Metal-only ECO) |
 | `make signoff` | every stage from a clean checkout to GDS, the project's own checks and the views, then the whole sign-off (`SIGNOFF_FLAGS` passes options such as `--record`) |
 
 A stage is rebuilt when the content of its inputs changes, not their dates. `build/`
