@@ -208,3 +208,14 @@ as the sign-off command writes them with ``--record``.
      - 90,073
      - 13,639 (cells)
      - ``release-1.0.rst``
+   * - eco-trial-1
+     - ``66f76e9`` with ``eco/trial`` (not released)
+     - metal-only ECO on the routed base, sign-off of the ECO layout
+     - +28.3 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - n/a
+     - 0
+     - as the base, 9 spares used
+     - n/a
+     - ``eco-trial-1.rst``
