@@ -795,12 +795,16 @@ For example, the trial (run ``eco-trial-1``) reads its flag into bit 4 of ``STAT
 
 .. code-block:: text
 
-   spare status_waited  nor2
+   spare addr13_copy    buf2
+   spare addr4_copy     buf2
    spare read_bit4      ao22
-   connect status_waited/A  u_regs.u_cfg_sync.cmd_addr_q[4]/QN
+   spare status_waited  nor2
+   connect addr13_copy/A    u_regs.u_cfg_sync.cmd_addr_q[13]/QN
+   connect addr4_copy/A     u_regs.u_cfg_sync.cmd_addr_q[4]/QN
+   connect status_waited/A  addr4_copy/Y
    connect status_waited/B  waited/QN
    connect read_bit4/A1     status_waited/Y
-   connect read_bit4/A2     u_regs.u_cfg_sync.cmd_addr_q[13]/QN
+   connect read_bit4/A2     addr13_copy/Y
    connect read_bit4/B1     u_regs.u_cfg_sync.resp_rdata_q[4]/D
    connect read_bit4/B2     u_regs.u_cfg_sync.resp_rdata_q[4]/D
    connect u_regs.u_cfg_sync.resp_rdata_q[4]/D  read_bit4/Y
