@@ -119,10 +119,10 @@ Results
    * - router DRC (``make eco-drc``)
      - 0 violations, antenna check 0
    * - equivalence (``make eco-equiv``)
-     - not proved: on the second try's layout the proof ended INCONCLUSIVE at its 600 s
-       budget (exit 2, "no relation between the registers was found"), naming 151 spare
-       flip-flops without partner and suspects in ``u_out``, far from the change. A run with
-       a 1500 s budget on the recorded layout had not ended when this record was written
+     - not proved: with a 1500 s budget the proof ended INCONCLUSIVE after 822 s (exit 2,
+       "no proof and no difference was found: no relation between the registers was
+       found"), naming 151 spare flip-flops without partner and suspects in ``u_out``, far
+       from the change. The second try's layout ended the same way at a 600 s budget
    * - damaged copy (``make eco-damage``)
      - PASS: with ``spare_g02_inv_1`` moved 1 um east, ``eco_placement`` failed on that
        component and ``eco_base_layers`` on 14 of 19 layers
