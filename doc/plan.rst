@@ -1031,9 +1031,10 @@ reused. The checks of the stage are listed in the project checks (``doc/checks.r
 
 An ECO that uses a spare flip-flop must live with how it was built. Its clock pin is on
 the ``clk`` tree, ungated, so it can only hold state of the ``clk`` domain that is
-clocked every cycle. A register of the ``pclk`` domain or behind a clock gate needs its
-enable built into the D logic, and moving the clock pin to another net is not a
-metal-only change that we can time. It has no reset pin, so a reset comes into the D
+clocked every cycle. A register behind a clock gate needs its enable built into the D
+logic (an ``ao22`` as a hold mux). A register of the ``pclk`` domain would need the clock
+pin moved to a ``pclk`` leaf net, which the stage does not do, because the skew of a
+hand-made tap on the tree would have to be timed by hand. It has no reset pin, so a reset comes into the D
 logic from the reset of its domain (``u_clk_reset.delay3_q``, whose ``QN`` is high in
 reset). Its ``SE`` and ``SI`` stay tied low. The flip-flop is therefore on no scan chain,
 so its state can be neither loaded nor observed in test, and the logic around it is
