@@ -1,11 +1,11 @@
 # One eqcheck proof of a netlist against the RTL, with a verdict line for make
 package require json
 
-set options [dict create -hold {} -threads 4 -budget 600 -expect equivalent -checker eqcheck]
+set options [dict create -hold {} -threads 4 -budget 600 -expect equivalent -checker eqcheck -stages {}]
 foreach {key value} $argv {
   dict set options $key $value
 }
-foreach key {-name -work -reference -netlist -stages -top -libraries} {
+foreach key {-name -work -reference -netlist -top -libraries} {
   if {![dict exists $options $key]} {
     puts stderr "equiv_run.tcl: $key is missing"
     exit 2
@@ -27,7 +27,9 @@ set reference [option reference]
 file copy $reference $work/golden/reference.v
 file copy $reference.boxes $work/golden/reference.v.boxes
 file copy [option netlist] $work/candidate/netlist.v
-file copy [option stages] $work/stages
+if {[option stages] ne {}} {
+  file copy [option stages] $work/stages
+}
 
 # Job
 set template_file [open [file join [file dirname [info script]] equiv_job.yaml] r]
@@ -41,7 +43,13 @@ append job "  - \['candidate/netlist.v', 'golden/reference.v.boxes'\]\n"
 append job "verilog_design1_top: '[option top]'\n"
 append job "verilog_design2_top: '[option top]'\n"
 append job "liberty_files: \[[join $libraries {, }]\]\n"
-append job "hints: \['stages'\]\n"
+# A reference that is itself a netlist has no stages to guide the search, and
+# holds library cells rather than the RTL's word cells.
+if {[option stages] ne {}} {
+  append job "hints: \['stages'\]\n"
+} else {
+  set job [string map {"coarse_cells: true" "coarse_cells: false"} $job]
+}
 if {[option hold] ne {}} {
   set held [lmap setting [option hold] {string map {= {: }} $setting}]
   append job "constants: {[join $held {, }]}\n"

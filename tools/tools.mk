@@ -52,9 +52,10 @@ EQUIV_BUDGET_S ?= 600
 
 # Keys of every job are in tools/equiv_job.yaml; the macros feed only the
 # designs, the held inputs and the budget.
+# An empty STAGES_DIR proves a netlist against a reference that is a netlist too.
 # $(call prove_equivalence,NAME,WORK_DIR,REFERENCE,NETLIST,STAGES_DIR[,HELD_INPUTS[,EXPECTED]])
 prove_equivalence = tclsh tools/equiv_run.tcl -checker $(EQUIV) -name '$(1)' -work $(2) \
-	-reference $(3) -netlist $(4) -stages $(5) -top $(TOP) -libraries '$(EQUIV_LIBS)' \
+	-reference $(3) -netlist $(4) -stages '$(strip $(5))' -top $(TOP) -libraries '$(EQUIV_LIBS)' \
 	-threads $(THREADS) -budget $(EQUIV_BUDGET_S) -hold '$(6)' $(if $(7),-expect $(7))
 
 # Reference of the RTL for a netlist that lacks some of its output ports
