@@ -63,7 +63,7 @@ puts -nonewline $job_file $job
 close $job_file
 
 # Proof
-puts "equivalence: $name: [option netlist] against the RTL, in $work"
+puts "equivalence: $name: [option netlist] against [option reference], in $work"
 cd $work
 set start [clock seconds]
 if {[catch {exec [option checker] --config job.yaml >& equiv.log} message details]} {
