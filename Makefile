@@ -447,7 +447,7 @@ ECO_LEFS = $$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | cut -d
 # $(call eco_run,SCRIPT,LOG,SETTINGS)
 eco_run = $(3) $(PNR_RUN) flow/eco/$(1) > $(ECO_DIR)/$(2) 2>&1 || { tail -5 $(ECO_DIR)/$(2); exit 1; }
 
-.PHONY: eco eco-checks eco-check-def eco-check-layers eco-drc eco-equiv eco-damage eco-signoff
+.PHONY: eco eco-checks eco-check-def eco-check-layers eco-drc eco-equiv eco-equiv-damage eco-equiv-rtl eco-damage eco-signoff
 
 eco: final
 	test -f $(ECO_INPUT)/changes.txt
@@ -486,14 +486,37 @@ eco-drc:
 	$(call eco_run,drc.tcl,drc.log,ECO_DATABASE=$(ECO_RESULTS)/6_final.odb ECO_DRC_REPORT=$(ECO_DIR)/drc.rpt)
 	grep -h '^router DRC' $(ECO_DIR)/drc.log
 
-# The ECO netlist against the patched RTL, proved as equiv-layout proves the
-# final netlist: scan_en held low and the scan outputs left out of both.
+# The ECO netlist against the patched RTL, in two proofs: the synthesized
+# netlist of the patched copy against that RTL, as make equiv proves the base,
+# then the ECO layout's netlist against that synthesized netlist, with scan_en
+# held low and the scan outputs left out of both, as equiv-layout proves the
+# base. The single proof of the layout netlist against the RTL (eco-equiv-rtl)
+# ran out of budget on the trial with no answer: the stages of the patched
+# synthesis do not follow the base's netlist, which the layout kept.
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
 
 eco-equiv:
+	$(call prove_equivalence,ECO $(ECO) synthesized netlist,$(ECO_EQUIV_DIR)/synthesis,\
+	  $(ECO_DIR)/synth/reference.v,$(ECO_DIR)/synth/$(TOP).v,$(ECO_DIR)/synth/stages)
+	$(call layout_netlist,$(ECO_RESULTS)/6_final.odb,$(ECO_EQUIV_DIR)/netlist)
+	flow/eco/netlist_reference --netlist $(ECO_DIR)/synth/$(TOP).v --boxes $(ECO_DIR)/synth/reference.v.boxes \
+	  --remove-port scan_out --out $(ECO_EQUIV_DIR)/reference/synthesized.v
+	$(call prove_equivalence,ECO $(ECO) layout netlist against its synthesized netlist,$(ECO_EQUIV_DIR)/layout,\
+	  $(ECO_EQUIV_DIR)/reference/synthesized.v,$(ECO_EQUIV_DIR)/netlist/netlist_without_scan_out.v,,scan_en=0)
+
+# The second proof on a copy of the ECO netlist with the gate at prdata[4],
+# the bit that the trial changes, inverted: it must find the difference.
+eco-equiv-damage: eco-equiv
+	$(call mutate_netlist,$(ECO_EQUIV_DIR)/netlist/netlist_without_scan_out.v,prdata[4],$(ECO_EQUIV_DIR)/mutant/netlist.v)
+	$(call prove_equivalence,ECO $(ECO) layout netlist with one gate inverted,$(ECO_EQUIV_DIR)/mutant/proof,\
+	  $(ECO_EQUIV_DIR)/reference/synthesized.v,$(ECO_EQUIV_DIR)/mutant/netlist.v,,scan_en=0,different)
+
+# The ECO layout netlist against the patched RTL in one proof, guided by the
+# stages of the patched synthesis
+eco-equiv-rtl:
 	$(call layout_netlist,$(ECO_RESULTS)/6_final.odb,$(ECO_EQUIV_DIR)/netlist)
 	$(call equivalence_reference,$(ECO_EQUIV_DIR)/reference/reference.v,$(ECO_SOURCE)/files.f,scan_out)
-	$(call prove_equivalence,ECO $(ECO) layout netlist,$(ECO_EQUIV_DIR)/proof,\
+	$(call prove_equivalence,ECO $(ECO) layout netlist against the RTL,$(ECO_EQUIV_DIR)/rtl,\
 	  $(ECO_EQUIV_DIR)/reference/reference.v,$(ECO_EQUIV_DIR)/netlist/netlist_without_scan_out.v,\
 	  $(ECO_DIR)/synth/stages,scan_en=0)
 
