@@ -96,8 +96,9 @@ crash) also fails, so a check is never passed by default.
      - no violation
      - ``make eco-drc`` (``flow/eco/drc.tcl``)
    * - ECO equivalence
-     - the ECO layout netlist against the patched RTL, scan held off, as ``make
-       equiv-layout`` proves the base
+     - the ECO layout netlist against the patched RTL, in two proofs: the patched copy's
+       synthesized netlist against that RTL, then the ECO layout netlist against the
+       synthesized netlist, with ``scan_en`` held low and ``scan_out`` left out of both
      - proved
      - ``make eco-equiv``
 
@@ -325,6 +326,20 @@ flattened through the hierarchy, by XOR. It fails on any difference, on a layer 
 lacks a routing layer, or on a file that it cannot read. Why M1 is held with the cell
 layers is explained in the design specification (Metal-only ECO).
 
+``make eco-equiv`` proves the ECO netlist against the patched RTL through the patched
+copy's synthesized netlist. The first proof is the one that ``make equiv`` runs on the
+base, guided by the stages of that synthesis. The second takes the synthesized netlist
+as its reference, with the library cells read as cells and no stages. Registers are
+left free in both, so the spare flip-flops, which nothing reads, need no partner.
+Equivalence is transitive, so the two proofs together prove the layout netlist equal to
+the RTL. A single proof of the layout netlist against the patched RTL
+(``make eco-equiv-rtl``) ended with no answer on the trial, after 822 s of a 1,500 s
+budget (run ``eco-trial-1``), and guided by the base synthesis's stages instead after
+675 s, with no difference found either time. We take the cause to be that neither set
+of stages follows both sides: the layout keeps the base synthesis's netlist, while the
+reference is the patched RTL. It is kept as a target and is not part of the stage's
+checks.
+
 Timing of an ECO layout is judged by the sign-off command with the ECO's own
 configuration, ``signoff/aragats_sdm_eco.toml`` (``make eco-signoff``). It includes the
 same limits, reads the patched RTL through ``build/eco/NAME/design.json``, takes the
@@ -391,6 +406,12 @@ made at run time and never committed.
      - ``scripts/check_abstract --lef LEF --damage COPY``, then
        ``scripts/check_abstract --lef COPY ... --expect-fail`` (``make views``)
      - the notch, pin-cover and pin-access checks fail
+
+   * - ECO equivalence
+     - the ECO layout netlist with the gate at ``prdata[4]`` inverted
+     - the second proof of ``make eco-equiv`` with ``-expect different``
+       (``make eco-equiv-damage``)
+     - the designs differ at ``prdata[4]``
 
    * - ECO placement and base layers
      - the ECO's final DEF with its first spare (or, with none, the first cell on a

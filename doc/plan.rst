@@ -952,7 +952,9 @@ described in ``eco/NAME`` on top of it. That folder holds two files:
 
 - ``rtl.patch``, the RTL change as a patch against ``rtl/``. Make applies it to a copy
   in ``build/eco/NAME/source`` and synthesizes the copy. The netlist of that run is the
-  reference of the sign-off's ``equiv`` check, and its stages guide our own proof.
+  reference of the sign-off's ``equiv`` check, and our own proof goes through it: the
+  synthesized netlist is proved against the patched RTL, and the ECO layout's netlist
+  against the synthesized netlist.
 - ``changes.txt``, which says how the change is wired from spare cells and revision
   ties. Nothing else may be used.
 
