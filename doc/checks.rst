@@ -334,8 +334,8 @@ left free in both, so the spare flip-flops, which nothing reads, need no partner
 Equivalence is transitive, so the two proofs together prove the layout netlist equal to
 the RTL. A single proof of the layout netlist against the patched RTL
 (``make eco-equiv-rtl``) ended with no answer on the trial, after 822 s of a 1,500 s
-budget (run ``eco-trial-1``), and guided by the base synthesis's stages instead after
-675 s, with no difference found either time. We take the cause to be that neither set
+budget (run ``eco-trial-1``), and on the same layout guided by the base synthesis's stages instead after
+850 s, with no difference found either time. We take the cause to be that neither set
 of stages follows both sides: the layout keeps the base synthesis's netlist, while the
 reference is the patched RTL. It is kept as a target and is not part of the stage's
 checks.
