@@ -447,7 +447,7 @@ ECO_LEFS = $$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | cut -d
 # $(call eco_run,SCRIPT,LOG,SETTINGS)
 eco_run = $(3) $(PNR_RUN) flow/eco/$(1) > $(ECO_DIR)/$(2) 2>&1 || { tail -5 $(ECO_DIR)/$(2); exit 1; }
 
-.PHONY: eco eco-checks eco-check-def eco-check-layers eco-drc eco-equiv eco-equiv-damage eco-equiv-rtl eco-damage eco-signoff
+.PHONY: eco eco-test eco-checks eco-check-def eco-check-layers eco-drc eco-equiv eco-equiv-damage eco-equiv-rtl eco-damage eco-signoff
 
 eco: final
 	test -f $(ECO_INPUT)/changes.txt
@@ -539,6 +539,10 @@ eco-damage:
 	  --eco $(ECO_DAMAGE_RESULTS)/6_final.gds --threads $(THREADS) --expect-fail
 
 eco-checks: eco-check-def eco-check-layers eco-drc eco-equiv
+
+# The stage on eco/$(ECO) with its checks and their damaged copies, as CI runs it
+eco-test: eco
+	$(MAKE) --no-print-directory eco-checks eco-equiv-damage eco-damage
 
 # Sign-off of the ECO layout with its own configuration; ECO_SIGNOFF_ONLY
 # picks the checks.
