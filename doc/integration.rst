@@ -208,22 +208,22 @@ Spare cells and the revision
 ----------------------------
 
 From release 1.1 the block carries spare cells, so that a functional fix after
-tape-out can be made in metal alone. There are GROUPS groups of 18 LVT cells each:
+tape-out can be made in metal alone. There are 70 groups of 18 LVT cells each:
 two inverters (INVx2), two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1,
 AOI22x1, AO22x1 (a 2:1 mux with one of the inverters on the select, since the kit has
 no mux cell), XOR2x1, BUFx2 and BUFx4, two SDFHx1 scan flip-flops, and three TIELOx1
 that hold every input of the group low. With the eight opposite revision ties below
-that makes SPARES cells, SHARE of the placed standard cells. The groups follow the
+that makes 1,268 cells, 1.42% of the 89,581 placed standard cells. The groups follow the
 density of the registers over the whole L, and every register lies within 30 um of
 a group's centre (measured in x plus y), the distance at which the wire of an ECO net
 costs an x1 spare about 5% of the 740.7 ps stage at SS. The design specification
 (Spare cells) gives the mix, the count and that derivation, and ``make check-spares``
-measures the reach on the final layout (REACH um at most in run ``RUN``).
+measures the reach on the final layout (24.5 um at most in run ``signoff-4``).
 
 Every spare is named ``spare_g<NN>_<kind>_<i>`` and is fixed in place and marked
 dont_touch, so the layout's repair steps have left it alone. Its outputs are open. The
-spare flip-flops are clocked from the ungated ``clk`` tree, which costs about 0.4 mW,
-but are on no scan chain: D, SE and SI are tied low. An ECO that uses one gets a
+spare flip-flops are clocked from the ungated ``clk`` tree, which costs about 0.4 mW
+(the timer's power report at TT), but are on no scan chain: D, SE and SI are tied low. An ECO that uses one gets a
 register of the ``clk`` domain that is clocked every cycle. A register behind a clock
 gate takes its enable into the D logic (the AO22 as a hold mux), and one of the
 ``pclk`` domain would need its clock pin moved to a ``pclk`` leaf net, which the ECO
@@ -239,8 +239,8 @@ change moves a bit's net from one tie to the other, so any revision can be set w
 new base layers. ``make eco`` is the project's stage for such a change: it wires a
 described change on spares and revision ties into the routed database, reroutes only
 the nets it touches, and checks that the layers below V1 are unchanged (design
-specification, Metal-only ECO). Its trial (run ``eco-trial-1``) is a test of the stage
-and is not part of any release.
+specification, Metal-only ECO). Its trial (runs ``eco-trial-1`` and, on the base of
+release 1.1, ``eco-trial-2``) is a test of the stage and is not part of any release.
 
 The spares changed no pin or strap: the abstract of release 1.1 has exactly the pin and
 supply shapes of release 1.0 (``scripts/compare_abstract_pins``, which ``make views``
