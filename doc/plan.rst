@@ -577,44 +577,63 @@ Planned size
 ------------
 
 The specification planned about 84,000 placed cells. At ``LANES = 4`` synthesis gives
-77,808 standard cells and 16 SRAMs, and the layout of run ``signoff-3`` places 90,073
-standard cells, 16% more. A derivative should be planned from this breakdown of the
-placed cells by origin (``scripts/cell_breakdown`` on the final DEF):
+77,872 standard cells and 16 SRAMs, and the layout of run ``signoff-4`` places 89,581
+standard cells, 15% more, of which 1,276 are spare cells and revision ties. A
+derivative should be planned from this breakdown of the placed cells by origin
+(``scripts/cell_breakdown`` on the final DEF, with the release 1.0 layout of run
+``signoff-3`` beside it):
 
 .. list-table::
    :header-rows: 1
 
    * - Origin
-     - Cells
+     - Cells, ``signoff-4``
+     - Cells, ``signoff-3``
    * - synthesis, as the layout keeps it (repair resizes, remaps or removes the rest)
+     - 76,455
      - 75,721
    * - logic that repair rebuilt
+     - 1,137
      - 1,720
    * - repair buffers (slew, load and setup)
+     - 7,626
      - 9,677
    * - hold buffers
+     - 1,283
      - 1,126
    * - clock trees, the SRAMs' included
+     - 962
      - 945
    * - port buffers
+     - 382
      - 383
    * - scan enable tree and scan port buffers
+     - 453
      - 495
    * - delay on the test-mode reset path
+     - 7
      - 6
+   * - spare cells in groups
+     - 1,260
+     - none
+   * - revision ties and their opposites
+     - 16
+     - none
    * - placed standard cells
+     - 89,581
      - 90,073
    * - taps, end caps, fill and decaps (physical only, apart)
+     - 127,742
      - 125,244
 
 A lane is about 14,400 of the cells from synthesis, so ``LANES = 2`` places roughly
 30,000 fewer. The repair buffers vary most from one layout to the next (4,900 to 9,700
-in the trials of runs ``hold-1`` and ``ir-2``). The hold buffers were the largest
-addition that the flow controls: 5,511 in run ``signoff-2``, three quarters of them on
-scan hops between flip-flops of different clock gates and most of the rest on paths
-that the repair padded beyond its margin. With the scan chains ordered by clock gate
-and hold repair that pads nothing (run ``hold-1``), 1,126 remain, mostly at the input
-ports with a minimum delay of 0.
+in the trials of runs ``hold-1`` and ``ir-2``, and 7,000 to 14,800 in the trials of the
+spare groups). The hold buffers were the largest addition that the flow controls:
+5,511 in run ``signoff-2``, three quarters of them on scan hops between flip-flops of
+different clock gates and most of the rest on paths that the repair padded beyond its
+margin. With the scan chains ordered by clock gate and hold repair that pads nothing
+(run ``hold-1``), 1,126 remain, mostly at the input ports with a minimum delay of 0.
 
 Power grid
 ----------

@@ -118,7 +118,8 @@ Results
        no M1 wire, and M1 is equal, so it stays held
    * - router DRC (``make eco-drc``)
      - 0 violations, antenna check 0
-   * - equivalence (``make eco-equiv``)
+   * - equivalence (``make eco-equiv`` as it then stood, the single proof that is now
+       ``make eco-equiv-rtl``)
      - not proved: with a 1500 s budget the proof ended INCONCLUSIVE after 822 s (exit 2,
        "no proof and no difference was found: no relation between the registers was
        found"), naming 151 spare flip-flops without partner and suspects in ``u_out``, far
