@@ -308,7 +308,7 @@ check-vt: place
 # The final layout against the same floorplan, Vt and port-register targets
 FINAL_DEF := $(RESULTS)/6_final.def
 
-check-final: final check-spares
+check-final: final check-spares check-spares-damage
 	scripts/check_floorplan --platform $(PLATFORM_DIR) --netlist $(SYNTH_DIR)/$(TOP).v --layout $(FINAL_DEF)
 	scripts/check_vt_mix $(FINAL_DEF)
 	scripts/check_port_registers --platform $(PLATFORM_DIR) $(FINAL_DEF)
