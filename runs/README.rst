@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something, failed ones too. Slack is in ps at the
 slow corner (setup) and the fast corner (hold), as the flow's own report gives it,
 unless the row says otherwise. The record of each run is beside this file.
-``signoff.csv`` holds the main figures of the last whole sign-off run (``signoff-3``),
+``signoff.csv`` holds the main figures of the last whole sign-off run (``signoff-4``),
 as the sign-off command writes them with ``--record``.
 
 .. list-table::
@@ -219,3 +219,36 @@ as the sign-off command writes them with ``--record``.
      - as the base, 9 spares used
      - n/a
      - ``eco-trial-1.rst``
+   * - signoff-4
+     - release 1.1 sources
+     - whole sign-off, both modes (PASS)
+     - +20.9 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 17 (23 before repair, none short of tracks)
+     - 0
+     - 89,581 (1,268 spare)
+     - 13,626 (cells)
+     - ``signoff-4.rst``
+   * - route-5
+     - release 1.1 sources, spare groups left out
+     - detailed routing
+     - see record
+     - see record
+     - see record
+     - 13 (14 before repair)
+     - 0
+     - see record
+     - n/a
+     - ``route-5.rst``
+   * - eco-trial-2
+     - release 1.1 sources with ``eco/trial`` (not released)
+     - metal-only ECO on the routed base, sign-off of the ECO layout
+     - +20.9 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - n/a
+     - 0
+     - as the base, 9 spares used
+     - n/a
+     - ``eco-trial-2.rst``

@@ -108,10 +108,10 @@ ECO_SIGNOFF_ONLY=slack,electrical,frozen,equiv,routing``) ended::
      - +4.8 ps
      - +4.8 ps
    * - worst slew at SS
-     - under the limit
+     - 240.3 ps at ``g_lane[1].u_prior.u_sram._0337_/A2``
      - 272.8 ps at ``spare_g22_aoi21_0/A2`` (limit 320 ps), the longest new net
    * - ``frozen``
-     - 
+     - n/a
      - 0 changes to base layers, placement, ports, pins and outline; 26 nets rerouted
 
 ``frozen`` again counts 2 cells added and 2 removed, the revision ties whose outputs
