@@ -2,6 +2,7 @@
 """Copy of a synthesized netlist without some output ports, as the reference of a netlist proof."""
 
 import argparse
+import os
 import re
 import shutil
 import sys
@@ -35,6 +36,7 @@ def main():
             sys.exit("netlist_reference: %s is still used after its pins were cut" % port)
         header = re.search(r"\bmodule\s+\w+\s*\(([^)]*)\);", text)
 
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     open(args.out, "w").write(text)
     shutil.copyfile(args.boxes, args.out + ".boxes")
     print("wrote %s without %s" % (args.out, ", ".join(args.remove_port) or "any port removed"))
