@@ -268,9 +268,10 @@ from the log or reported with another length or clock, on fewer bits compared th
 chain's length implies, on a ``SCAN`` line that it cannot parse, and on a run without
 its end line.
 
-The figures below are from the final database of run ``signoff-3``, whose chains keep
-each clock gate's flip-flops together. The layouts of ``signoff-2`` and of CI's run
-``ci-2``, with the chains of the earlier order, gave the same counts.
+The figures below are from the final database of run ``signoff-4``, whose chains keep
+each clock gate's flip-flops together, and of ``signoff-3`` before it. The layouts of
+``signoff-2`` and of CI's run ``ci-2``, with the chains of the earlier order, gave the
+same counts. The 140 spare flip-flops of ``signoff-4`` are on no chain.
 
 .. list-table::
    :header-rows: 1

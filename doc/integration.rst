@@ -61,8 +61,8 @@ Copies of all five are kept in ``doc/integration/``::
 The script fails, and writes nothing, when an input is missing, a pin or strap end lies
 on no edge of the L, a log line that it reads is absent, or the chain table does not
 match the netlist link by link. The present tables come from the final database of run
-``signoff-3``, whose final database release 1.0 rebuilt byte for byte. No top level has
-been placed or routed on the views yet.
+``signoff-4``, the layout of release 1.1. The chain table now also fails when a spare
+flip-flop is on a chain. No top level has been placed or routed on the views yet.
 
 Abstract
 --------
@@ -116,7 +116,7 @@ sessions also report the late arrival of a rising edge at the clock pins of the 
 registers and SRAMs, with the derates of ``func.sdc`` and no transition at the pin. The
 skew is the latest arrival less the earliest. The SRAMs' clock pins are clocked about
 35 ps ahead of the flip-flops' mean by design, and that spread is in the ``clk`` rows;
-sign-off's own clock skew figure is 45.7 ps (run ``signoff-3``).
+sign-off's own clock skew figure is 38.4 ps (run ``signoff-4``).
 
 .. include:: integration/clocks.rst
 
@@ -326,18 +326,18 @@ workload, with 2.5 mW for each ``fakeram_256x64`` and 5 mW for each
      - VSS drop
      - Made by
    * - outer edges and the notch's two inner edges
-     - 2.34% (16.3 mV)
-     - 2.38% (16.7 mV)
-     - sign-off, run ``signoff-3``
+     - 2.34% (16.4 mV)
+     - 2.39% (16.8 mV)
+     - sign-off, run ``signoff-4`` (2.34% and 2.38% in ``signoff-3``)
    * - outer edges only
-     - 3.26% (22.8 mV)
-     - 2.99% (20.9 mV)
-     - ``make ir-outer``, run ``signoff-3``
+     - 3.28% (22.9 mV)
+     - 2.98% (20.9 mV)
+     - ``make ir-outer`` on the layout of ``signoff-4`` (3.26% and 2.99% in ``signoff-3``)
 
 The block was signed off with the notch's edges fed, where the chip grid continues past
 the weight-compute engine. The top level must join its straps to the block's strap ends
 on the notch's two inner edges as well as on the outer edges, with the same abutting
-straps. Fed at the outer edges only, the block's VDD drop is 3.26%, over the 3% limit,
+straps. Fed at the outer edges only, the block's VDD drop is 3.28%, over the 3% limit,
 at the top of the south-east arm under the notch, whose M7 straps are then fed from the
 south edge alone. The drop of the top's own grid comes on top of these figures, so the
 top's share of the limit is what the block leaves (0.6% of the supply with every strap
@@ -427,7 +427,7 @@ Checks and their coverage
    * - router rule check
      - every wire and via of the routed database, over the whole die
    * - DRC deck
-     - the windows of 10 um that the sign-off command draws, 124 of 620 in run ``signoff-3``, with the
+     - the windows of 10 um that the sign-off command draws, 124 of 620 in run ``signoff-4``, with the
        SRAMs as black boxes. Markers of the rules that stock blocks break too are
        counted but not judged.
    * - LVS

@@ -529,7 +529,7 @@ all, need a core L of 46,600 um2 at 56%. With the core 1.08 um inside the die, a
 are kept at least 1 um from the centres of the chip grid's M6 and M7 straps, so the
 grid does not lose one of them at the notch. ``flow/outline.tcl`` holds these figures.
 On the placed design of the frozen netlist the floorplan check reads 56.4% of the L core
-at the start and 61.1% after routing (run ``signoff-3``).
+at the start and 61.1% after routing (runs ``signoff-3`` and ``signoff-4``).
 
 .. list-table::
    :header-rows: 1
@@ -719,6 +719,14 @@ vias to every rail and M6 strap of their net, until no point of a row is more th
      - 3.26% (22.8 mV)
      - 2.99% (20.9 mV)
      - ``signoff-3``
+   * - outer edges and the notch's two inner edges, with spare cells (sign-off)
+     - 2.34% (16.4 mV)
+     - 2.39% (16.8 mV)
+     - ``signoff-4``
+   * - outer edges only, with spare cells (``make ir-outer``)
+     - 3.28% (22.9 mV)
+     - 2.98% (20.9 mV)
+     - ``signoff-4`` layout
 
 So the grid leaves 0.6% of the supply on each rail, enough for 25% more power, with
 the chip grid fed at every strap end of the block. Fed at the outer edges alone, the

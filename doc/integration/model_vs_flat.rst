@@ -15,123 +15,123 @@ Times are in ps, and each difference is the model's figure less the flat one. Ev
    * - tone
      - input
      - setup
-     - 3.2
-     - 3.2
+     - -30.6
+     - -30.6
      - +0.0
    * - tone
      - input
      - hold
-     - 205.2
-     - 205.1
+     - 244.6
+     - 244.6
      - +0.0
    * - tone
      - output
      - max clock to output
-     - 417.5
-     - 438.2
-     - -20.7
+     - 436.2
+     - 457.8
+     - -21.6
    * - tone
      - output
      - min clock to output
-     - 399.2
-     - 379.3
-     - +19.9
+     - 414.6
+     - 393.9
+     - +20.7
    * - weight write
      - input
      - setup
-     - -20.4
-     - -20.4
+     - -71.2
+     - -71.2
      - +0.0
    * - weight write
      - input
      - hold
-     - 176.0
-     - 176.0
+     - 212.0
+     - 212.0
      - +0.0
    * - weight write
      - output
      - max clock to output
-     - 439.7
-     - 461.5
-     - -21.8
+     - 447.7
+     - 469.8
+     - -22.1
    * - weight write
      - output
      - min clock to output
-     - 399.4
-     - 379.5
-     - +19.8
+     - 420.9
+     - 399.8
+     - +21.0
    * - LLR
      - input
      - setup
-     - -21.9
-     - -21.9
+     - -53.1
+     - -53.1
      - +0.0
    * - LLR
      - input
      - hold
-     - 182.7
-     - 182.6
+     - 227.0
+     - 227.0
      - +0.0
    * - LLR
      - output
      - max clock to output
-     - 479.9
-     - 503.6
-     - -23.7
+     - 493.8
+     - 518.1
+     - -24.3
    * - LLR
      - output
      - min clock to output
-     - 396.5
-     - 376.9
-     - +19.6
+     - 410.1
+     - 389.8
+     - +20.3
    * - APB
      - input
      - setup
-     - 719.8
-     - 719.8
+     - 782.4
+     - 782.4
      - +0.0
    * - APB
      - input
      - hold
-     - 69.5
-     - 69.5
+     - 96.7
+     - 96.7
      - +0.0
    * - APB
      - output
      - max clock to output
-     - 331.6
-     - 348.1
-     - -16.5
+     - 452.6
+     - 475.2
+     - -22.6
    * - APB
      - output
      - min clock to output
-     - 236.2
-     - 224.7
-     - +11.5
+     - 276.5
+     - 262.9
+     - +13.6
    * - clk
      - clock
      - min clock tree path
-     - 250.8
-     - 238.2
-     - +12.5
+     - 276.7
+     - 262.8
+     - +13.8
    * - clk
      - clock
      - max clock tree path
-     - 323.6
-     - 339.7
-     - -16.2
+     - 334.8
+     - 351.5
+     - -16.7
    * - pclk
      - clock
      - min clock tree path
-     - 92.0
-     - 87.4
-     - +4.6
+     - 119.8
+     - 113.8
+     - +6.0
    * - pclk
      - clock
      - max clock tree path
-     - 108.1
-     - 113.5
-     - -5.4
+     - 130.3
+     - 136.8
+     - -6.5
 
 .. list-table:: fast corner
    :header-rows: 1
@@ -145,120 +145,120 @@ Times are in ps, and each difference is the model's figure less the flat one. Ev
    * - tone
      - input
      - setup
-     - -29.2
-     - -29.2
+     - -28.3
+     - -28.3
      - +0.0
    * - tone
      - input
      - hold
-     - 139.8
-     - 139.8
+     - 154.8
+     - 154.8
      - +0.0
    * - tone
      - output
      - max clock to output
-     - 239.6
-     - 251.2
-     - -11.6
-   * - tone
-     - output
-     - min clock to output
-     - 230.2
-     - 218.8
-     - +11.4
-   * - weight write
-     - input
-     - setup
-     - -54.3
-     - -54.3
-     - +0.0
-   * - weight write
-     - input
-     - hold
-     - 129.7
-     - 129.7
-     - +0.0
-   * - weight write
-     - output
-     - max clock to output
-     - 251.6
-     - 263.8
+     - 250.5
+     - 262.7
      - -12.2
+   * - tone
+     - output
+     - min clock to output
+     - 240.3
+     - 228.4
+     - +11.9
+   * - weight write
+     - input
+     - setup
+     - -59.5
+     - -59.5
+     - +0.0
+   * - weight write
+     - input
+     - hold
+     - 150.8
+     - 150.8
+     - +0.0
+   * - weight write
+     - output
+     - max clock to output
+     - 258.9
+     - 271.5
+     - -12.6
    * - weight write
      - output
      - min clock to output
-     - 231.8
-     - 220.3
+     - 245.5
+     - 233.2
+     - +12.3
+   * - LLR
+     - input
+     - setup
+     - -39.7
+     - -39.7
+     - +0.0
+   * - LLR
+     - input
+     - hold
+     - 151.1
+     - 151.0
+     - +0.0
+   * - LLR
+     - output
+     - max clock to output
+     - 282.3
+     - 296.0
+     - -13.7
+   * - LLR
+     - output
+     - min clock to output
+     - 233.0
+     - 221.5
      - +11.5
-   * - LLR
-     - input
-     - setup
-     - -29.6
-     - -29.6
-     - +0.0
-   * - LLR
-     - input
-     - hold
-     - 131.6
-     - 131.6
-     - +0.0
-   * - LLR
-     - output
-     - max clock to output
-     - 278.4
-     - 291.9
-     - -13.5
-   * - LLR
-     - output
-     - min clock to output
-     - 223.5
-     - 212.4
-     - +11.1
    * - APB
      - input
      - setup
-     - 330.9
-     - 330.9
+     - 367.0
+     - 367.0
      - +0.0
    * - APB
      - input
      - hold
-     - 47.8
-     - 47.8
+     - 61.0
+     - 61.0
      - +0.0
    * - APB
      - output
      - max clock to output
-     - 175.4
-     - 184.0
-     - -8.6
+     - 242.4
+     - 254.4
+     - -12.1
    * - APB
      - output
      - min clock to output
-     - 135.8
-     - 129.1
-     - +6.7
+     - 159.1
+     - 151.3
+     - +7.9
    * - clk
      - clock
      - min clock tree path
-     - 149.8
-     - 142.3
-     - +7.5
+     - 163.8
+     - 155.6
+     - +8.2
    * - clk
      - clock
      - max clock tree path
-     - 201.1
-     - 211.1
-     - -10.1
+     - 210.5
+     - 221.0
+     - -10.5
    * - pclk
      - clock
      - min clock tree path
-     - 57.0
-     - 54.2
-     - +2.9
+     - 71.3
+     - 67.8
+     - +3.6
    * - pclk
      - clock
      - max clock tree path
-     - 64.7
-     - 67.9
-     - -3.2
+     - 77.6
+     - 81.5
+     - -3.9
