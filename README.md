@@ -87,7 +87,7 @@ groups.
 | Scan shift | every chain | 32 chains, 14,182 cells, no mismatch; the 140 spare flip-flops on no chain | signoff-4 (`make check-scan`) |
 | Reset, four-state | no unknown control output | none, on the RTL and the netlist | signoff-4 (`make check-reset-x`) |
 | Spare cells | about 1 to 2% of placed cells, every register within 30 um of a group | 70 groups, 1,268 cells (1.42%), farthest register 24.5 um | signoff-4 (`make check-spares`, which fails on a copy without one group) |
-| Revision | any value by metal alone, `ID` `0x5344_4D01` | eight tie cells with an opposite tie beside each; `ID` reads `0x5344_4D01` | signoff-4 (bench `apb`) |
+| Revision | any value by metal alone, `ID` `0x5344_4D01` | eight tie cells with an opposite tie beside each; `ID` reads `0x5344_4D01`, and the ECO trial set `0x02` in metal | signoff-4 (bench `apb`), `eco-trial-2` |
 | Abstract against release 1.0 | pins and straps unchanged, or each difference stated | all 822 pin and strap shapes equal | signoff-4 (`make views`) |
 | Metal-only ECO trial | base layers unchanged, netlist proved, timing and DRC clean | 26 nets touched, 9 spares used, 19 layers below V1 equal, proved in two steps, setup +20.9 ps, hold +4.8 ps at FF, router DRC 0 | `eco-trial-2` |
 
@@ -103,7 +103,7 @@ placement, the untouched nets, the layers below V1, router DRC and the proof
 Open: the global route ends with 17 gcell edges over the reserve that each layer keeps
 back (one track each, none short of tracks, and detailed routing is clean), 13 of them at
 the pin edge of lane 1's prior macro, where M6 is the only horizontal layer over a
-macro. The same sources without spare groups give 13 (`route-5`), and release 1.0 had 5;
+macro. The same sources without spare groups end with 13 (`route-5`), and release 1.0 with 5;
 a keep-out at the pin edges, lanes 2 and 3 spread, and the block's own M6 straps taken
 off the macros each moved or grew the overflow before (runs `route-3` and `route-4`).
 Fed at the outer edges alone, VDD drops 3.28% in the south-east arm, so the top
