@@ -252,3 +252,14 @@ as the sign-off command writes them with ``--record``.
      - as the base, 9 spares used
      - n/a
      - ``eco-trial-2.rst``
+   * - ci-4
+     - ``08112ea``
+     - CI, final layout, own checks and the ECO trial
+     - +8.3 (final report)
+     - 0
+     - +1.6 (final report)
+     - 17 (none short of tracks)
+     - 0
+     - as ``signoff-4``
+     - as ``signoff-4``
+     - ``ci-4.rst``
