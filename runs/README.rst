@@ -263,3 +263,14 @@ as the sign-off command writes them with ``--record``.
      - as ``signoff-4``
      - as ``signoff-4``
      - ``ci-4.rst``
+   * - release-1.1
+     - ``08112ea``
+     - fresh clone: ``make signoff``, then the release bars (both PASS)
+     - +20.9 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - as ``signoff-4``
+     - 0
+     - 89,581 (1,268 spare)
+     - 13,626 (cells)
+     - ``release-1.1.rst``

@@ -26,7 +26,7 @@ change on them.
 | Release | Commit | What it brought | Verdict | Run |
 |---|---|---|---|---|
 | 1.0 | `3d655bc` | the block signed off on the seven-layer stack, with its views and integration notes | SIGNOFF PASS, 29 passed | `release-1.0` |
-| 1.1 | the commit that run `release-1.1` builds | spare cells, the metal-programmable revision (`ID` still `0x5344_4D01`) and the metal-only ECO stage | SIGNOFF PASS, 28 passed (`signoff-4`) | `release-1.1` |
+| 1.1 | `08112ea` | spare cells, the metal-programmable revision (`ID` still `0x5344_4D01`) and the metal-only ECO stage | SIGNOFF PASS, 29 passed | `release-1.1` |
 
 Each release builds from its own commit: `make signoff` on a fresh clone with an empty
 `build/` rebuilds everything from the technology set-up script to the GDS, runs the
@@ -54,41 +54,42 @@ cells besides the SRAMs.
 
 ## Targets and results
 
-Runs are named as in `runs/README.rst`. Every figure below is from `signoff-4`, the
-whole sign-off run of the release 1.1 sources (layout from synthesis to GDS at 4
+Runs are named as in `runs/README.rst`. Every figure below is from `release-1.1`, the
+release run of commit `08112ea` on a fresh clone (layout from synthesis to GDS at 4
 threads, the project's own checks and the views, then every check of the sign-off
-command in both modes), unless its row names another run. `eco-trial-2` is the ECO
-trial on that layout and `route-5` the overflow comparison with and without the spare
-groups.
+command in both modes, and the release bars), unless its row names another run. Its
+final DEF is byte for byte that of `signoff-4`, the whole sign-off run that recorded the
+figures, and of CI's run `ci-4`. `eco-trial-2` is the ECO trial on that layout and
+`route-5` the overflow comparison with and without the spare groups.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 740.7 ps | slack at least 0 | +20.9 ps in `func`, TNS 0; +4,881 ps in `shift` | signoff-4 |
-| Hold at FF and SS | slack at least 0 | `func` +4.8 ps at FF, +14.8 ps at SS; `shift` the same | signoff-4 |
-| Cells | about 84,000 placed | 77,872 synthesized besides SRAMs, 89,581 placed after routing (no fill, tap or decap), 1,276 of them spare cells and revision ties; breakdown in `doc/plan.rst` (Planned size) | signoff-4 |
-| Macros | 12 of 256x64, 4 of 64x256 | 12 and 4, R0 and MY only | signoff-4 |
-| Throughput | at most 2 cycles a tone | 2.000 | signoff-4 (bench `workload`) |
-| Latency | at most 16 cycles | 13 at `LANES = 4`, 15 at `LANES = 2` | signoff-4, `make lanes2` |
-| Die area (goal at RTL freeze) | at most 58,138 um2 | 58,137.6 um2 (304.992 x 190.620 um box) | signoff-4 |
-| SLVT share | at most 25% | 17.3% | signoff-4 (final layout check) |
-| Start utilization | 56% | 56.4% of the L core; 61.1% after routing | signoff-4 (floorplan check) |
-| Static IR drop | at most 3% a rail | VDD 2.34% (16.4 mV), VSS 2.39% (16.8 mV), at 86.0 mW, every strap end fed | signoff-4 |
-| Static IR drop, outer edges fed alone | | VDD 3.28% (22.9 mV), VSS 2.98% (20.9 mV): the top must feed the notch's edges | signoff-4 (`make ir-outer`) |
-| Router DRC | none | 0 | signoff-4 |
-| Global route overflow | none | 17 gcell edges over the layers' reserve after repairs (23 in the first pass), none short of tracks | signoff-4, `route-5` |
-| DRC and LVS of the GDS | clean | DRC 0 on 124 of 620 windows, LVS pass | signoff-4 |
-| Routing layers | M1 to M7 only | 0 shapes above M7 in the final DEF, the GDS and the views' GDS | signoff-4 (layer check) |
-| Port registers | within 37 ps of the mean clock arrival | 19.6 ps at most | signoff-4 |
-| Clock skew | | 38.4 ps (`clk`), slew 28.3 ps | signoff-4 |
-| Hold buffers | 4,000 to 10,000 planned | 1,283 (970 after the tree, 313 at global route); 742 at input ports | signoff-4 (`make hold-report`) |
-| Equivalence | proved | synthesized and final netlists proved equal to the RTL; the views' netlist is the proved one | signoff-4 |
-| Coverage | 90% of lines and branches | 99.29% of lines, 98.66% of branches | signoff-4 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | signoff-4 |
-| Scan shift | every chain | 32 chains, 14,182 cells, no mismatch; the 140 spare flip-flops on no chain | signoff-4 (`make check-scan`) |
-| Reset, four-state | no unknown control output | none, on the RTL and the netlist | signoff-4 (`make check-reset-x`) |
-| Spare cells | about 1 to 2% of placed cells, every register within 30 um of a group | 70 groups, 1,268 cells (1.42%), farthest register 24.5 um | signoff-4 (`make check-spares`, which fails on a copy without one group) |
-| Revision | any value by metal alone, `ID` `0x5344_4D01` | eight tie cells with an opposite tie beside each; `ID` reads `0x5344_4D01`, and the ECO trial set `0x02` in metal | signoff-4 (bench `apb`), `eco-trial-2` |
-| Abstract against release 1.0 | pins and straps unchanged, or each difference stated | all 822 pin and strap shapes equal | signoff-4 (`make views`) |
+| Setup at SS, 740.7 ps | slack at least 0 | +20.9 ps in `func`, TNS 0; +4,881 ps in `shift` | release-1.1 |
+| Hold at FF and SS | slack at least 0 | `func` +4.8 ps at FF, +14.8 ps at SS; `shift` the same | release-1.1 |
+| Cells | about 84,000 placed | 77,872 synthesized besides SRAMs, 89,581 placed after routing (no fill, tap or decap), 1,276 of them spare cells and revision ties; breakdown in `doc/plan.rst` (Planned size) | release-1.1 |
+| Macros | 12 of 256x64, 4 of 64x256 | 12 and 4, R0 and MY only | release-1.1 |
+| Throughput | at most 2 cycles a tone | 2.000 | release-1.1 (bench `workload`) |
+| Latency | at most 16 cycles | 13 at `LANES = 4`, 15 at `LANES = 2` | release-1.1, `make lanes2` |
+| Die area (goal at RTL freeze) | at most 58,138 um2 | 58,137.6 um2 (304.992 x 190.620 um box) | release-1.1 |
+| SLVT share | at most 25% | 17.3% | release-1.1 (final layout check) |
+| Start utilization | 56% | 56.4% of the L core; 61.1% after routing | release-1.1 (floorplan check) |
+| Static IR drop | at most 3% a rail | VDD 2.34% (16.4 mV), VSS 2.39% (16.8 mV), at 86.0 mW, every strap end fed | release-1.1 |
+| Static IR drop, outer edges fed alone | | VDD 3.28% (22.9 mV), VSS 2.98% (20.9 mV): the top must feed the notch's edges | release-1.1 (`make ir-outer`) |
+| Router DRC | none | 0 | release-1.1 |
+| Global route overflow | none | 17 gcell edges over the layers' reserve after repairs (23 in the first pass), none short of tracks | release-1.1, `route-5` |
+| DRC and LVS of the GDS | clean | DRC 0 on 124 of 620 windows, LVS pass | release-1.1 |
+| Routing layers | M1 to M7 only | 0 shapes above M7 in the final DEF, the GDS and the views' GDS | release-1.1 (layer check) |
+| Port registers | within 37 ps of the mean clock arrival | 19.6 ps at most | release-1.1 |
+| Clock skew | | 38.4 ps (`clk`), slew 28.3 ps | release-1.1 |
+| Hold buffers | 4,000 to 10,000 planned | 1,283 (970 after the tree, 313 at global route); 742 at input ports | release-1.1 (`make hold-report`) |
+| Equivalence | proved | synthesized and final netlists proved equal to the RTL; the views' netlist is the proved one | release-1.1 |
+| Coverage | 90% of lines and branches | 99.29% of lines, 98.66% of branches | release-1.1 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | release-1.1 |
+| Scan shift | every chain | 32 chains, 14,182 cells, no mismatch; the 140 spare flip-flops on no chain | release-1.1 (`make check-scan`) |
+| Reset, four-state | no unknown control output | none, on the RTL and the netlist | release-1.1 (`make check-reset-x`) |
+| Spare cells | about 1 to 2% of placed cells, every register within 30 um of a group | 70 groups, 1,268 cells (1.42%), farthest register 24.5 um | release-1.1 (`make check-spares`, which fails on a copy without one group) |
+| Revision | any value by metal alone, `ID` `0x5344_4D01` | eight tie cells with an opposite tie beside each; `ID` reads `0x5344_4D01`, and the ECO trial set `0x02` in metal | release-1.1 (bench `apb`), `eco-trial-2` |
+| Abstract against release 1.0 | pins and straps unchanged, or each difference stated | all 822 pin and strap shapes equal | release-1.1 (`make views`) |
 | Metal-only ECO trial | base layers unchanged, netlist proved, timing and DRC clean | 26 nets touched, 9 spares used, 19 layers below V1 equal, proved in two steps, setup +20.9 ps, hold +4.8 ps at FF, router DRC 0 | `eco-trial-2` |
 
 Closed in release 1.1: spare cells in 70 groups over the whole L, in proportion to the
@@ -125,7 +126,7 @@ The test command, which CI runs on a clean checkout, is:
 
     bash .ci/run
 
-It took about 8 minutes on this machine before the ECO trial joined it (run `ci-3`). It runs the model's
+It takes about 16 minutes on this machine (run `ci-4`), most of it in the ECO trial. It runs the model's
 tests and the sign-off command on the lock, the design files, the testbench, coverage
 and mutants, beside the layout at full size through detailed routing and the final
 stage with its GDS. On the layout it then runs, side by side, the gate script of the
