@@ -183,7 +183,8 @@ the access phase whatever ``rst_n`` does.
      - ``ID``
      - pclk
      - read
-     - ``[31:8]`` ``0x5344_4D``, ``[7:0]`` REVISION (``0x01``)
+     - ``[31:8]`` ``0x5344_4D``, ``[7:0]`` REVISION (``0x01`` in release 1.1, ``0x02`` in
+       release 1.2)
    * - ``0x0004``
      - ``PARAM``
      - pclk
@@ -204,7 +205,8 @@ the access phase whatever ``rst_n`` does.
      - ``STATUS``
      - clk
      - read, write 1 to clear
-     - ``[0]`` ENABLED, ``[1]`` BUSY, ``[2]`` PENDING, ``[3]`` BANK, ``[8]`` SPLIT
+     - ``[0]`` ENABLED, ``[1]`` BUSY, ``[2]`` PENDING, ``[3]`` BANK, ``[8]`` SPLIT,
+       ``[9]`` INCOMPLETE (release 1.2)
    * - ``0x2000`` to ``0x3FFC``
      - ``PRIOR``
      - clk
@@ -215,7 +217,8 @@ Unlisted bits read as 0 and ignore writes. An access to any other address, a wri
 ``ID`` or ``PARAM``, and a read of a prior-table copy that does not exist end with
 ``pslverr``, ``prdata`` of 0 and no effect.
 
-``ID`` reads ``0x5344_4D01`` in this release. Bits 31:8 are fixed. Each bit of
+``ID`` reads ``0x5344_4D01`` in release 1.1 and ``0x5344_4D02`` in release 1.2. Bits 31:8
+are fixed. Each bit of
 REVISION is driven by a tie cell of its own rather than by logic, so a later revision
 can be set by a change of metal alone, by moving a bit's net to a tie cell of the other
 polarity placed beside it.
@@ -238,6 +241,21 @@ BANK is the active bank. SPLIT is set when a swap falls inside a record (see the
 specification) and is cleared by writing 1 to bit 8; the write has no other effect and
 is allowed whenever the ``clk`` domain is out of reset. A swap that sets SPLIT at the
 edge where the clear arrives leaves it set.
+
+INCOMPLETE (release 1.2) is set when word 0 of any group is accepted while a record is
+open, that is, after an edge that accepted a word 0 and before any edge that accepted a
+word 5. The open record was abandoned, so its group holds words of two records. The
+word 0 itself opens a new record as usual. INCOMPLETE is cleared by writing 1 to bit 9,
+a write that has no other effect and is allowed whenever the ``clk`` domain is out of
+reset. A word 0 that sets INCOMPLETE at the edge where the clear arrives leaves it set.
+Writing 1 to bits 8 and 9 together clears both flags. A ``clk``-domain reset clears
+INCOMPLETE and the open record, and a ``pclk``-domain reset alone keeps it. Release 1.1
+has no INCOMPLETE flag, and bit 9 reads 0 there.
+
+SPLIT and INCOMPLETE are independent. A word 0 accepted at a swap edge while a record is
+open sets both, because the swap falls inside the open record and the word 0 abandons
+it. A record written whole, words 0 to 5 in order, sets neither, whatever the gaps
+between its words and between records.
 
 The block is *idle* when ENABLED and BUSY are both low. Beats waiting in the output
 buffer do not count.
@@ -266,6 +284,13 @@ Where requests meet
      - before: the old shadow, which becomes active; at and after: the new shadow
    * - a record's word 0 before a swap and word 5 at or after it
      - words go to different banks, and ``STATUS.SPLIT`` is set
+   * - word 0 of any group accepted while a record is open (release 1.2)
+     - the word is written and opens a new record; ``STATUS.INCOMPLETE`` is set
+   * - word 0 accepted at a swap edge while a record is open (release 1.2)
+     - the word goes to the new shadow bank; ``STATUS.SPLIT`` and ``STATUS.INCOMPLETE``
+       are both set
+   * - records written whole, back to back or with gaps
+     - neither SPLIT nor INCOMPLETE is set
    * - a tone and a weight write on the same group at one edge
      - never on one macro: the tone reads the active bank and the write goes to the
        shadow
@@ -277,8 +302,13 @@ Where requests meet
      - takes effect; ENABLE low stops new tones within one edge after the ``clk`` domain
        sees it (one more tone may be taken at that edge, because ``tone_ready`` is a
        register), and the tones in flight finish
-   * - ``STATUS`` read or SPLIT clear while running
+   * - ``STATUS`` read, or SPLIT or INCOMPLETE clear, while running
      - allowed
+   * - INCOMPLETE clear at the edge where a word 0 sets it (release 1.2)
+     - INCOMPLETE stays set
+   * - ``STATUS`` write with bits 8 and 9 both 1 (release 1.2)
+     - SPLIT and INCOMPLETE are both cleared; a flag that is set again at that edge
+       stays set
    * - ``llr_ready`` low with the output buffer full
      - ``tone_ready`` stays low; tones in flight complete into their reserved slots;
        nothing is lost or repeated
@@ -319,6 +349,8 @@ Reset values
 
 After ``rst_n``: ``tone_ready``, ``wgt_ready``, ``llr_valid``, ``llr_sof`` and
 ``wgt_swap`` low; the pipeline and output buffer empty; bank 0 active; tone index 0;
-``CFG`` at its reset value; SPLIT clear. The SRAM contents are kept.
+``CFG`` at its reset value; SPLIT and INCOMPLETE clear, and no record open. The SRAM
+contents are kept.
 
 After ``presetn``: ``CTRL.ENABLE`` clear, ``pready``, ``pslverr`` and ``prdata`` low.
+SPLIT, INCOMPLETE and the open record are kept.

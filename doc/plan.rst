@@ -346,6 +346,16 @@ that group then holds words from two frames. Word 0 accepted at the swap edge it
 opens a record in the new shadow bank and is not split. A write to word 6 or 7 is
 accepted and has no effect.
 
+Release 1.2 also flags a record that is abandoned. A word 0 accepted while a record is
+open sets ``STATUS.INCOMPLETE``, because the open record's group then holds words of two
+records, and the word 0 opens its own record as usual. The flag is a register beside the
+open-record flag, set one edge after the word 0 is accepted (at the edge that writes it
+to its macro), from the open-record flag as it stood before that word. It is cleared by
+an APB write of 1 to bit 9, taken straight from the check state of the ``clk``-domain
+command, and by a ``clk``-domain reset. A set wins over a clear at the same edge, as for
+SPLIT. Release 1.2 is a metal-only change of release 1.1 (see Metal-only ECO), so the
+flag and its read path are wired from spare cells.
+
 The tone index counts the tones of one OFDM symbol. It is 0 for the first tone after a
 reset, for a tone that comes with ``tone_sof``, for the first tone after a ``CFG``
 write, and for the tone after the last tone of a symbol, which is tone
@@ -445,7 +455,8 @@ least six edges after the ``clk`` domain sees ENABLE, and the write ends three e
 after the idle check.
 
 A reset of the ``clk`` domain alone flushes the pipeline and the output buffer, returns
-the active bank to 0, clears ``STATUS.SPLIT`` and the open record, sets ``CFG`` to its
+the active bank to 0, clears ``STATUS.SPLIT``, ``STATUS.INCOMPLETE`` (release 1.2) and the
+open record, sets ``CFG`` to its
 reset value, and holds ``tone_ready``, ``wgt_ready`` and ``llr_valid`` low until it
 ends. After it, the ``clk`` domain takes no tone until it has seen ``CTRL.ENABLE`` low
 and then high again, because its configuration is back at the reset values while the
