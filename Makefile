@@ -201,12 +201,16 @@ model-test:
 	python3 model/aragats_model.py check tests/cases/*/
 
 # Simulation of the testbench, one run for each of its plusargs, as sign-off runs it
-BENCH = python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; print($(1))'
+# SIM_DESIGN and SIM_FILES name another design's description and sources, such
+# as an ECO's patched copy.
+SIM_DESIGN ?= design.json
+SIM_FILES ?= rtl/files.f
+BENCH = python3 -c 'import json; bench = json.load(open("$(SIM_DESIGN)"))["bench"]; print($(1))'
 BENCH_TOP = $(shell $(call BENCH,bench["top"]))
 BENCH_FILES = $(shell $(call BENCH," ".join(bench["files"])))
 BENCH_RUNS = $(shell $(call BENCH," ".join(run.replace(" ", "$(comma)") for run in bench["plusargs"])))
-BENCH_PERIOD = +period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-SIM_DIR := $(BUILD)/sim
+BENCH_PERIOD = +period_ns=$(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["clocks"][0]["period_ns"])')
+SIM_DIR ?= $(BUILD)/sim
 SIM_MODELS := -f tb/models/models.f tb/models/ICGx1_ASAP7_75t_L.sv
 # A netlist takes its tie cells from the synthesis tool's cell models, so only
 # runs on RTL add these.
@@ -218,7 +222,7 @@ sim:
 	for run in $(BENCH_RUNS); do \
 	  log=$(SIM_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '-_').log; \
 	  plusargs="$$(echo $$run | tr ',' ' ') $(BENCH_PERIOD)"; \
-	  if $(call simulate,-f rtl/files.f $(RTL_SIM_MODELS) $(BENCH_FILES),$(BENCH_TOP),1,$$plusargs,$$log) \
+	  if $(call simulate,-f $(SIM_FILES) $(RTL_SIM_MODELS) $(BENCH_FILES),$(BENCH_TOP),1,$$plusargs,$$log) \
 	     && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
 	    echo "pass $$run"; \
 	  else \
@@ -447,17 +451,29 @@ ECO_LEFS = $$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | cut -d
 # $(call eco_run,SCRIPT,LOG,SETTINGS)
 eco_run = $(3) $(PNR_RUN) flow/eco/$(1) > $(ECO_DIR)/$(2) 2>&1 || { tail -5 $(ECO_DIR)/$(2); exit 1; }
 
-.PHONY: eco eco-test eco-checks eco-check-def eco-check-layers eco-drc eco-equiv eco-equiv-damage eco-equiv-rtl eco-damage eco-signoff
+.PHONY: eco eco-source eco-sim eco-test eco-checks eco-check-def eco-check-layers eco-drc eco-equiv eco-equiv-damage eco-equiv-rtl eco-damage eco-signoff
 
-eco: final
+# Every patch in eco/NAME applies to a copy of the RTL, testbench, model and
+# design description, and the copy's design.json names the patched files.
+ECO_PATCHES = $(sort $(wildcard $(ECO_INPUT)/*.patch))
+
+eco-source:
 	test -f $(ECO_INPUT)/changes.txt
 	rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_SOURCE) $(ECO_RESULTS)
-	cp -r rtl $(ECO_SOURCE)/
-	if [ -f $(ECO_INPUT)/rtl.patch ]; then patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $(ECO_INPUT)/rtl.patch; fi
+	cp -r rtl tb model design.json $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
 	sed 's|^|$(ECO_SOURCE)/|' $(ECO_SOURCE)/rtl/files.f > $(ECO_SOURCE)/files.f
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["files"] = [line.strip() for line in open(sys.argv[1]) if line.strip()]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE)/files.f $(ECO_DIR)/design.json
+	flow/eco/design_json --source $(ECO_SOURCE) --out $(ECO_DIR)/design.json
+
+# The patched testbench on the patched RTL, one run for each of its plusargs
+eco-sim: eco-source
+	$(MAKE) --no-print-directory sim SIM_DESIGN=$(ECO_DIR)/design.json SIM_FILES=$(ECO_SOURCE)/files.f \
+	  SIM_DIR=$(ECO_DIR)/sim
+
+eco: final
+	$(MAKE) --no-print-directory eco-source
 	$(call synthesize,$(TOP),$(ECO_SOURCE)/files.f,constraints/func.sdc,$(ECO_DIR)/synth,)
 	$(call eco_run,edit.tcl,edit.log,ECO_DATABASE=$(RESULTS)/6_final.odb ECO_DESCRIPTION=$(ECO_INPUT)/changes.txt \
 	  ECO_NAME=$(ECO) ECO_WORK=$(ECO_DIR))
