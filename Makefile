@@ -458,7 +458,7 @@ eco_run = $(3) $(PNR_RUN) flow/eco/$(1) > $(ECO_DIR)/$(2) 2>&1 || { tail -5 $(EC
 ECO_PATCHES = $(sort $(wildcard $(ECO_INPUT)/*.patch))
 
 eco-source:
-	test -f $(ECO_INPUT)/changes.txt
+	test -d $(ECO_INPUT)
 	rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_SOURCE) $(ECO_RESULTS)
 	cp -r rtl tb model design.json $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do \
@@ -473,6 +473,7 @@ eco-sim: eco-source
 	  SIM_DIR=$(ECO_DIR)/sim
 
 eco: final
+	test -f $(ECO_INPUT)/changes.txt
 	$(MAKE) --no-print-directory eco-source
 	$(call synthesize,$(TOP),$(ECO_SOURCE)/files.f,constraints/func.sdc,$(ECO_DIR)/synth,)
 	$(call eco_run,edit.tcl,edit.log,ECO_DATABASE=$(RESULTS)/6_final.odb ECO_DESCRIPTION=$(ECO_INPUT)/changes.txt \
