@@ -184,10 +184,10 @@ foreach connection $connections {
 }
 
 # Choice of spares
-# In the order of the description, each spare goes to the free cell of its
-# kind nearest to the centre of the base pins and the chosen spares that it
-# meets; a spare that meets neither yet waits for a later pass. Ties go to the
-# lower name, so a choice never depends on the order of the database.
+# A first pass takes each spare, in the order of the description, at the free
+# cell of its kind nearest to the centre of the base pins and chosen spares
+# that it meets; a spare that meets neither yet waits for a later pass. Ties go
+# to the lower name, so a choice never depends on the order of the database.
 proc anchor_point {name} {
   set xs {}
   set ys {}
@@ -254,6 +254,139 @@ while {$waiting ne {}} {
     fail "spares [join $waiting {, }] meet no base pin and no chosen spare"
   }
 }
+
+# Wire length of the change
+# Each new net is counted by its half perimeter, and each spare input on a base
+# net by the distance to the nearest pin that stays on that net. Base pins that
+# the description moves are left out of their old nets.
+set moved_pins {}
+foreach entry $resolved {
+  lassign $entry number target_name target_pin target_inst
+  if {$target_inst ne {}} {
+    lappend moved_pins "[$target_inst getName]/$target_pin"
+  }
+}
+
+set new_nets [dict create]
+set attachments {}
+foreach entry $resolved {
+  lassign $entry number target_name target_pin target_inst net source_spare
+  if {$target_inst eq {}} {
+    set member [list spare $target_name]
+  } else {
+    set member [concat point [inst_center $target_inst]]
+  }
+  if {$source_spare ne {}} {
+    set driver [lindex $source_spare 0]
+    set key [join $source_spare /]
+    if {![dict exists $new_nets $key]} {
+      dict set new_nets $key [list [list spare $driver]]
+    }
+    dict lappend new_nets $key $member
+  } elseif {$target_inst eq {}} {
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $moved_pins} continue
+      lappend points [inst_center [$iterm getInst]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$points eq {}} { fail "line $number: the source net keeps no pin" }
+    lappend attachments [list $target_name $points]
+  }
+}
+
+proc spare_center {name} {
+  inst_center [dict get $::chosen $name]
+}
+
+proc change_length {} {
+  set total 0
+  dict for {key members} $::new_nets {
+    set xs {}
+    set ys {}
+    foreach member $members {
+      if {[lindex $member 0] eq "spare"} {
+        lassign [spare_center [lindex $member 1]] x y
+      } else {
+        lassign [lrange $member 1 2] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    set total [expr {$total + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+  foreach attachment $::attachments {
+    lassign $attachment name points
+    lassign [spare_center $name] x y
+    set nearest {}
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set total [expr {$total + $nearest}]
+  }
+  return $total
+}
+
+# Then each spare in turn moves to the free cell of its kind, or trades cells
+# with a spare of the same kind, wherever that shortens the change as a whole,
+# until no move does. The first pass alone can leave a spare by the base pins
+# of its inputs while its load sits far off.
+set dbu [$block getDbUnitsPerMicron]
+set first_length [change_length]
+set rounds 0
+set improved 1
+while {$improved} {
+  set improved 0
+  incr rounds
+  if {$rounds > 50} { fail "the choice of spares does not settle" }
+  foreach name [lsort [dict keys $chosen]] {
+    set kind [dict get $spares $name]
+    set current [dict get $chosen $name]
+    set best_length [change_length]
+    set best_move {}
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $free $kind]] {
+      dict set chosen $name $inst
+      set length [change_length]
+      if {$length < $best_length} {
+        set best_length $length
+        set best_move [list free $inst]
+      }
+    }
+    foreach other [lsort [dict keys $chosen]] {
+      if {$other eq $name || [dict get $spares $other] ne $kind} continue
+      set other_inst [dict get $chosen $other]
+      dict set chosen $name $other_inst
+      dict set chosen $other $current
+      set length [change_length]
+      if {$length < $best_length} {
+        set best_length $length
+        set best_move [list trade $other]
+      }
+      dict set chosen $other $other_inst
+    }
+    dict set chosen $name $current
+    if {$best_move eq {}} continue
+    lassign $best_move move target
+    if {$move eq "free"} {
+      dict set chosen $name $target
+      dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $target]
+      dict lappend free $kind $current
+    } else {
+      dict set chosen $name [dict get $chosen $target]
+      dict set chosen $target $current
+    }
+    set improved 1
+  }
+}
+utl::info FLW 964 [format "ECO %s: estimated wire of the change %.1f um after the first pass, %.1f um after %d rounds" \
+  $eco [expr {double($first_length) / $dbu}] [expr {double([change_length]) / $dbu}] $rounds]
 
 # Changes
 # The router and the repairs may no longer touch these cells, so odb refuses
