@@ -451,7 +451,7 @@ ECO_LEFS = $$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | cut -d
 # $(call eco_run,SCRIPT,LOG,SETTINGS)
 eco_run = $(3) $(PNR_RUN) flow/eco/$(1) > $(ECO_DIR)/$(2) 2>&1 || { tail -5 $(ECO_DIR)/$(2); exit 1; }
 
-.PHONY: eco eco-source eco-sim eco-test eco-checks eco-check-def eco-check-layers eco-drc eco-equiv eco-equiv-damage eco-equiv-rtl eco-damage eco-signoff
+.PHONY: eco eco-source eco-sim eco-report eco-test eco-checks eco-check-def eco-check-layers eco-drc eco-equiv eco-equiv-damage eco-equiv-rtl eco-damage eco-signoff
 
 # Every patch in eco/NAME applies to a copy of the RTL, testbench, model and
 # design description, and the copy's design.json names the patched files.
@@ -459,7 +459,7 @@ ECO_PATCHES = $(sort $(wildcard $(ECO_INPUT)/*.patch))
 
 eco-source:
 	test -d $(ECO_INPUT)
-	rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_SOURCE) $(ECO_RESULTS)
+	rm -rf $(ECO_SOURCE) $(ECO_DIR)/design.json && mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb model design.json $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
@@ -474,6 +474,7 @@ eco-sim: eco-source
 
 eco: final
 	test -f $(ECO_INPUT)/changes.txt
+	rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	$(MAKE) --no-print-directory eco-source
 	$(call synthesize,$(TOP),$(ECO_SOURCE)/files.f,constraints/func.sdc,$(ECO_DIR)/synth,)
 	$(call eco_run,edit.tcl,edit.log,ECO_DATABASE=$(RESULTS)/6_final.odb ECO_DESCRIPTION=$(ECO_INPUT)/changes.txt \
@@ -495,9 +496,11 @@ eco: final
 eco-check-def:
 	scripts/check_eco_def --base $(FINAL_DEF) --eco $(ECO_RESULTS)/6_final.def --touched $(ECO_DIR)/touched_nets.txt
 
+# The routing layers that differ from the base are the masks to remake, which
+# eco/NAME/masks.txt states.
 eco-check-layers:
 	scripts/check_eco_layers --platform $(PLATFORM_DIR) --base $(RESULTS)/6_final.gds --eco $(ECO_RESULTS)/6_final.gds \
-	  --threads $(THREADS)
+	  --threads $(THREADS) --masks $(ECO_INPUT)/masks.txt --masks-out $(ECO_DIR)/masks.txt
 
 eco-drc:
 	$(call eco_run,drc.tcl,drc.log,ECO_DATABASE=$(ECO_RESULTS)/6_final.odb ECO_DRC_REPORT=$(ECO_DIR)/drc.rpt)
@@ -521,10 +524,14 @@ eco-equiv:
 	$(call prove_equivalence,ECO $(ECO) layout netlist against its synthesized netlist,$(ECO_EQUIV_DIR)/layout,\
 	  $(ECO_EQUIV_DIR)/reference/synthesized.v,$(ECO_EQUIV_DIR)/netlist/netlist_without_scan_out.v,,scan_en=0)
 
-# The second proof on a copy of the ECO netlist with the gate at prdata[4],
-# the bit that the trial changes, inverted: it must find the difference.
+# The second proof on a copy of the ECO netlist with the gate at the output
+# bit that the change alters inverted: it must find the difference.
+ECO_CHANGED_OUTPUT_trial := prdata[4]
+ECO_CHANGED_OUTPUT_incomplete := prdata[9]
+
 eco-equiv-damage: eco-equiv
-	$(call mutate_netlist,$(ECO_EQUIV_DIR)/netlist/netlist_without_scan_out.v,prdata[4],$(ECO_EQUIV_DIR)/mutant/netlist.v)
+	test -n '$(ECO_CHANGED_OUTPUT_$(ECO))'
+	$(call mutate_netlist,$(ECO_EQUIV_DIR)/netlist/netlist_without_scan_out.v,$(ECO_CHANGED_OUTPUT_$(ECO)),$(ECO_EQUIV_DIR)/mutant/netlist.v)
 	$(call prove_equivalence,ECO $(ECO) layout netlist with one gate inverted,$(ECO_EQUIV_DIR)/mutant/proof,\
 	  $(ECO_EQUIV_DIR)/reference/synthesized.v,$(ECO_EQUIV_DIR)/mutant/netlist.v,,scan_en=0,different)
 
@@ -539,7 +546,8 @@ eco-equiv-rtl:
 
 # A copy of the ECO layout with one cell moved 1 um, streamed as the flow
 # streams the layout, which both layout checks must refuse. The cell is the
-# first spare that the ECO took, or else the first cell on a touched net.
+# first spare that the ECO took, or else the first cell on a touched net. The
+# mask list, stated without M7, must be refused as well.
 ECO_DAMAGE_VARIANT := eco_$(ECO)_damaged
 ECO_DAMAGE_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO_DAMAGE_VARIANT)
 
@@ -554,6 +562,9 @@ eco-damage:
 	  --touched $(ECO_DIR)/touched_nets.txt --expect-fail
 	scripts/check_eco_layers --platform $(PLATFORM_DIR) --base $(RESULTS)/6_final.gds \
 	  --eco $(ECO_DAMAGE_RESULTS)/6_final.gds --threads $(THREADS) --expect-fail
+	grep -v '^M7$$' $(ECO_INPUT)/masks.txt > $(ECO_DIR)/masks_without_M7.txt
+	scripts/check_eco_layers --platform $(PLATFORM_DIR) --base $(RESULTS)/6_final.gds --eco $(ECO_RESULTS)/6_final.gds \
+	  --threads $(THREADS) --masks $(ECO_DIR)/masks_without_M7.txt --expect-fail
 
 eco-checks: eco-check-def eco-check-layers eco-drc eco-equiv
 
@@ -568,6 +579,28 @@ ECO_SIGNOFF_ONLY ?= slack,electrical,frozen
 
 eco-signoff: sram-power
 	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO) --only $(ECO_SIGNOFF_ONLY) -j $(THREADS) --out $(BUILD)/signoff/eco_$(ECO)
+
+# Every net of the change with its routed length and worst slew, and the worst
+# setup and hold path through it at SS and FF, in functional mode with the
+# parasitics of the ECO's sign-off run (ECO_SIGNOFF_OUT)
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco_$(ECO)
+ECO_REPORT_DIR := $(ECO_DIR)/report
+
+eco-report:
+	rm -rf $(ECO_REPORT_DIR) && mkdir -p $(ECO_REPORT_DIR)
+	for corner in slow fast; do \
+	  spef=$(ECO_SIGNOFF_OUT)/parasitics/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+	  [ -f $$spef ] || { echo "no parasitics $$spef: run the ECO's sign-off first"; exit 1; }; \
+	  libraries=$$($(ORFS) print-$${corner^^}_LIB_FILES | cut -d: -f2- | xargs); \
+	  [ -n "$$libraries" ] || { echo "no Liberty files for the $$corner corner"; exit 1; }; \
+	  ECO_CORNER=$$corner ECO_LIBERTY="$$libraries" ECO_DATABASE=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$$spef \
+	    ECO_SDC=constraints/func.sdc ECO_TOUCHED=$(ECO_DIR)/touched_nets.txt \
+	    ECO_NETS_TABLE=$(ECO_REPORT_DIR)/nets_$$corner.tsv \
+	    $(PNR_RUN) flow/eco/report.tcl > $(ECO_REPORT_DIR)/report_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO_REPORT_DIR)/report_$$corner.log; exit 1; }; \
+	done
+	flow/eco/nets_table --slow $(ECO_REPORT_DIR)/nets_slow.tsv --fast $(ECO_REPORT_DIR)/nets_fast.tsv --name $(ECO) \
+	  --out $(ECO_REPORT_DIR)/nets.rst
 
 clean:
 	rm -rf $(BUILD)/platform $(SYNTH_DIR) $(FLOW_WORK) $(SIM_DIR) $(LANES2_DIR) $(BUILD)/equiv $(CHECK_DIR) $(VIEWS_DIR) \

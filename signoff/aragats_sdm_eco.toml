@@ -2,9 +2,10 @@ include = ["signoff/aragats_sdm.limits.toml", "signoff/aragats_sdm.power.toml"]
 name = "aragats_sdm_eco_$eco"
 design = "build/eco/$eco/design.json"
 
-# The ECO of eco/NAME, made by make eco ECO=NAME; run with -D eco=NAME.
+# The ECO of eco/NAME, made by make eco ECO=NAME. Release 1.2 is the ECO
+# incomplete; run another with -D eco=NAME.
 [vars]
-eco = "trial"
+eco = "incomplete"
 
 [files]
 synth = "build/eco/$eco/synth/aragats_sdm.v"
@@ -16,6 +17,18 @@ gds = "build/flow/results/asap7/aragats_sdm/eco_$eco/6_final.gds"
 start = "build/flow/results/asap7/aragats_sdm/base/6_final.def"
 keep = ["base_layers", "placement", "ports", "pins", "outline"]
 reason = "a metal-only ECO rewires spare cells and revision ties of the routed base, so the base's masks below the routing stay in use"
+
+# A metal-only change moves and resizes no cell. cells_added and
+# cells_removed are left unbounded: each moved revision bit connects one tie
+# and leaves the other open, which the frozen check counts as one cell added
+# and one removed (2 and 2 for the two bits of the trial).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # The seven-layer copy of the kit that tech/setup_platform.tcl writes
 [platform]
