@@ -25,7 +25,8 @@ RTL_FILES := $(filter %.sv %.v,$(shell cat rtl/files.f))
 
 .PHONY: all platform synth floorplan place cts route final vectors model-test sim lanes2 \
 	equiv equiv-layout equiv-mutant early check ci signoff clean check-route check-floorplan check-ports \
-	check-vt check-final check-spares check-spares-damage check-layers sram-power ir-outer pictures hold-report check-views-netlist check-reset-x check-damage check-scan check-scan-damage views
+	check-vt check-final check-spares check-spares-damage check-layers sram-power ir-outer pictures hold-report check-views-netlist check-reset-x check-damage check-scan check-scan-damage views \
+	views-only
 
 all: place
 
@@ -126,8 +127,9 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 
 # Hand-off views
 # The abstract, netlist and each corner's parasitics and timing model come from
-# sessions of their own on the final database. The timing models are written
-# with the functional SDC less its driving cells.
+# sessions of their own on the final database (or an ECO layout's, see
+# eco-views). The timing models are written with the functional SDC less its
+# driving cells.
 VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_DATABASE ?= $(RESULTS)/6_final.odb
@@ -136,11 +138,19 @@ VIEWS_CORNERS := slow fast
 # Pin and strap shapes of the abstract handed over with release 1.0. A later
 # abstract keeps them, or the integration notes state each difference.
 RELEASED_PINS := doc/integration/abstract_pins_1.0.txt
+# Arcs and pin capacitances of release 1.1's timing models, one summary a
+# corner. A difference fails unless VIEWS_ARCS_OPTIONS lets it pass.
+RELEASED_ARCS := doc/integration/timing_arcs_1.1
+VIEWS_ARCS_OPTIONS ?=
 # $(call views_run,SCRIPT,LOG,SETTINGS)
 views_run = $(3) VIEWS_DATABASE=$(VIEWS_DATABASE) $(PNR_RUN) flow/views/$(1) > $(VIEWS_WORK)/$(2) 2>&1 \
 	|| { tail -5 $(VIEWS_WORK)/$(2); exit 1; }
 
 views: final
+	$(MAKE) --no-print-directory views-only
+
+# The views of VIEWS_DATABASE and VIEWS_GDS, with no stage run before
+views-only:
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP).gds
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
@@ -167,6 +177,16 @@ views: final
 	scripts/integration_tables --views $(VIEWS_DIR) --chains $(VIEWS_DIR)/scan_chains.tsv \
 	  --output $(VIEWS_DIR)/integration
 	cp $(VIEWS_DIR)/model_vs_flat.rst $(VIEWS_DIR)/integration/
+	for corner in $(VIEWS_CORNERS); do \
+	  scripts/liberty_arcs summary $(VIEWS_DIR)/$(TOP)_$$corner.lib --output $(VIEWS_DIR)/timing_arcs_$$corner.txt \
+	    --source "the $$corner timing model of $(VIEWS_DATABASE:$(CURDIR)/%=%)" || exit 1; \
+	  scripts/liberty_arcs damage $(VIEWS_DIR)/$(TOP)_$$corner.lib --output $(VIEWS_WORK)/arcs_damaged_$$corner.lib || exit 1; \
+	done
+	scripts/liberty_arcs compare $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_DIR)/$(TOP)_$(corner).lib \
+	  $(RELEASED_ARCS)_$(corner).txt) --title "Timing arcs against release 1.1" \
+	  --output $(VIEWS_DIR)/integration/arcs_vs_1.1.rst $(VIEWS_ARCS_OPTIONS)
+	scripts/liberty_arcs compare $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_WORK)/arcs_damaged_$(corner).lib \
+	  $(VIEWS_DIR)/timing_arcs_$(corner).txt) --output $(VIEWS_WORK)/arcs_damaged.rst --expect-fail removed --expect-fail changed
 	scripts/check_abstract --lef $(VIEWS_DIR)/$(TOP).lef --netlist $(VIEWS_DIR)/$(TOP).v --outline flow/outline.tcl
 	scripts/check_abstract --lef $(VIEWS_DIR)/$(TOP).lef --damage $(VIEWS_WORK)/bounding_box.lef
 	scripts/check_abstract --lef $(VIEWS_WORK)/bounding_box.lef --netlist $(VIEWS_DIR)/$(TOP).v \
@@ -451,7 +471,8 @@ ECO_LEFS = $$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | cut -d
 # $(call eco_run,SCRIPT,LOG,SETTINGS)
 eco_run = $(3) $(PNR_RUN) flow/eco/$(1) > $(ECO_DIR)/$(2) 2>&1 || { tail -5 $(ECO_DIR)/$(2); exit 1; }
 
-.PHONY: eco eco-source eco-sim eco-test eco-checks eco-check-def eco-check-layers eco-drc eco-equiv eco-equiv-damage eco-equiv-rtl eco-damage eco-signoff
+.PHONY: eco eco-source eco-sim eco-test eco-checks eco-check-def eco-check-layers eco-drc eco-equiv eco-equiv-damage eco-equiv-rtl eco-damage eco-signoff \
+	eco-views eco-check-views-netlist
 
 # Every patch in eco/NAME applies to a copy of the RTL, testbench, model and
 # design description, and the copy's design.json names the patched files.
@@ -560,6 +581,27 @@ eco-checks: eco-check-def eco-check-layers eco-drc eco-equiv
 # The stage on eco/$(ECO) with its checks and their damaged copies, as CI runs it
 eco-test: eco
 	$(MAKE) --no-print-directory eco-checks eco-equiv-damage eco-damage
+
+# Hand-off views of the ECO layout, made and checked as those of the base, from
+# the ECO's final database and GDS. The arcs against release 1.1's are written
+# down but do not fail, because an ECO may change some on purpose. The scan
+# chain table is the base's, which a metal-only change keeps.
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+eco-views:
+	for file in $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds; do \
+	  [ -f $$file ] || { echo "no $$file: the ECO layout is made by make eco ECO=$(ECO)"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory views-only VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_DATABASE=$(ECO_RESULTS)/6_final.odb \
+	  VIEWS_GDS=$(ECO_RESULTS)/6_final.gds VIEWS_ARCS_OPTIONS=--allow-difference
+	$(MAKE) --no-print-directory eco-check-views-netlist
+
+# The ECO's hand-off netlist is the one that eco-equiv proved: both are written
+# from the ECO database the same way.
+eco-check-views-netlist:
+	[ -f $(ECO_EQUIV_DIR)/netlist/netlist.v ] || { echo "no netlist of the ECO proof: make eco-equiv ECO=$(ECO)"; exit 1; }
+	cmp $(ECO_VIEWS_DIR)/$(TOP).v $(ECO_EQUIV_DIR)/netlist/netlist.v
+	@echo "pass  views netlist is the proved netlist of $(ECO_VARIANT)/6_final.odb"
 
 # Sign-off of the ECO layout with its own configuration; ECO_SIGNOFF_ONLY
 # picks the checks.
