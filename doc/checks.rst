@@ -62,6 +62,16 @@ crash) also fails, so a check is never passed by default.
      - identical shapes, directions and uses
      - ``scripts/compare_abstract_pins --lef LEF --reference TABLE`` (run by ``make
        views``, and on a copy with ``wgt_valid`` moved 0.144 um, where it must fail)
+   * - timing arcs
+     - every timing arc of the hand-off timing models (pin, related pin, type, sense, early
+       or late) with its delays, transitions or constraint values, and every pin
+       capacitance, against the summaries of release 1.1's models
+       (``doc/integration/timing_arcs_1.1_slow.txt`` and ``_fast.txt``)
+     - no arc added or removed, no time moved by more than 0.5 ps, no capacitance by more
+       than 0.01 fF
+     - ``scripts/liberty_arcs compare --corner NAME LIBERTY SUMMARY ... --output RST``
+       (run by ``make views``, and on a copy with one arc dropped and one table moved,
+       where it must fail)
    * - views read back
      - the abstract on the seven-layer platform copy's technology LEF and both timing
        models, in a session of their own, without a warning; the views' GDS is the file
@@ -80,6 +90,12 @@ crash) also fails, so a check is never passed by default.
        equiv-layout`` proved equal to the RTL
      - identical files
      - ``make check-views-netlist``
+   * - ECO views
+     - the hand-off views of an ECO layout, made and checked as ``make views`` makes those
+       of the base, and their netlist byte for byte the layout netlist that ``make
+       eco-equiv`` proved
+     - as for the base views, timing arcs reported only
+     - ``make eco-views ECO=NAME`` (``make eco-check-views-netlist``)
    * - ECO placement and nets
      - the final DEF of a metal-only ECO against the base's: every section but the nets
        (components, pins, supply wiring, rows, tracks, vias) identical, and every net
@@ -308,6 +324,32 @@ The simulation has no timing, so hold and setup on the chain links are left to t
 sign-off command's shift mode. Capture cycles are not simulated, and the clock gate
 runs on its behavioural model.
 
+Timing arcs
+-----------
+
+A chip integrator reads the timing model of a block arc by arc, so a new release of the
+model should be compared with the last one in those terms. ``scripts/liberty_arcs
+summary`` reads a Liberty timing model of the block and writes one line for each pin,
+with its direction and rise and fall capacitance, and one for each timing group, keyed by
+pin, related pin, timing type, timing sense and whether the group carries an
+``sdf_cond``. The models that the router's timing engine writes hold their early times
+in such a group, beside a plain group with the late times. Each line gives the value of
+every table of its group (``cell_rise``, ``rise_transition``, ``rise_constraint`` and
+the fall ones) at one point, 20 ps on every transition axis and 4 fF beyond the pin's
+own capacitance on the load axis. The load axis of these models starts at that
+capacitance, which an STA tool adds to the load outside the block. Values between the
+indices are interpolated linearly.
+
+``scripts/liberty_arcs compare`` reads a model at the point that its reference summary
+names and lists the arcs added and removed, every figure that moved by more than
+0.5 ps and every pin whose capacitance moved by more than 0.01 fF, in a table
+(``build/views/integration/arcs_vs_1.1.rst``). A statement of the model that it cannot
+read, a missing table, template or section, two groups with the same key, or a summary
+line that it cannot parse fails the comparison, also where differences are allowed.
+The summaries of release 1.1 were written from the models of ``make views`` on the
+release 1.1 layout. A later ``make views`` on that layout rebuilt both models byte for byte,
+and the comparison found every figure within 0.005 ps, the rounding of the summary.
+
 Metal-only ECO
 --------------
 
@@ -340,6 +382,16 @@ budget (run ``eco-trial-1``), and on the same layout guided by the base synthesi
 of stages follows both sides: the layout keeps the base synthesis's netlist, while the
 reference is the patched RTL. It is kept as a target and is not part of the stage's
 checks.
+
+``make eco-views ECO=NAME`` runs the steps of ``make views`` on the ECO's
+``6_final.odb`` and ``6_final.gds`` into ``build/eco/NAME/views``, with the same checks
+and damaged copies, and fails at once if either file is missing. The abstract's pins and
+straps are held to release 1.0's as for the base, because a metal-only change moves
+none. The timing arcs are compared with release 1.1's and written to
+``integration/arcs_vs_1.1.rst`` there, but a difference does not fail, because the
+ECO may change arcs on purpose. The scan chain table is the base's. Finally the views
+netlist must equal the netlist of the ECO proof (``build/eco/NAME/equiv/netlist``),
+so ``make eco-equiv`` must have run first.
 
 Timing of an ECO layout is judged by the sign-off command with the ECO's own
 configuration, ``signoff/aragats_sdm_eco.toml`` (``make eco-signoff``). It includes the
@@ -408,6 +460,13 @@ made at run time and never committed.
        ``scripts/check_abstract --lef COPY ... --expect-fail`` (``make views``)
      - the notch, pin-cover and pin-access checks fail
 
+   * - timing arcs
+     - each corner's timing model with the setup arc of ``wgt_valid`` removed and every
+       value of the first ``cell_rise`` table of ``llr_valid`` 5 ps later
+     - ``scripts/liberty_arcs damage LIBERTY --output COPY``, then ``compare`` of the copies
+       against the summaries of the models themselves with ``--expect-fail removed
+       --expect-fail changed`` (``make views``, ``make eco-views``)
+     - in each corner one arc removed and one ``cell_rise`` moved by +5.00 ps
    * - ECO equivalence
      - the ECO layout netlist with the gate at ``prdata[4]`` inverted
      - the second proof of ``make eco-equiv`` with ``-expect different``
