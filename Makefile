@@ -451,10 +451,24 @@ check-views-netlist: views equiv-layout
 	cmp $(VIEWS_DIR)/$(TOP).v $(EQUIV_LAYOUT_DIR)/netlist/netlist.v
 	@echo "pass  views netlist is the proved netlist of $(LAYOUT_STAGE).odb"
 
-# The whole sign-off, after the project's own checks of what it does not measure
+# The whole sign-off of the base, after the project's own checks of what it
+# does not measure, then that of the released ECO on it
 signoff: final sram-power check-route check-layers check-final check-scan check-reset-x equiv equiv-layout views \
 	check-views-netlist
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory signoff-eco
+
+# Release 1.2 is the metal-only change eco/incomplete on the release 1.1 base.
+# Its own checks and views come first, then the whole sign-off with its own
+# configuration, and the report of its nets with that run's parasitics.
+RELEASE_ECO := incomplete
+
+signoff-eco: final sram-power
+	$(MAKE) --no-print-directory eco ECO=$(RELEASE_ECO)
+	$(MAKE) --no-print-directory eco-checks eco-check-final eco-views ECO=$(RELEASE_ECO)
+	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(RELEASE_ECO) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-report ECO=$(RELEASE_ECO) ECO_SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_eco_$(RELEASE_ECO)
+	cat $(BUILD)/eco/$(RELEASE_ECO)/masks.txt $(BUILD)/eco/$(RELEASE_ECO)/report/nets.rst
 
 # Metal-only ECO
 # A change described in eco/NAME (ECO=NAME, trial by default) is wired on the
@@ -472,26 +486,32 @@ ECO_LEFS = $$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | cut -d
 eco_run = $(3) $(PNR_RUN) flow/eco/$(1) > $(ECO_DIR)/$(2) 2>&1 || { tail -5 $(ECO_DIR)/$(2); exit 1; }
 
 .PHONY: eco eco-source eco-sim eco-report eco-test eco-checks eco-check-def eco-check-layers eco-drc eco-equiv eco-equiv-damage eco-equiv-rtl eco-damage eco-signoff \
-	eco-views eco-check-views-netlist
+	eco-views eco-check-views-netlist eco-check-final eco-ci signoff-eco
 
 # Every patch in eco/NAME applies to a copy of the RTL, testbench, model and
 # design description, and the copy's design.json names the patched files.
 ECO_PATCHES = $(sort $(wildcard $(ECO_INPUT)/*.patch))
 
+ECO_DESIGN := $(ECO_DIR)/design.json
+
 eco-source:
 	test -d $(ECO_INPUT)
-	rm -rf $(ECO_SOURCE) $(ECO_DIR)/design.json && mkdir -p $(ECO_SOURCE)
+	rm -rf $(ECO_SOURCE) $(ECO_DESIGN) && mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb model design.json $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	sed 's|^|$(ECO_SOURCE)/|' $(ECO_SOURCE)/rtl/files.f > $(ECO_SOURCE)/files.f
-	flow/eco/design_json --source $(ECO_SOURCE) --out $(ECO_DIR)/design.json
+	flow/eco/design_json --source $(ECO_SOURCE) --out $(ECO_DESIGN)
 
-# The patched testbench on the patched RTL, one run for each of its plusargs
-eco-sim: eco-source
-	$(MAKE) --no-print-directory sim SIM_DESIGN=$(ECO_DIR)/design.json SIM_FILES=$(ECO_SOURCE)/files.f \
-	  SIM_DIR=$(ECO_DIR)/sim
+# The patched testbench on the patched RTL, one run for each of its plusargs,
+# from a copy of its own, so that it can run beside the stage
+ECO_SIM_DIR := $(BUILD)/eco_sim/$(ECO)
+
+eco-sim:
+	$(MAKE) --no-print-directory eco-source ECO_SOURCE=$(ECO_SIM_DIR)/source ECO_DESIGN=$(ECO_SIM_DIR)/design.json
+	$(MAKE) --no-print-directory sim SIM_DESIGN=$(ECO_SIM_DIR)/design.json SIM_FILES=$(ECO_SIM_DIR)/source/files.f \
+	  SIM_DIR=$(ECO_SIM_DIR)/runs
 
 eco: final
 	test -f $(ECO_INPUT)/changes.txt
@@ -584,10 +604,23 @@ eco-damage:
 	scripts/check_eco_layers --platform $(PLATFORM_DIR) --base $(RESULTS)/6_final.gds \
 	  --eco $(ECO_DAMAGE_RESULTS)/6_final.gds --threads $(THREADS) --expect-fail
 	grep -v '^M7$$' $(ECO_INPUT)/masks.txt > $(ECO_DIR)/masks_without_M7.txt
-	scripts/check_eco_layers --platform $(PLATFORM_DIR) --base $(RESULTS)/6_final.gds --eco $(ECO_RESULTS)/6_final.gds \
-	  --threads $(THREADS) --masks $(ECO_DIR)/masks_without_M7.txt --expect-fail
+	scripts/check_eco_layers --masks $(ECO_DIR)/masks_without_M7.txt --redrawn $(ECO_DIR)/masks.txt --expect-fail
 
 eco-checks: eco-check-def eco-check-layers eco-drc eco-equiv
+
+# The final-layout targets that sign-off does not measure, on the ECO layout:
+# no shapes above M7, floorplan, Vt mix, port registers, and the scan shift
+# through every chain of its netlist
+ECO_FINAL_DEF := $(ECO_RESULTS)/6_final.def
+
+eco-check-final:
+	scripts/check_layers $(ECO_FINAL_DEF)
+	scripts/check_layers $(ECO_RESULTS)/6_final.gds
+	scripts/check_floorplan --platform $(PLATFORM_DIR) --netlist $(SYNTH_DIR)/$(TOP).v --layout $(ECO_FINAL_DEF)
+	scripts/check_vt_mix $(ECO_FINAL_DEF)
+	scripts/check_port_registers --platform $(PLATFORM_DIR) $(ECO_FINAL_DEF)
+	$(MAKE) --no-print-directory check-scan LAYOUT_DATABASE=$(ECO_RESULTS)/6_final.odb LAYOUT_STAGE=$(ECO_VARIANT) \
+	  SCAN_DIR=$(ECO_DIR)/scan
 
 # The stage on eco/$(ECO) with its checks and their damaged copies, as CI runs it
 eco-test: eco
@@ -613,6 +646,12 @@ eco-check-views-netlist:
 	[ -f $(ECO_EQUIV_DIR)/netlist/netlist.v ] || { echo "no netlist of the ECO proof: make eco-equiv ECO=$(ECO)"; exit 1; }
 	cmp $(ECO_VIEWS_DIR)/$(TOP).v $(ECO_EQUIV_DIR)/netlist/netlist.v
 	@echo "pass  views netlist is the proved netlist of $(ECO_VARIANT)/6_final.odb"
+
+# The released ECO as CI runs it: the stage, its checks and their damaged
+# copies, and the final-layout targets
+eco-ci:
+	$(MAKE) --no-print-directory eco-test ECO=$(RELEASE_ECO)
+	$(MAKE) --no-print-directory eco-check-final ECO=$(RELEASE_ECO)
 
 # Sign-off of the ECO layout with its own configuration; ECO_SIGNOFF_ONLY
 # picks the checks.
@@ -646,4 +685,4 @@ eco-report:
 
 clean:
 	rm -rf $(BUILD)/platform $(SYNTH_DIR) $(FLOW_WORK) $(SIM_DIR) $(LANES2_DIR) $(BUILD)/equiv $(CHECK_DIR) $(VIEWS_DIR) \
-	  $(BUILD)/eco
+	  $(BUILD)/eco $(BUILD)/eco_sim
