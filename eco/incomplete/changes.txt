@@ -20,32 +20,36 @@ revision 1 high
 # while in reset) beside record_open_q.
 spare incomplete     sdfh
 spare word0_written  nor2
-spare kept           nor2
-spare stays_n        aoi21
+spare flag           inv
+spare stays_n        aoi22
 spare incomplete_d   nor2
 connect word0_written/A  u_wstore.write_valid_q/QN
 connect word0_written/B  u_wstore._1473_/Y
-connect kept/A           incomplete/QN
-connect kept/B           clear/Y
+connect flag/A           incomplete/QN
 connect stays_n/A1       word0_written/Y
 connect stays_n/A2       u_wstore._1870_/Y
-connect stays_n/B        kept/Y
+connect stays_n/B1       flag/Y
+connect stays_n/B2       not_cleared/Y
 connect incomplete_d/A   stays_n/Y
 connect incomplete_d/B   u_wstore._1882_/A
 connect incomplete/D     incomplete_d/Y
 
 # Clear: the check state of a STATUS write with bit 9 set.
-# u_regs.u_cfg_sync._224_ is state_q == CHECK, _343_ is_status, _228_
-# cmd_write_q, and _3810_ cmd_wdata_q[9].
+# u_regs.u_cfg_sync._224_ is state_q == CHECK, _343_ is_status and _228_
+# cmd_write_q. Bit 9 of the write data is taken from QN of its register
+# through a buffer beside it, because the inverter on the other side starts
+# the prior tables' write data, a path with little slack.
+spare data9_n        buf2
 spare check_status_n nand2
-spare write_bit9_n   nand2
-spare clear          nor2
+spare status_bit9_w  nor2
+spare not_cleared    nand2
+connect data9_n/A         u_regs.u_cfg_sync.cmd_wdata_q[9]/QN
 connect check_status_n/A  u_regs.u_cfg_sync._224_/Y
 connect check_status_n/B  u_regs.u_cfg_sync._343_/Y
-connect write_bit9_n/A    u_regs.u_cfg_sync._228_/Y
-connect write_bit9_n/B    _3810_/Y
-connect clear/A           check_status_n/Y
-connect clear/B           write_bit9_n/Y
+connect status_bit9_w/A   check_status_n/Y
+connect status_bit9_w/B   data9_n/Y
+connect not_cleared/A     status_bit9_w/Y
+connect not_cleared/B     u_regs.u_cfg_sync._228_/Y
 
 # STATUS bit 9 into the response register: D becomes D | is_status & flag.
 # u_regs.u_cfg_sync._242_ is !is_status.

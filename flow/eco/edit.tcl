@@ -257,7 +257,8 @@ while {$waiting ne {}} {
 
 # Wire length of the change
 # Each new net is counted by its half perimeter, and each spare input on a base
-# net by the distance to the nearest pin that stays on that net. Base pins that
+# net by twice the distance to the nearest pin that stays on that net, because
+# a branch on a base net loads paths that were closed without it. Base pins that
 # the description moves are left out of their old nets.
 set moved_pins {}
 foreach entry $resolved {
@@ -329,7 +330,7 @@ proc change_length {} {
         set nearest $distance
       }
     }
-    set total [expr {$total + $nearest}]
+    set total [expr {$total + 2 * $nearest}]
   }
   return $total
 }
