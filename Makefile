@@ -482,6 +482,12 @@ ECO_SOURCE := $(ECO_DIR)/source
 ECO_VARIANT := eco_$(ECO)
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
 ECO_LEFS = $$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | cut -d: -f2- | xargs)
+# A change may build on an earlier one, which eco/NAME/base names. The earlier
+# change's layout and patched copy are then the base, and its own base stays
+# as it is.
+ECO_BASE ?= $(strip $(shell cat $(ECO_INPUT)/base 2>/dev/null))
+BASE_RESULTS := $(if $(ECO_BASE),$(FLOW_WORK)/results/asap7/$(TOP)/eco_$(ECO_BASE),$(RESULTS))
+BASE_SOURCE := $(if $(ECO_BASE),$(BUILD)/eco/$(ECO_BASE)/source,.)
 # $(call eco_run,SCRIPT,LOG,SETTINGS)
 eco_run = $(3) $(PNR_RUN) flow/eco/$(1) > $(ECO_DIR)/$(2) 2>&1 || { tail -5 $(ECO_DIR)/$(2); exit 1; }
 
@@ -497,7 +503,7 @@ ECO_DESIGN := $(ECO_DIR)/design.json
 eco-source:
 	test -d $(ECO_INPUT)
 	rm -rf $(ECO_SOURCE) $(ECO_DESIGN) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb model design.json $(ECO_SOURCE)/
+	cd $(BASE_SOURCE) && cp -r rtl tb model design.json $(abspath $(ECO_SOURCE))/
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
@@ -515,10 +521,11 @@ eco-sim:
 
 eco: final
 	test -f $(ECO_INPUT)/changes.txt
+	test -f $(BASE_RESULTS)/6_final.odb || { echo "no base layout: make eco ECO=$(ECO_BASE) first"; exit 1; }
 	rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
 	$(MAKE) --no-print-directory eco-source
 	$(call synthesize,$(TOP),$(ECO_SOURCE)/files.f,constraints/func.sdc,$(ECO_DIR)/synth,)
-	$(call eco_run,edit.tcl,edit.log,ECO_DATABASE=$(RESULTS)/6_final.odb ECO_DESCRIPTION=$(ECO_INPUT)/changes.txt \
+	$(call eco_run,edit.tcl,edit.log,ECO_DATABASE=$(BASE_RESULTS)/6_final.odb ECO_DESCRIPTION=$(ECO_INPUT)/changes.txt \
 	  ECO_NAME=$(ECO) ECO_WORK=$(ECO_DIR))
 	grep -h 'FLW-096[12]' $(ECO_DIR)/edit.log
 	$(call eco_run,route.tcl,route.log,ECO_LEFS="$(ECO_LEFS)" ECO_WORK=$(ECO_DIR))
@@ -528,19 +535,19 @@ eco: final
 	  --touched $(ECO_DIR)/touched_nets.txt --out $(ECO_DIR)/eco.def
 	$(call eco_run,load.tcl,load.log,ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_DIR)/eco.def \
 	  ECO_DATABASE=$(ECO_RESULTS)/6_1_fill.odb)
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	cp $(BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_DIR)/finish.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
 	ls -l $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v
 	cat $(ECO_DIR)/spares.tsv
 
 eco-check-def:
-	scripts/check_eco_def --base $(FINAL_DEF) --eco $(ECO_RESULTS)/6_final.def --touched $(ECO_DIR)/touched_nets.txt
+	scripts/check_eco_def --base $(BASE_RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def --touched $(ECO_DIR)/touched_nets.txt
 
 # The routing layers that differ from the base are the masks to remake, which
 # eco/NAME/masks.txt states.
 eco-check-layers:
-	scripts/check_eco_layers --platform $(PLATFORM_DIR) --base $(RESULTS)/6_final.gds --eco $(ECO_RESULTS)/6_final.gds \
+	scripts/check_eco_layers --platform $(PLATFORM_DIR) --base $(BASE_RESULTS)/6_final.gds --eco $(ECO_RESULTS)/6_final.gds \
 	  --threads $(THREADS) --masks $(ECO_INPUT)/masks.txt --masks-out $(ECO_DIR)/masks.txt
 
 eco-drc:
@@ -597,11 +604,12 @@ eco-damage:
 	instance=$$(awk -F'\t' 'NR == 2 {print $$3}' $(ECO_DIR)/spares.tsv); \
 	[ -n "$$instance" ] || instance=$$(awk -F'\t' 'NR == 1 {split($$2, pins, " "); sub(/\/[^\/]*$$/, "", pins[1]); print pins[1]}' \
 	  $(ECO_DIR)/touched_nets.txt); \
-	scripts/check_eco_def --base $(FINAL_DEF) --eco $(ECO_RESULTS)/6_final.def --damage "$$instance" $(ECO_DAMAGE_RESULTS)/6_final.def
+	scripts/check_eco_def --base $(BASE_RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def --damage "$$instance" \
+	  $(ECO_DAMAGE_RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=$(ECO_DAMAGE_VARIANT) do-gds > $(ECO_DIR)/damage.log 2>&1 || { tail -20 $(ECO_DIR)/damage.log; exit 1; }
-	scripts/check_eco_def --base $(FINAL_DEF) --eco $(ECO_DAMAGE_RESULTS)/6_final.def \
+	scripts/check_eco_def --base $(BASE_RESULTS)/6_final.def --eco $(ECO_DAMAGE_RESULTS)/6_final.def \
 	  --touched $(ECO_DIR)/touched_nets.txt --expect-fail
-	scripts/check_eco_layers --platform $(PLATFORM_DIR) --base $(RESULTS)/6_final.gds \
+	scripts/check_eco_layers --platform $(PLATFORM_DIR) --base $(BASE_RESULTS)/6_final.gds \
 	  --eco $(ECO_DAMAGE_RESULTS)/6_final.gds --threads $(THREADS) --expect-fail
 	grep -v '^M7$$' $(ECO_INPUT)/masks.txt > $(ECO_DIR)/masks_without_M7.txt
 	scripts/check_eco_layers --masks $(ECO_DIR)/masks_without_M7.txt --redrawn $(ECO_DIR)/masks.txt --expect-fail
@@ -659,7 +667,7 @@ ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 ECO_SIGNOFF_ONLY ?= slack,electrical,frozen
 
 eco-signoff: sram-power
-	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO) --only $(ECO_SIGNOFF_ONLY) -j $(THREADS) --out $(BUILD)/signoff/eco_$(ECO)
+	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO) -D base=$(notdir $(BASE_RESULTS)) --only $(ECO_SIGNOFF_ONLY) -j $(THREADS) --out $(BUILD)/signoff/eco_$(ECO)
 
 # Every net of the change with its routed length and worst slew, and the worst
 # setup and hold path through it at SS and FF, in functional mode with the

@@ -3,9 +3,11 @@ name = "aragats_sdm_eco_$eco"
 design = "build/eco/$eco/design.json"
 
 # The ECO of eco/NAME, made by make eco ECO=NAME. Release 1.2 is the ECO
-# incomplete; run another with -D eco=NAME.
+# incomplete; run another with -D eco=NAME, and one that builds on an earlier
+# change with -D base=eco_EARLIER as well.
 [vars]
 eco = "incomplete"
+base = "base"
 
 [files]
 synth = "build/eco/$eco/synth/aragats_sdm.v"
@@ -14,7 +16,7 @@ gds = "build/flow/results/asap7/aragats_sdm/eco_$eco/6_final.gds"
 
 # A metal-only change: cells, fill, ports and outline stay those of the base.
 [frozen]
-start = "build/flow/results/asap7/aragats_sdm/base/6_final.def"
+start = "build/flow/results/asap7/aragats_sdm/$base/6_final.def"
 keep = ["base_layers", "placement", "ports", "pins", "outline"]
 reason = "a metal-only ECO rewires spare cells and revision ties of the routed base, so the base's masks below the routing stay in use"
 
