@@ -246,6 +246,66 @@ The spares changed no pin or strap: the abstract of release 1.1 has exactly the 
 supply shapes of release 1.0 (``scripts/compare_abstract_pins``, which ``make views``
 runs).
 
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only change of release 1.1. The top sees three differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ``STATUS[9]``
+     - reads 0
+     - INCOMPLETE, set when word 0 of a group is accepted while a record is open, and
+       cleared by writing 1 to it (interface specification, APB registers)
+   * - ``ID``
+     - ``0x5344_4D01``
+     - ``0x5344_4D02``
+   * - views
+     - layout of release 1.1
+     - the ECO layout (``make eco-views ECO=incomplete``), with the abstract's pins and
+       straps and the timing models' arcs unchanged (below)
+
+Weight-engine software that writes records whole never sees INCOMPLETE. A driver that
+reads it set should treat the group of the abandoned record as holding words of two
+records and write that record again. Software that must run on both releases can
+tell them apart by the revision byte.
+
+The ECO redraws the twelve routing masks from V1 to M7 and reuses the nineteen layers
+below V1 (wells, fins, gates, gate cut, active, the selects and threshold layers, LIG,
+LISD, V0 and M1), which ``make eco-check-layers`` compares with release 1.1's GDS
+polygon by polygon. All twelve change because the readback cuts the D net of the
+response register's bit 9, which release 1.1 routes up to M7, and the stage reroutes
+each touched net whole (design specification, Release 1.2).
+
+``make eco-views`` writes the views of release 1.2 into ``build/eco/incomplete/views``
+with the same scripts and checks as ``make views``. The abstract has exactly the pin
+and strap shapes of releases 1.0 and 1.1, and the hand-off netlist is the one that the
+ECO's proof used. ``scripts/liberty_arcs`` compares each timing model with a summary of
+release 1.1's (``doc/integration/timing_arcs_1.1_slow.txt`` and ``_fast.txt``), every
+table read at 20 ps of input transition and 4 fF beyond the pin's own capacitance, and
+lists each figure that moved by more than 0.5 ps. In run ``eco-incomplete-1`` all 870
+arcs of each model were kept and none moved by more than 0.5 ps (the largest by 0.19 ps
+at SS). Only the capacitance of ``scan_out[15]`` changed, from 53.950 to 53.940 fF,
+because a new wire runs beside its net. A top that was closed on the release 1.1 views
+therefore closes on these, and the release 1.2 models replace the older ones.
+
+A later metal-only change builds on release 1.2 the same way. Its folder
+``eco/NAME`` holds a file ``base`` with the word ``incomplete``, and ``make eco
+ECO=NAME`` then takes the release 1.2 layout and the patched copy of
+``eco/incomplete`` as its base. Its patches apply on top of the release 1.2 sources, its
+description reads the nets of the release 1.2 layout, the spares that release 1.2 took
+are no longer free (eleven cells of four groups, so 66 of the 70 groups are whole), and its checks compare its DEF and
+GDS with release 1.2's. Its sign-off runs the ECO configuration with ``-D eco=NAME -D
+base=eco_incomplete``, so that ``[frozen]`` starts from the release 1.2 DEF. The masks
+that it must remake are those it redraws against release 1.2, and the layers below V1
+stay those of release 1.1. Run ``eco-chain-1`` tried this with a change of the revision
+alone.
+
 Timing models
 -------------
 

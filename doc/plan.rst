@@ -985,16 +985,25 @@ Metal-only ECO
 
 A later fix that must keep the base layers is made as a metal-only ECO on the routed
 database of the release. The frozen RTL and scripts stay as they are, so ``make final``
-rebuilds the base, and ``make eco ECO=NAME`` (``trial`` by default) builds the change
-described in ``eco/NAME`` on top of it. That folder holds two files:
+rebuilds the base, and ``make eco ECO=NAME`` builds the change described in
+``eco/NAME`` on top of it. Release 1.2 is the change ``eco/incomplete``, and
+``eco/trial`` is the trial that the stage was first tried on. A change folder holds:
 
-- ``rtl.patch``, the RTL change as a patch against ``rtl/``. Make applies it to a copy
-  in ``build/eco/NAME/source`` and synthesizes the copy. The netlist of that run is the
+- patches (``*.patch``) against the repository: the RTL change, and for a change of
+  function the testbench, reference model and design description that test it. Make
+  applies them to a copy of ``rtl/``, ``tb/``, ``model/`` and ``design.json`` in
+  ``build/eco/NAME/source`` (``make eco-source``), writes ``build/eco/NAME/design.json``
+  naming the patched files, and synthesizes the copy. The netlist of that run is the
   reference of the sign-off's ``equiv`` check, and our own proof goes through it: the
   synthesized netlist is proved against the patched RTL, and the ECO layout's netlist
-  against the synthesized netlist.
+  against the synthesized netlist. ``make eco-sim`` runs the patched testbench on the
+  patched RTL.
 - ``changes.txt``, which says how the change is wired from spare cells and revision
   ties. Nothing else may be used.
+- ``masks.txt``, the routing layers that the change redraws, which are the masks to
+  remake.
+- ``base``, for a change that builds on an earlier one, with that change's name. Its
+  layout and patched copy are then the base, and all checks compare with them.
 
 The stage reads ``6_final.odb`` of the base, takes the spares, rewires their pins and
 lists every net whose pins changed. It then writes the design as DEF with the wires of
@@ -1028,17 +1037,33 @@ without the suffix that synthesis gives its cell, for example
 ``u_regs.u_cfg_sync.resp_rdata_q[4]/D``. Register names stay the same from one layout
 to the next, while gate and net names do not. A ``SOURCE`` is such a pin, an output
 of a taken spare (``waited/QN``), or ``port NAME``, which means the net inside the
-port's buffer. Sources are always read on the base before any change, so
+port's buffer. A gate of the base may be named too (``u_wstore._1473_/Y``), but gate
+names hold only for the layout that they were read from. That is fine for a change
+that keeps one release's masks, and the description says which layout its names
+come from. Sources are always read on the base before any change, so
 ``connect read_bit4/B1 u_regs.u_cfg_sync.resp_rdata_q[4]/D`` takes the net that
 drove the D input in the base, even when a later line moves that pin. A spare is free
-when none of its outputs drives anything. Spares are chosen in the order of their
-``spare`` lines. Each goes to the free cell of its kind nearest to the centre of the
-base pins that it connects to and of the spares that it connects to and that are
-already chosen. A spare that connects to neither yet is taken in a later pass. Ties go
-to the lower instance name, so the same description always takes the same cells. The
-order therefore matters. A buffer that takes a busy net of the base should come first,
-so that it sits by that net's driver and the long wire hangs on the buffer. A spare input
-that the description does not name stays on its group's tie.
+when none of its outputs drives anything. A spare input that the description does not
+name stays on its group's tie.
+
+Spares are chosen for the shortest change. A first pass takes them in the order of
+their ``spare`` lines, each at the free cell of its kind nearest to the centre of the
+base pins and chosen spares that it connects to. The stage then measures the change as
+the half perimeter of every new net plus, for each spare input on a net of the base, the
+distance to the nearest pin that stays on that net, counted twice because a branch on
+a base net loads paths that were closed without it. It moves each spare in turn to the
+free cell of its kind, or trades cells with a spare of the same kind, wherever that
+shortens the total, until no move does. Ties go to the lower instance name, so the same
+description always takes the same cells.
+
+The choice cannot shorten a wire that the change itself needs. The trial's two gates
+stay by the ``tone_valid`` and ``tone_ready`` ports at the west edge, 128 um from the
+flip-flop that they feed (runs ``eco-trial-2`` and ``eco-trial-3``, 272.8 ps of slew
+against the 320 ps limit), because moving them inward would hang the long wire on the
+port nets, whose input budget is 330 ps. Such a wire needs a buffer in the description.
+A buffer that takes a busy net of the base, such as a register output on a path with
+little slack, belongs in the description as well, and the weight on base branches puts
+it beside the register.
 
 For example, the trial (run ``eco-trial-1``) reads its flag into bit 4 of ``STATUS`` with:
 
@@ -1067,7 +1092,17 @@ and the vias V1 to V6. Every other layer of the GDS must equal the base's: wells
 gates, gate cuts, active, the implant and threshold layers, the local interconnect
 (LIG, LISD), V0 and M1. The router draws no wire on M1, and the M1 enclosure of a V1 lies
 inside the pin that it lands on, so M1 is held as well. That way every mask below V1 is
-reused. The checks of the stage are listed in the project checks (``doc/checks.rst``).
+reused. The stage reroutes every touched net whole, so a mask changes wherever a
+touched net of the base had shapes, as well as where the new wiring runs. The routing
+layers that differ from the base are the masks to remake, and the layer check holds
+them to the list in ``masks.txt``. The checks of the stage are listed in the project
+checks (``doc/checks.rst``).
+
+``make eco-report`` lists every touched net with its routed length, its worst slew
+and the worst setup and hold path through it at SS and FF, in functional mode with the
+parasitics of the ECO's sign-off run. ``make eco-views`` writes the hand-off views of
+the ECO layout, and ``make signoff`` runs the released change after the base (see the
+README).
 
 An ECO that uses a spare flip-flop must live with how it was built. Its clock pin is on
 the ``clk`` tree, ungated, so it can only hold state of the ``clk`` domain that is
@@ -1081,3 +1116,41 @@ so its state can be neither loaded nor observed in test, and the logic around it
 covered by the functional tests alone. Stitching it into a chain would change the
 chain order that the test patterns are built from, so we do not do that in an ECO.
 Every ECO that uses a spare flip-flop states this in its run record.
+
+Release 1.2
+~~~~~~~~~~~
+
+The change ``eco/incomplete`` adds ``STATUS.INCOMPLETE`` (see Weight banks, groups and
+frame start) and moves the revision to ``0x02``. Its RTL patch adds the flag register
+``incomplete_q`` to ``weight_store`` and the clear to ``cfg_sync``. The description
+wires the same logic from eleven spares, with the flag in a spare flip-flop (``QN`` is
+the flag inverted):
+
+.. code-block:: text
+
+   next  = !reset & (set | flag & !clear)
+   set   = write_valid_q & (write_word_q == 0) & record_open_q
+   clear = (state_q == CHECK) & is_status & cmd_write_q & cmd_wdata_q[9]
+   resp_rdata_q[9].D = old D | is_status & flag
+
+Most of the inputs are taken from gates of the base that already compute them
+(``write_word_q != 0``, ``record_open_q``, ``state_q == CHECK``, ``is_status``), which is
+why the description names gates of the release 1.1 layout. Bit 9 of the write data
+comes from ``QN`` of its register through a buffer beside it, because the inverter on
+the register's other output starts the prior tables' write data, whose path has little
+slack. Without the buffer the view's own timing session found that path 0.3 ps short at
+SS, with 256 ps of slew on the loaded net (run ``eco-incomplete-1``). Revision bits 0
+and 1 move to their opposite ties.
+
+The spare flip-flop is clocked from the ungated ``clk`` tree and takes its reset from
+the ``clk`` domain's reset in the D logic, as the RTL register does. It is on no scan
+chain, so ``INCOMPLETE`` can be neither loaded nor observed in scan test, and the
+functional tests alone cover it.
+
+The readback cuts the D net of ``resp_rdata_q[9]``, which the base routes on M3 to M7,
+and every touched net is rerouted whole, so all twelve routing masks from V1 to M7 are
+remade and the nineteen layers below V1 are reused. A stage that kept the base wiring
+of a net and added only the new branch, or removed only the cut end, could save upper
+masks. We have not built that, and this change taps four nets that the base routes up
+to M6 as well.
+
