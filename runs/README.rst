@@ -274,3 +274,36 @@ as the sign-off command writes them with ``--record``.
      - 89,581 (1,268 spare)
      - 13,626 (cells)
      - ``release-1.1.rst``
+   * - eco-incomplete-1
+     - release 1.1 with ``eco/incomplete``
+     - release 1.2 ECO layout, checks, sign-off slack, electrical and frozen, views
+     - +20.9 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - n/a
+     - 0
+     - as the base, 11 spares used
+     - n/a
+     - ``eco-incomplete-1.rst``
+   * - eco-trial-3
+     - release 1.1 with ``eco/trial``
+     - ECO trial with the new choice of spares, checks, sign-off slack, electrical and frozen
+     - +20.9 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - n/a
+     - 0
+     - as the base, 9 spares used
+     - n/a
+     - ``eco-trial-3.rst``
+   * - eco-chain-1
+     - release 1.2 with a revision change
+     - ECO on the ECO layout, checks and sign-off frozen
+     - not run
+     - not run
+     - not run
+     - n/a
+     - 0
+     - as release 1.2
+     - n/a
+     - ``eco-chain-1.rst``
