@@ -102,11 +102,13 @@ crash) also fails, so a check is never passed by default.
        that the stage did not touch wired byte for byte as before
      - no difference outside the touched nets
      - ``scripts/check_eco_def --base DEF --eco DEF --touched LIST`` (``make eco-check-def``)
-   * - ECO base layers
+   * - ECO base layers and masks
      - every GDS layer of the ECO layout except M2 to M7 and V1 to V6, flattened, against
-       the base's
-     - empty XOR on every such layer
-     - ``scripts/check_eco_layers --platform DIR --base GDS --eco GDS`` (``make eco-check-layers``)
+       the base's; then the routing layers, whose differences are the masks to remake
+     - empty XOR on every such layer; the routing layers that differ are exactly those
+       of ``eco/NAME/masks.txt``
+     - ``scripts/check_eco_layers --platform DIR --base GDS --eco GDS --masks LIST``
+       (``make eco-check-layers``)
    * - ECO router DRC
      - the router's rule check and the antenna check on the ECO database
      - no violation
@@ -117,6 +119,12 @@ crash) also fails, so a check is never passed by default.
        synthesized netlist, with ``scan_en`` held low and ``scan_out`` left out of both
      - proved
      - ``make eco-equiv``
+   * - ECO final layout
+     - the targets of the final-layout checks on the ECO layout: no shapes above M7,
+       floorplan, Vt mix, port registers, and the scan shift through every chain of its
+       netlist
+     - as for the base
+     - ``make eco-check-final``
 
 Four-state reset
 ----------------
@@ -367,7 +375,17 @@ every layer and datatype that either holds, leaves out the routing layers by the
 that the platform's KLayout layer properties give them, and compares each of the rest,
 flattened through the hierarchy, by XOR. It fails on any difference, on a layer map that
 lacks a routing layer, or on a file that it cannot read. Why M1 is held with the cell
-layers is explained in the design specification (Metal-only ECO).
+layers is explained in the design specification (Metal-only ECO). With ``--masks`` it
+then compares the routing layers the same way, writes those that differ (``--masks-out``)
+and fails unless they are exactly the stated list, so a change that redraws a mask
+that its folder does not name, or names one that it leaves alone, is refused.
+
+``make eco-report`` is no check but the record of the change's wiring. It reads the
+ECO database in one session a corner, SS and FF, with the parasitics of the ECO's
+sign-off run and the functional constraints, and for each touched net gives its routed
+length from the database, its worst slew over its pins, and the worst setup and hold
+path through it. ``flow/eco/nets_table`` sets both corners side by side in
+``build/eco/NAME/report/nets.rst``.
 
 ``make eco-equiv`` proves the ECO netlist against the patched RTL through the patched
 copy's synthesized netlist. The first proof is the one that ``make equiv`` runs on the
@@ -397,7 +415,10 @@ Timing of an ECO layout is judged by the sign-off command with the ECO's own
 configuration, ``signoff/aragats_sdm_eco.toml`` (``make eco-signoff``). It includes the
 same limits, reads the patched RTL through ``build/eco/NAME/design.json``, takes the
 netlist of the patched RTL's synthesis as ``files.synth``, and has a ``[frozen]`` table
-whose start is the base's final DEF.
+whose start is the base's final DEF (``-D base=eco_EARLIER`` for a change that builds on
+an earlier one). Its goals hold the frozen check's ``cells_moved`` and ``cells_resized``
+at zero. ``make signoff`` runs it whole on the released change after the base, and
+``make eco-sim`` runs the patched testbench on the patched RTL in the simulator.
 
 Seen to fail
 ------------
@@ -468,11 +489,16 @@ made at run time and never committed.
        --expect-fail changed`` (``make views``, ``make eco-views``)
      - in each corner one arc removed and one ``cell_rise`` moved by +5.00 ps
    * - ECO equivalence
-     - the ECO layout netlist with the gate at ``prdata[4]`` inverted
+     - the ECO layout netlist with the gate at the output bit that the change alters
+       inverted (``prdata[9]`` for ``incomplete``, ``prdata[4]`` for the trial)
      - the second proof of ``make eco-equiv`` with ``-expect different``
        (``make eco-equiv-damage``)
-     - the designs differ at ``prdata[4]``
-
+     - the designs differ at that bit
+   * - ECO masks
+     - the change's mask list without M7
+     - ``scripts/check_eco_layers --masks COPY --redrawn MEASURED --expect-fail``
+       (``make eco-damage``)
+     - M7 redrawn but not stated
    * - ECO placement and base layers
      - the ECO's final DEF with its first spare (or, with none, the first cell on a
        touched net) moved 1 um east, streamed to GDS by the flow's own merge
