@@ -274,3 +274,15 @@ as the sign-off command writes them with ``--record``.
      - 89,581 (1,268 spare)
      - 13,626 (cells)
      - ``release-1.1.rst``
+   * - eco-incomplete-bench
+     - release 1.1 sources with ``eco/incomplete`` (``bb67b66``)
+     - testbench of release 1.2 on the patched and the release 1.1 RTL, coverage and
+       mutants of the patched copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``eco-incomplete-bench.rst``
