@@ -212,6 +212,13 @@ pictures: final
 	rm -rf $(PICTURES_DIR) && mkdir -p $(PICTURES_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) OUT_DIR=$(PICTURES_DIR) scripts/layout_pictures
 
+# Pictures of an ECO layout, with the spares that it took and the nets that it
+# touched
+eco-pictures:
+	rm -rf $(ECO_DIR)/pictures && mkdir -p $(ECO_DIR)/pictures
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_RESULTS)/6_final.def OUT_DIR=$(ECO_DIR)/pictures \
+	  ECO_SPARES=$(ECO_DIR)/spares.tsv ECO_TOUCHED=$(ECO_DIR)/touched_nets.txt scripts/layout_pictures
+
 # Model and vectors
 vectors:
 	python3 model/gen_cases.py
@@ -492,7 +499,7 @@ BASE_SOURCE := $(if $(ECO_BASE),$(BUILD)/eco/$(ECO_BASE)/source,.)
 eco_run = $(3) $(PNR_RUN) flow/eco/$(1) > $(ECO_DIR)/$(2) 2>&1 || { tail -5 $(ECO_DIR)/$(2); exit 1; }
 
 .PHONY: eco eco-source eco-sim eco-report eco-test eco-checks eco-check-def eco-check-layers eco-drc eco-equiv eco-equiv-damage eco-equiv-rtl eco-damage eco-signoff \
-	eco-views eco-check-views-netlist eco-check-final eco-ci signoff-eco
+	eco-views eco-check-views-netlist eco-check-final eco-ci signoff-eco eco-pictures
 
 # Every patch in eco/NAME applies to a copy of the RTL, testbench, model and
 # design description, and the copy's design.json names the patched files.
