@@ -11,9 +11,12 @@ registers and access rules, and the design specification the floorplan and power
 
 The block is laid out on the seven-layer stack (M1 to M7). Its outline is an L in a box
 of 304.992 x 190.620 um, and the weight-compute engine sits in the north-east notch of
-120.960 x 86.670 um. The top level reads the block through the views below, which
-``make views`` writes into ``build/views`` from the flow's final database
-(``6_final.odb`` and ``6_final.gds``).
+120.960 x 86.670 um. The top level reads the block through the views below. For
+release 1.2 they are written by ``make eco-views ECO=incomplete`` into
+``build/eco/incomplete/views`` from the database of the metal-only change
+(``results/asap7/aragats_sdm/eco_incomplete``), with the same scripts that ``make
+views`` runs into ``build/views`` on the release 1.1 database (``6_final.odb`` and
+``6_final.gds``).
 
 .. list-table::
    :header-rows: 1
@@ -50,18 +53,19 @@ black boxes with their LEF pins, and the top's merge has to do the same or bring
 their layout.
 
 The tables in these notes that depend on the layout are generated, so they must be
-written again whenever the layout changes. ``make views`` writes them into
-``build/views/integration``: ``scripts/integration_tables`` writes ``pins.rst``,
-``clocks.rst``, ``chains.rst`` and ``supply.rst`` from the views and the scan chain
-table of the same layout, and ``scripts/compare_views`` writes ``model_vs_flat.rst``.
-Copies of all five are kept in ``doc/integration/``::
+written again whenever the layout changes. ``make views`` and ``make eco-views`` write
+them into the ``integration`` folder of their views: ``scripts/integration_tables``
+writes ``pins.rst``, ``clocks.rst``, ``chains.rst`` and ``supply.rst`` from the views
+and the scan chain table of the same layout, ``scripts/compare_views`` writes
+``model_vs_flat.rst``, and ``scripts/liberty_arcs`` writes ``arcs_vs_1.1.rst``.
+Copies of all six for release 1.2 are kept in ``doc/integration/``::
 
-   cp build/views/integration/*.rst doc/integration/
+   cp build/eco/incomplete/views/integration/*.rst doc/integration/
 
 The script fails, and writes nothing, when an input is missing, a pin or strap end lies
 on no edge of the L, a log line that it reads is absent, or the chain table does not
-match the netlist link by link. The present tables come from the final database of run
-``signoff-4``, the layout of release 1.1. The chain table now also fails when a spare
+match the netlist link by link. The present tables come from the ECO database of run
+``signoff-5``, the layout of release 1.2. The chain table also fails when a spare
 flip-flop is on a chain. No top level has been placed or routed on the views yet.
 
 Abstract
@@ -288,7 +292,8 @@ and strap shapes of releases 1.0 and 1.1, and the hand-off netlist is the one th
 ECO's proof used. ``scripts/liberty_arcs`` compares each timing model with a summary of
 release 1.1's (``doc/integration/timing_arcs_1.1_slow.txt`` and ``_fast.txt``), every
 table read at 20 ps of input transition and 4 fF beyond the pin's own capacitance, and
-lists each figure that moved by more than 0.5 ps. In run ``eco-incomplete-1`` all 870
+lists each figure that moved by more than 0.5 ps (``doc/integration/arcs_vs_1.1.rst``).
+In run ``eco-incomplete-1`` all 870
 arcs of each model were kept and none moved by more than 0.5 ps (the largest by 0.19 ps
 at SS). Only the capacitance of ``scan_out[15]`` changed, from 53.950 to 53.940 fF,
 because a new wire runs beside its net. A top that was closed on the release 1.1 views

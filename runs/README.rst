@@ -4,8 +4,9 @@ Runs
 One row for each run that decided something, failed ones too. Slack is in ps at the
 slow corner (setup) and the fast corner (hold), as the flow's own report gives it,
 unless the row says otherwise. The record of each run is beside this file.
-``signoff.csv`` holds the main figures of the last whole sign-off run (``signoff-4``),
-as the sign-off command writes them with ``--record``.
+``signoff.csv`` holds the main figures of the last whole sign-off runs, as the sign-off
+command writes them with ``--record``: the base's under ``aragats_sdm`` (``signoff-4``)
+and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete`` (``signoff-5``).
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +320,14 @@ as the sign-off command writes them with ``--record``.
      - as release 1.2
      - n/a
      - ``eco-chain-1.rst``
+   * - signoff-5
+     - release 1.1 with ``eco/incomplete``
+     - release 1.2: ECO, own checks, views, whole sign-off (PASS, recorded), net report
+     - +20.9 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - as ``signoff-4``
+     - 0
+     - 89,581 (11 spares used)
+     - 13,626 (cells)
+     - ``signoff-5.rst``

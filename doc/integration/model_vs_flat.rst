@@ -58,7 +58,7 @@ Times are in ps, and each difference is the model's figure less the flat one. Ev
      - output
      - min clock to output
      - 420.9
-     - 399.8
+     - 399.9
      - +21.0
    * - LLR
      - input
@@ -111,8 +111,8 @@ Times are in ps, and each difference is the model's figure less the flat one. Ev
    * - clk
      - clock
      - min clock tree path
-     - 276.7
-     - 262.8
+     - 276.9
+     - 263.0
      - +13.8
    * - clk
      - clock
