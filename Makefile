@@ -478,11 +478,11 @@ signoff-eco: final sram-power
 	cat $(BUILD)/eco/$(RELEASE_ECO)/masks.txt $(BUILD)/eco/$(RELEASE_ECO)/report/nets.rst
 
 # Metal-only ECO
-# A change described in eco/NAME (ECO=NAME, trial by default) is wired on the
+# A change described in eco/NAME (ECO=NAME, the released one by default) is wired on the
 # final database of the base with spare cells and revision ties alone. The
 # layout goes to a flow variant of its own, where the flow's final report and
 # GDS merge run on it as on the base.
-ECO ?= trial
+ECO ?= incomplete
 ECO_INPUT ?= eco/$(ECO)
 ECO_DIR := $(BUILD)/eco/$(ECO)
 ECO_SOURCE := $(ECO_DIR)/source
