@@ -354,12 +354,15 @@ check-layers: final
 	scripts/check_layers $(RESULTS)/6_final.def
 	scripts/check_layers $(RESULTS)/6_final.gds
 
+# XCHECK_NETLIST and SIM_FILES name another netlist and RTL, such as an ECO's.
+XCHECK_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+
 check-reset-x: synth
 	mkdir -p $(XCHECK_DIR)
-	$(call simulate,-f rtl/files.f $(RTL_SIM_MODELS) $(XCHECK_BENCH),$(XCHECK_TOP),1,$(BENCH_PERIOD),$(XCHECK_DIR)/rtl.log); \
+	$(call simulate,-f $(SIM_FILES) $(RTL_SIM_MODELS) $(XCHECK_BENCH),$(XCHECK_TOP),1,$(BENCH_PERIOD),$(XCHECK_DIR)/rtl.log); \
 	  scripts/check_reset_x judge $(XCHECK_DIR)/rtl.log --status $$? --run rtl
 	$(call cell_models,$(XCHECK_DIR)/cells.v) > $(XCHECK_DIR)/models.log 2>&1
-	$(call simulate_gates,$(SYNTH_DIR)/$(TOP).v $(XCHECK_DIR)/cells.v $(SIM_MODELS) $(XCHECK_BENCH),$(XCHECK_TOP),1,$(BENCH_PERIOD),$(XCHECK_DIR)/netlist.log); \
+	$(call simulate_gates,$(XCHECK_NETLIST) $(XCHECK_DIR)/cells.v $(SIM_MODELS) $(XCHECK_BENCH),$(XCHECK_TOP),1,$(BENCH_PERIOD),$(XCHECK_DIR)/netlist.log); \
 	  scripts/check_reset_x judge $(XCHECK_DIR)/netlist.log --status $$? --run netlist
 
 check-scan: | $(PLACE_STAMP)
@@ -501,8 +504,9 @@ eco_run = $(3) $(PNR_RUN) flow/eco/$(1) > $(ECO_DIR)/$(2) 2>&1 || { tail -5 $(EC
 .PHONY: eco eco-source eco-sim eco-report eco-test eco-checks eco-check-def eco-check-layers eco-drc eco-equiv eco-equiv-damage eco-equiv-rtl eco-damage eco-signoff \
 	eco-views eco-check-views-netlist eco-check-final eco-ci signoff-eco eco-pictures
 
-# Every patch in eco/NAME applies to a copy of the RTL, testbench, model and
-# design description, and the copy's design.json names the patched files.
+# Every patch in eco/NAME applies to a copy of the RTL, testbench, model, reset
+# check bench and design description, and the copy's design.json names the
+# patched files.
 ECO_PATCHES = $(sort $(wildcard $(ECO_INPUT)/*.patch))
 
 ECO_DESIGN := $(ECO_DIR)/design.json
@@ -510,7 +514,7 @@ ECO_DESIGN := $(ECO_DIR)/design.json
 eco-source:
 	test -d $(ECO_INPUT)
 	rm -rf $(ECO_SOURCE) $(ECO_DESIGN) && mkdir -p $(ECO_SOURCE)
-	cd $(BASE_SOURCE) && cp -r rtl tb model design.json $(abspath $(ECO_SOURCE))/
+	cd $(BASE_SOURCE) && cp -r --parents rtl tb model tests/xcheck design.json $(abspath $(ECO_SOURCE))/
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
@@ -624,8 +628,9 @@ eco-damage:
 eco-checks: eco-check-def eco-check-layers eco-drc eco-equiv
 
 # The final-layout targets that sign-off does not measure, on the ECO layout:
-# no shapes above M7, floorplan, Vt mix, port registers, and the scan shift
-# through every chain of its netlist
+# no shapes above M7, floorplan, Vt mix, port registers, the scan shift through
+# every chain of its netlist, and the four-state reset check on the patched RTL
+# and its synthesized netlist
 ECO_FINAL_DEF := $(ECO_RESULTS)/6_final.def
 
 eco-check-final:
@@ -636,6 +641,8 @@ eco-check-final:
 	scripts/check_port_registers --platform $(PLATFORM_DIR) $(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory check-scan LAYOUT_DATABASE=$(ECO_RESULTS)/6_final.odb LAYOUT_STAGE=$(ECO_VARIANT) \
 	  SCAN_DIR=$(ECO_DIR)/scan
+	$(MAKE) --no-print-directory check-reset-x SIM_FILES=$(ECO_SOURCE)/files.f XCHECK_NETLIST=$(ECO_DIR)/synth/$(TOP).v \
+	  XCHECK_BENCH=$(ECO_SOURCE)/tests/xcheck/aragats_sdm_xcheck_tb.sv XCHECK_DIR=$(ECO_DIR)/xcheck
 
 # The stage on eco/$(ECO) with its checks and their damaged copies, as CI runs it
 eco-test: eco
