@@ -331,3 +331,14 @@ and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete`` (``signoff-5``
      - 89,581 (11 spares used)
      - 13,626 (cells)
      - ``signoff-5.rst``
+   * - ci-5
+     - ``df9937c``
+     - CI, final layout, own checks and the released ECO
+     - +8.3 (final report)
+     - 0
+     - not read
+     - 17 (none short of tracks)
+     - 0
+     - as ``signoff-5``
+     - as ``signoff-5``
+     - ``ci-5.rst``
