@@ -342,3 +342,14 @@ and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete`` (``signoff-5``
      - as ``signoff-5``
      - as ``signoff-5``
      - ``ci-5.rst``
+   * - release-1.2
+     - ``df9937c``
+     - fresh clone: ``make signoff`` (base and ECO), then the release bars on the ECO (all PASS)
+     - +20.9 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - as ``signoff-4``
+     - 0
+     - 89,581 (11 spares used)
+     - 13,626 (cells)
+     - ``release-1.2.rst``

@@ -34,6 +34,7 @@ the twelve routing masks from V1 to M7 and keeps the nineteen layers below.
 |---|---|---|---|---|---|
 | 1.0 | `3d655bc` | `make final` at that commit | the block signed off on the seven-layer stack, with its views and integration notes | SIGNOFF PASS, 29 passed | `release-1.0` |
 | 1.1 | `08112ea` | `make final` (the base that later releases keep) | spare cells, the metal-programmable revision (`ID` still `0x5344_4D01`) and the metal-only ECO stage | SIGNOFF PASS, 29 passed | `release-1.1` |
+| 1.2 | `df9937c` | `make eco ECO=incomplete` on the release 1.1 base: the same cells and layers below V1, twelve routing masks remade | `STATUS.INCOMPLETE` and `ID` `0x5344_4D02` as a metal-only change | SIGNOFF PASS, 30 passed (the base: 29 passed) | `release-1.2` |
 
 Each release builds from its own commit: `make signoff` on a fresh clone with an empty
 `build/` rebuilds everything from the technology set-up script to the GDS, runs the
@@ -66,47 +67,48 @@ builds the release 1.1 layout on which the change is wired.
 
 ## Targets and results
 
-Runs are named as in `runs/README.rst`. Every figure below is from `signoff-5`, the
-whole sign-off of the release 1.2 layout (the change `eco/incomplete` on the release
-1.1 base), with the project's own checks of that layout and its views, unless its row
-names another run. `signoff-4` is the base's sign-off and `release-1.1` its release run,
-whose final DEF is the base that `signoff-5` changed. `eco-incomplete-1` records how the
-change was wired, and `eco-incomplete-bench` the tests of the change.
+Runs are named as in `runs/README.rst`. Every figure below is from `release-1.2`, the
+release run of commit `df9937c` on a fresh clone (the base and the change `eco/incomplete`
+on it, each with the project's own checks, views and whole sign-off, then the release
+bars on the change), unless its row names another run. Its final DEFs are byte for byte
+those of `signoff-4` (the base, signed off for release 1.1) and `signoff-5` (the change,
+the run that recorded its figures), and of CI's run `ci-5`. `eco-incomplete-1` records
+how the change was wired, and `eco-incomplete-bench` the tests of the change.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 740.7 ps | slack at least 0 | +20.9 ps in `func`, TNS 0; +4,881 ps in `shift` | signoff-5 |
-| Hold at FF and SS | slack at least 0 | `func` +4.8 ps at FF, +14.8 ps at SS; `shift` the same | signoff-5 |
-| Cells | about 84,000 placed | 89,581 placed after routing (no fill, tap or decap), as in release 1.1, 1,276 of them spare cells and revision ties, 11 spares now in use; 77,872 synthesized besides SRAMs from the release 1.1 RTL, 78,018 from the patched RTL of release 1.2 (the reference of the proofs); breakdown in `doc/plan.rst` (Planned size) | signoff-5, release-1.1 |
-| Macros | 12 of 256x64, 4 of 64x256 | 12 and 4, R0 and MY only | signoff-5 |
-| Throughput | at most 2 cycles a tone | 2.000 | signoff-5 (bench `workload`) |
-| Latency | at most 16 cycles | 13 at `LANES = 4`, 15 at `LANES = 2` | signoff-5, release-1.1 (`make lanes2`) |
-| Die area (goal at RTL freeze) | at most 58,138 um2 | 58,137.6 um2 (304.992 x 190.620 um box) | signoff-5 |
-| SLVT share | at most 25% | 17.3% | signoff-5 (`make eco-check-final`) |
-| Start utilization | 56% | 56.4% of the L core; 61.1% after routing | signoff-5 (floorplan check) |
-| Static IR drop | at most 3% a rail | VDD 2.34% (16.4 mV), VSS 2.40% (16.8 mV), at 86.0 mW, every strap end fed | signoff-5 |
+| Setup at SS, 740.7 ps | slack at least 0 | +20.9 ps in `func`, TNS 0; +4,881 ps in `shift` | release-1.2 |
+| Hold at FF and SS | slack at least 0 | `func` +4.8 ps at FF, +14.8 ps at SS; `shift` the same | release-1.2 |
+| Cells | about 84,000 placed | 89,581 placed after routing (no fill, tap or decap), as in release 1.1, 1,276 of them spare cells and revision ties, 11 spares now in use; 77,872 synthesized besides SRAMs from the release 1.1 RTL, 78,018 from the patched RTL of release 1.2 (the reference of the proofs); breakdown in `doc/plan.rst` (Planned size) | release-1.2, release-1.1 |
+| Macros | 12 of 256x64, 4 of 64x256 | 12 and 4, R0 and MY only | release-1.2 |
+| Throughput | at most 2 cycles a tone | 2.000 | release-1.2 (bench `workload`) |
+| Latency | at most 16 cycles | 13 at `LANES = 4`, 15 at `LANES = 2` | release-1.2, release-1.1 (`make lanes2`) |
+| Die area (goal at RTL freeze) | at most 58,138 um2 | 58,137.6 um2 (304.992 x 190.620 um box) | release-1.2 |
+| SLVT share | at most 25% | 17.3% | release-1.2 (`make eco-check-final`) |
+| Start utilization | 56% | 56.4% of the L core; 61.1% after routing | release-1.2 (floorplan check) |
+| Static IR drop | at most 3% a rail | VDD 2.34% (16.4 mV), VSS 2.40% (16.8 mV), at 86.0 mW, every strap end fed | release-1.2 |
 | Static IR drop, outer edges fed alone | | VDD 3.28% (22.9 mV), VSS 2.98% (20.9 mV) on the base, not run on the ECO layout: the top must feed the notch's edges | release-1.1 (`make ir-outer`) |
-| Router DRC | none | 0 on the base and 0 on the change's nets | release-1.1, signoff-5 |
+| Router DRC | none | 0 on the base and 0 on the change's nets | release-1.1, release-1.2 |
 | Global route overflow | none | 17 gcell edges over the layers' reserve after repairs on the base (23 in the first pass), none short of tracks; the change is routed alone around the held wiring | release-1.1, `route-5` |
-| DRC and LVS of the GDS | clean | DRC 0 on 124 of 620 windows, LVS pass | signoff-5 |
-| Routing layers | M1 to M7 only | 0 shapes above M7 in the final DEF, the GDS and the views' GDS | signoff-5 (layer check) |
-| Port registers | within 37 ps of the mean clock arrival | 19.6 ps at most | signoff-5 |
-| Clock skew | | 38.4 ps (`clk`), slew 28.3 ps | signoff-5 |
+| DRC and LVS of the GDS | clean | DRC 0 on 124 of 620 windows, LVS pass | release-1.2 |
+| Routing layers | M1 to M7 only | 0 shapes above M7 in the final DEF, the GDS and the views' GDS | release-1.2 (layer check) |
+| Port registers | within 37 ps of the mean clock arrival | 19.6 ps at most | release-1.2 |
+| Clock skew | | 38.4 ps (`clk`), slew 28.3 ps | release-1.2 |
 | Hold buffers | 4,000 to 10,000 planned | 1,283 (970 after the tree, 313 at global route); 742 at input ports | release-1.1 (`make hold-report`) |
-| Equivalence | proved | the patched RTL's synthesized netlist proved equal to it, and the ECO layout's netlist to that netlist; sign-off's `equiv` and `rtl` pass; the views' netlist is the proved one | signoff-5 |
-| Coverage | 90% of lines and branches | 99.30% of lines, 98.68% of branches | signoff-5 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | signoff-5 |
-| Scan shift | every chain | 32 chains, 14,182 cells, no mismatch on the ECO layout; the 140 spare flip-flops, the flag among them, on no chain | signoff-5 (`make eco-check-final`) |
-| Reset, four-state | no unknown control output | none, on the patched RTL and its netlist | signoff-5 (`make eco-check-final`) |
-| `STATUS.INCOMPLETE` | set by word 0 accepted while a record is open, cleared by writing 1, kept by `presetn` alone (interface specification) | run `incomplete` passes on the patched RTL, its netlist and the ECO layout's netlist, and fails on the release 1.1 RTL; every other run passes | signoff-5, `eco-incomplete-bench` |
-| Revision | `ID` `0x5344_4D02` by metal alone | revision bits 0 and 1 moved to their opposite ties; `ID` reads `0x5344_4D02` | signoff-5 (bench `apb`) |
-| Layers below V1 | unchanged | all 19 equal to release 1.1's | signoff-5 (`make eco-check-layers`) |
-| Masks to remake | as few as the change allows | 12: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7 (`eco/incomplete/masks.txt`) | signoff-5 |
-| The change's nets | every net with its length, slew and slack | 30 touched (19 changed, 11 new), longest 98.8 um, worst slew 190.3 ps at SS; worst path through the change +84.6 ps setup at SS, +28.5 ps hold at FF | signoff-5 (`make eco-report`) |
-| Frozen base | no cell moved or resized | 0 moved, 0 resized | signoff-5 (goals) |
-| Abstract against releases 1.0 and 1.1 | pins and straps unchanged, or each difference stated | all 822 pin and strap shapes equal | signoff-5 (`make eco-views`) |
-| Timing models against release 1.1 | each change stated | all 870 arcs of each corner kept, none moved by more than 0.5 ps (0.19 ps at most); `scan_out[15]` 0.010 fF less | signoff-5 (`make eco-views`) |
-| Spare cells | about 1 to 2% of placed cells, every register within 30 um of a group | 70 groups, 1,268 cells (1.42%); release 1.2 uses eleven of four groups | release-1.1, signoff-5 |
+| Equivalence | proved | the patched RTL's synthesized netlist proved equal to it, and the ECO layout's netlist to that netlist; sign-off's `equiv` and `rtl` pass; the views' netlist is the proved one | release-1.2 |
+| Coverage | 90% of lines and branches | 99.30% of lines, 98.68% of branches | release-1.2 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | release-1.2 |
+| Scan shift | every chain | 32 chains, 14,182 cells, no mismatch on the ECO layout; the 140 spare flip-flops, the flag among them, on no chain | release-1.2 (`make eco-check-final`) |
+| Reset, four-state | no unknown control output | none, on the patched RTL and its netlist | release-1.2 (`make eco-check-final`) |
+| `STATUS.INCOMPLETE` | set by word 0 accepted while a record is open, cleared by writing 1, kept by `presetn` alone (interface specification) | run `incomplete` passes on the patched RTL, its netlist and the ECO layout's netlist, and fails on the release 1.1 RTL; every other run passes | release-1.2, `eco-incomplete-bench` |
+| Revision | `ID` `0x5344_4D02` by metal alone | revision bits 0 and 1 moved to their opposite ties; `ID` reads `0x5344_4D02` | release-1.2 (bench `apb`) |
+| Layers below V1 | unchanged | all 19 equal to release 1.1's | release-1.2 (`make eco-check-layers`) |
+| Masks to remake | as few as the change allows | 12: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7 (`eco/incomplete/masks.txt`) | release-1.2 |
+| The change's nets | every net with its length, slew and slack | 30 touched (19 changed, 11 new), longest 98.8 um, worst slew 190.3 ps at SS; worst path through the change +84.6 ps setup at SS, +28.5 ps hold at FF | release-1.2 (`make eco-report`) |
+| Frozen base | no cell moved or resized | 0 moved, 0 resized | release-1.2 (goals) |
+| Abstract against releases 1.0 and 1.1 | pins and straps unchanged, or each difference stated | all 822 pin and strap shapes equal | release-1.2 (`make eco-views`) |
+| Timing models against release 1.1 | each change stated | all 870 arcs of each corner kept, none moved by more than 0.5 ps (0.19 ps at most); `scan_out[15]` 0.010 fF less | release-1.2 (`make eco-views`) |
+| Spare cells | about 1 to 2% of placed cells, every register within 30 um of a group | 70 groups, 1,268 cells (1.42%); release 1.2 uses eleven of four groups | release-1.1, release-1.2 |
 
 Closed in release 1.2: `STATUS.INCOMPLETE` and revision `0x02` as a metal-only change on
 the release 1.1 layout, with the RTL, testbench, model and reset-check changes as
@@ -146,7 +148,8 @@ The test command, which CI runs on a clean checkout, is:
 
     bash .ci/run
 
-It runs the model's tests and the sign-off command on the lock, the design files, the
+It takes about 22 minutes on this machine (run `ci-5`), most of it in the released
+change. It runs the model's tests and the sign-off command on the lock, the design files, the
 testbench, coverage and mutants, and the testbench of release 1.2 on its patched RTL
 (`make eco-sim`), beside the layout at full size through detailed routing and the final
 stage with its GDS. On the layout it then runs, side by side, the gate script of the
