@@ -461,31 +461,28 @@ check-views-netlist: views equiv-layout
 	cmp $(VIEWS_DIR)/$(TOP).v $(EQUIV_LAYOUT_DIR)/netlist/netlist.v
 	@echo "pass  views netlist is the proved netlist of $(LAYOUT_STAGE).odb"
 
-# The whole sign-off of the base, after the project's own checks of what it
-# does not measure, then that of the released ECO on it
+# The whole sign-off, after the project's own checks of what it does not
+# measure
 signoff: final sram-power check-route check-layers check-final check-scan check-reset-x equiv equiv-layout views \
 	check-views-netlist
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory signoff-eco
 
-# Release 1.2 is the metal-only change eco/incomplete on the release 1.1 base.
-# Its own checks and views come first, then the whole sign-off with its own
-# configuration, and the report of its nets with that run's parasitics.
-RELEASE_ECO := incomplete
-
+# Whole sign-off of the ECO layout of eco/$(ECO) with its own configuration,
+# after its own checks and views, then the report of its nets with that
+# run's parasitics
 signoff-eco: final sram-power
-	$(MAKE) --no-print-directory eco ECO=$(RELEASE_ECO)
-	$(MAKE) --no-print-directory eco-checks eco-check-final eco-views ECO=$(RELEASE_ECO)
-	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(RELEASE_ECO) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-report ECO=$(RELEASE_ECO) ECO_SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_eco_$(RELEASE_ECO)
-	cat $(BUILD)/eco/$(RELEASE_ECO)/masks.txt $(BUILD)/eco/$(RELEASE_ECO)/report/nets.rst
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-checks eco-check-final eco-views
+	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO) -D base=$(notdir $(BASE_RESULTS)) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-report ECO_SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_eco_$(ECO)
+	cat $(ECO_DIR)/masks.txt $(ECO_REPORT_DIR)/nets.rst
 
 # Metal-only ECO
-# A change described in eco/NAME (ECO=NAME, the released one by default) is wired on the
+# A change described in eco/NAME (ECO=NAME, the trial by default) is wired on the
 # final database of the base with spare cells and revision ties alone. The
 # layout goes to a flow variant of its own, where the flow's final report and
 # GDS merge run on it as on the base.
-ECO ?= incomplete
+ECO ?= trial
 ECO_INPUT ?= eco/$(ECO)
 ECO_DIR := $(BUILD)/eco/$(ECO)
 ECO_SOURCE := $(ECO_DIR)/source
@@ -513,6 +510,7 @@ ECO_DESIGN := $(ECO_DIR)/design.json
 
 eco-source:
 	test -d $(ECO_INPUT)
+	! test -f $(ECO_INPUT)/folded || { cat $(ECO_INPUT)/folded; exit 1; }
 	rm -rf $(ECO_SOURCE) $(ECO_DESIGN) && mkdir -p $(ECO_SOURCE)
 	cd $(BASE_SOURCE) && cp -r --parents rtl tb model tests/xcheck design.json $(abspath $(ECO_SOURCE))/
 	for patch in $(ECO_PATCHES); do \
@@ -586,7 +584,6 @@ eco-equiv:
 # The second proof on a copy of the ECO netlist with the gate at the output
 # bit that the change alters inverted: it must find the difference.
 ECO_CHANGED_OUTPUT_trial := prdata[4]
-ECO_CHANGED_OUTPUT_incomplete := prdata[9]
 
 eco-equiv-damage: eco-equiv
 	test -n '$(ECO_CHANGED_OUTPUT_$(ECO))'
@@ -669,11 +666,13 @@ eco-check-views-netlist:
 	cmp $(ECO_VIEWS_DIR)/$(TOP).v $(ECO_EQUIV_DIR)/netlist/netlist.v
 	@echo "pass  views netlist is the proved netlist of $(ECO_VARIANT)/6_final.odb"
 
-# The released ECO as CI runs it: the stage, its checks and their damaged
-# copies, and the final-layout targets
+# The trial ECO as CI runs it on the base: the stage, its checks and their
+# damaged copies, and the final-layout targets
+CI_ECO := trial
+
 eco-ci:
-	$(MAKE) --no-print-directory eco-test ECO=$(RELEASE_ECO)
-	$(MAKE) --no-print-directory eco-check-final ECO=$(RELEASE_ECO)
+	$(MAKE) --no-print-directory eco-test ECO=$(CI_ECO)
+	$(MAKE) --no-print-directory eco-check-final ECO=$(CI_ECO)
 
 # Sign-off of the ECO layout with its own configuration; ECO_SIGNOFF_ONLY
 # picks the checks.

@@ -64,7 +64,8 @@
       "+test=apb +seed=7",
       "+test=reset_clk +seed=8",
       "+test=reset_apb +seed=10",
-      "+test=reset_held +seed=11"
+      "+test=reset_held +seed=11",
+      "+test=incomplete +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -240,6 +240,7 @@ class Block:
         self.next_tone_index = 0
         self.cfg = CFG_RESET
         self.split = False
+        self.incomplete = False
         self.record_open = False
         self.swaps = 0
         self.tone_index = None
@@ -263,7 +264,10 @@ class Block:
 
         # One open-record flag serves the port. Word 0 of any group sets it, word 5 of
         # any group clears it, and a swap while it is set marks the record as split.
+        # Word 0 while it is set abandons the open record (STATUS.INCOMPLETE).
         if word == 0:
+            if self.record_open:
+                self.incomplete = True
             self.record_open = True
         elif word == RECORD_WORDS - 1:
             self.record_open = False

@@ -282,6 +282,56 @@ def test_split_record():
     assert block.split
 
 
+def test_incomplete_record():
+    block = block_with(group_m1=0, symbol_m1=9)
+    words = record_words(rho=5)
+    for k in range(6):
+        block.write_weight(8 + k, words[k])
+    block.write_weight(6, words[0])
+    for k in range(6):
+        block.write_weight(k, words[k])
+    assert not block.incomplete
+
+    # A word 5 of another group closes the record, so the word 0 after it is clean.
+    for k in range(5):
+        block.write_weight(8 + k, words[k])
+    block.write_weight(16 + 5, words[5])
+    block.write_weight(0, words[0])
+    assert not block.incomplete
+
+    # Abandoned after word 2; the new word 0 is written and opens its own record.
+    block.write_weight(1, words[1])
+    block.write_weight(2, words[2])
+    block.write_weight(8, words[3])
+    assert block.incomplete and not block.split
+    assert block.banks[1][1][0] == words[3]
+    assert block.record_open
+
+
+def test_incomplete_at_swap_edge():
+    block = block_with(group_m1=0, symbol_m1=9)
+    words = record_words(rho=5)
+    for k in range(3):
+        block.write_weight(k, words[k])
+    # The tone of the swap edge comes first, so word 0 goes to the new shadow.
+    block.advance(sof=True)
+    block.write_weight(8, words[0])
+    assert block.split and block.incomplete
+    assert block.banks[0][1][0] == words[0]
+
+
+def test_reset_clears_incomplete_and_open_record():
+    block = block_with(group_m1=0, symbol_m1=9)
+    words = record_words(rho=5)
+    block.write_weight(0, words[0])
+    block.write_weight(8, words[0])
+    assert block.incomplete
+    block.reset()
+    assert not block.incomplete
+    block.write_weight(16, words[0])
+    assert not block.incomplete
+
+
 def test_event_api():
     events = [("cfg", model.encode_cfg(0, 9, 0))]
     events += [("prior", p, q, 0) for p in range(64) for q in range(8)]

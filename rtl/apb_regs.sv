@@ -31,6 +31,8 @@ module apb_regs #(
   input  logic                   bank,
   input  logic                   split,
   output logic                   split_clear,
+  input  logic                   incomplete,
+  output logic                   incomplete_clear,
   output logic                   prior_read,
   output logic                   prior_write,
   output logic                   prior_capture,
@@ -41,7 +43,7 @@ module apb_regs #(
 );
 
   localparam logic [23:0] ID_BASE  = 24'h5344_4D;
-  localparam logic [7:0]  REVISION = 8'h01;
+  localparam logic [7:0]  REVISION = 8'h02;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -280,6 +282,8 @@ module apb_regs #(
     .bank          (bank),
     .split         (split),
     .split_clear   (split_clear),
+    .incomplete    (incomplete),
+    .incomplete_clear (incomplete_clear),
     .prior_read    (prior_read),
     .prior_write   (prior_write),
     .prior_capture (prior_capture),

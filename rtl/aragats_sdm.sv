@@ -80,6 +80,8 @@ module aragats_sdm #(
   logic                   bank;
   logic                   split;
   logic                   split_clear;
+  logic                   incomplete;
+  logic                   incomplete_clear;
   logic                   prior_read;
   logic                   prior_write;
   logic                   prior_capture;
@@ -115,6 +117,8 @@ module aragats_sdm #(
     .bank           (bank),
     .split          (split),
     .split_clear    (split_clear),
+    .incomplete     (incomplete),
+    .incomplete_clear (incomplete_clear),
     .prior_read     (prior_read),
     .prior_write    (prior_write),
     .prior_capture  (prior_capture),
@@ -179,7 +183,9 @@ module aragats_sdm #(
     .weights     (weights),
     .bank        (bank),
     .split_clear (split_clear),
-    .split       (split)
+    .split       (split),
+    .incomplete_clear (incomplete_clear),
+    .incomplete  (incomplete)
   );
 
   // Weight apply

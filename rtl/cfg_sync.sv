@@ -34,6 +34,8 @@ module cfg_sync #(
   input  logic                  bank,
   input  logic                  split,
   output logic                  split_clear,
+  input  logic                  incomplete,
+  output logic                  incomplete_clear,
   output logic                  prior_read,
   output logic                  prior_write,
   output logic                  prior_capture,
@@ -187,7 +189,7 @@ module cfg_sync #(
 
   // Response
   assign cfg_word    = {3'b0, llr_shift_q, 4'b0, symbol_m1_q, group_m1_q};
-  assign status_word = {23'b0, split, 4'b0, bank, pending, busy, enable};
+  assign status_word = {22'b0, incomplete, split, 4'b0, bank, pending, busy, enable};
 
   clock_gate u_resp_gate (
     .clk         (clk),
@@ -247,6 +249,12 @@ module cfg_sync #(
   end
 
   assign split_clear = split_clear_q;
+
+  // STATUS.INCOMPLETE clear
+  // Taken from the check state without a register of its own, so that the
+  // metal-only change of this flag needs a single spare flip-flop. The clear
+  // acts one edge before a SPLIT clear of the same write.
+  assign incomplete_clear = (state_q == CHECK) & is_status & cmd_write_q & cmd_wdata_q[9];
 
   // Prior tables
   // The strobes go to every lane, so they come straight from registers, set

@@ -23,7 +23,10 @@ module weight_store (
   output logic         bank,
 
   input  logic         split_clear,
-  output logic         split
+  output logic         split,
+
+  input  logic         incomplete_clear,
+  output logic         incomplete
 );
 
   localparam int WORDS = 6;
@@ -206,5 +209,22 @@ module weight_store (
   end
 
   assign split = split_q;
+
+  // Abandoned record flag
+  // Word 0 in the write register while record_open_q is set means that a
+  // record was left open when another began.
+  logic incomplete_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      incomplete_q <= 1'b0;
+    end else if (write_valid_q && write_word_q == 3'd0 && record_open_q) begin
+      incomplete_q <= 1'b1;
+    end else if (incomplete_clear) begin
+      incomplete_q <= 1'b0;
+    end
+  end
+
+  assign incomplete = incomplete_q;
 
 endmodule

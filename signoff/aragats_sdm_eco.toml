@@ -2,11 +2,11 @@ include = ["signoff/aragats_sdm.limits.toml", "signoff/aragats_sdm.power.toml"]
 name = "aragats_sdm_eco_$eco"
 design = "build/eco/$eco/design.json"
 
-# The ECO of eco/NAME, made by make eco ECO=NAME. Release 1.2 is the ECO
+# The ECO of eco/NAME, made by make eco ECO=NAME. Release 1.2 was the ECO
 # incomplete; run another with -D eco=NAME, and one that builds on an earlier
 # change with -D base=eco_EARLIER as well.
 [vars]
-eco = "incomplete"
+eco = "trial"
 base = "base"
 
 [files]
