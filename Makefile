@@ -26,7 +26,7 @@ RTL_FILES := $(filter %.sv %.v,$(shell cat rtl/files.f))
 .PHONY: all platform synth floorplan place cts route final vectors model-test sim lanes2 \
 	equiv equiv-layout equiv-mutant early check ci signoff clean check-route check-floorplan check-ports \
 	check-vt check-final check-spares check-spares-damage check-layers sram-power ir-outer pictures hold-report check-views-netlist check-reset-x check-damage check-scan check-scan-damage views \
-	views-only
+	views-only power-breakdown power-breakdown-damage
 
 all: place
 
@@ -438,6 +438,31 @@ EARLY_DESIGN ?= $(RESULTS)/3_place.odb.def
 
 early: $(if $(filter %.def,$(EARLY_DESIGN)),place,synth) sram-power
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN)
+
+# Power of a sign-off run by unit, kind, threshold flavour and clock gate, from
+# its power table, pin activity and final netlist
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_RUN_NAME ?= $(notdir $(POWER_RUN))
+POWER_DIR := $(BUILD)/power_breakdown
+POWER_TABLES ?= $(POWER_DIR)/$(POWER_RUN_NAME).rst
+
+power-breakdown:
+	mkdir -p $(POWER_DIR) $(dir $(POWER_TABLES))
+	scripts/power_breakdown $(POWER_RUN) --run $(POWER_RUN_NAME) --limits signoff/$(TOP).limits.toml \
+	  --output $(POWER_TABLES)
+
+# The same on a copy of the run whose power table ends in mid-line, where it
+# must fail
+POWER_DAMAGE_DIR := $(POWER_DIR)/damaged
+
+power-breakdown-damage:
+	rm -rf $(POWER_DAMAGE_DIR) && mkdir -p $(POWER_DAMAGE_DIR)/power
+	ln -s $(abspath $(POWER_RUN))/activity $(abspath $(POWER_RUN))/layout $(POWER_DAMAGE_DIR)/
+	head -c 400000 $(POWER_RUN)/power/instances.tsv > $(POWER_DAMAGE_DIR)/power/instances.tsv
+	if scripts/power_breakdown $(POWER_DAMAGE_DIR) --run damaged --limits signoff/$(TOP).limits.toml \
+	  > $(POWER_DIR)/damaged.log 2>&1; then echo "fail  power_breakdown took a truncated power table"; exit 1; fi
+	grep 'power_breakdown: .*instances.tsv' $(POWER_DIR)/damaged.log
+	@echo "pass  power_breakdown fails on a truncated power table"
 
 # Static IR drop with the strap ends on the notch's two inner edges left
 # unfed, for a top level that feeds the outer edges of the L only

@@ -172,6 +172,7 @@ Other targets of the `Makefile`:
 | `make views` | hand-off views in `build/views`: GDS, LEF abstract of the L, Liberty and SPEF at SS and FF, netlist, SDC, the models beside flat timing and the integration notes' tables (`doc/integration.rst`) |
 | `make ir-outer` | the static IR check with the block fed at the outer edges of the L only |
 | `make hold-report` | the hold buffers of the final layout by the path each one fixes |
+| `make power-breakdown` | power of a sign-off run (`POWER_RUN`) by unit, kind of cell, threshold flavour and clock gate, as reStructuredText tables; `make power-breakdown-damage` shows that it fails on a truncated power table |
 | `make pictures` | the layout pictures of this README |
 | `make sim` | every testbench run in the simulator |
 | `make lanes2` | synthesis and the workload at `LANES = 2`, with its latency |
