@@ -646,6 +646,62 @@ different clock gates and most of the rest on paths that the repair padded beyon
 margin. With the scan chains ordered by clock gate and hold repair that pads nothing
 (run ``hold-1``), 1,126 remain, mostly at the input ports with a minimum delay of 0.
 
+Power at full load
+------------------
+
+The workload run of the testbench loads the prior tables and the weights first and
+then sends tones at full rate. It prints the edges of its steady window as
+``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns``, from the seventeenth tone of the
+traffic to the last one accepted, and the sign-off's power and IR checks count pin
+activity over that window alone, so their figures are those of full load. For the
+release 1.2 layout the window runs from 8,070 to 12,597 ns of the 12,623 ns run. Over
+the whole run the same layout drew 86.0 mW (35.5 mW without the SRAMs, run
+``signoff-5``), because the datapath idles for the first 8 us. Over the window it draws
+141.0 mW, 89.8 mW of it in its own cells (run ``power-1.2``).
+
+The tables below come from ``scripts/power_breakdown`` on that run (``make
+power-breakdown``). A cell that the layout flow added, such as a repair or clock
+buffer, counts in the unit of all the cells it drives, and in top when it drives cells
+of several units.
+
+.. include:: power/release_1.2.rst
+
+Four lanes take 63.4 mW, 71% of the block's own power, and weight apply 11.7 mW. The
+clock trees and clock gates take 11.7 mW and the registers 35.1 mW, of which about
+19.9 mW is the internal power of their clock pins, so about 35% of own power is spent
+on the clock itself. SLVT cells are 17% of the logic cells but leak 63% of the 184 uW.
+
+At full load a tone is accepted every second cycle and each half of it moves down the
+pipeline on its own cycle, so most stages load every cycle. The gates of all six lane
+stages (``demap_lane``), of the prior word register (``prior_table``), of the product,
+sum and round stages of weight apply and of the LLR port register (``llr_output``) are
+enabled for the whole window. Their 35 gates clock 11,071 registers, which with the
+trees behind the gates take 41.7 mW, and gating cannot save any of it at this load. Only
+the stages that hold a whole tone load on alternate cycles: the input register
+(``tone_ingest``), the sample register (``weight_apply``) and the six 64-bit weight
+registers (``weight_store``), 624 registers in all, at 50%. The write register of the
+weight store loads on 49.8% of the cycles, because the workload writes the shadow bank
+in one stretch with ``wgt_valid`` high for about 2.25 us of the window. The gates of
+the prior read-back registers, of the APB side, and of the LLR buffer entries and skids
+stay closed, because ``llr_ready`` is held high in the workload and every beat bypasses
+the buffer.
+
+The 505 flip-flops on no clock gate take 1.0 mW. The largest groups are the 140 spare
+flip-flops (0.24 mW), which the ungated tree clocks although their data is tied, the
+32 weight-select copies ``select_q`` of weight apply (0.21 mW), and the hundred
+``shift_q`` copies of the LLR shift in the lanes (0.17 mW), which are static in traffic.
+Of the registers clocked on every cycle, 1,060 see their data change on fewer than one
+cycle in twenty (1.8 mW). So the levers at full load are the number of registers that
+load every cycle and the clock power per register (clock pins, leaf buffers and their
+wires), the logic (34.3 mW, and 7.5 mW of repair buffers), and for leakage the SLVT
+cells. Gating on valid bits alone does not move the full-load figure.
+
+The SRAMs count 50.0 mW as the specification states and 1.2 mW on their pins' nets. At
+this activity the static IR drop of the release 1.2 layout is 3.54% (24.8 mV) on VDD,
+worst at a leaf clock buffer of weight apply, and 3.63% (25.4 mV) on VSS, worst at the
+SRAM clock tree, both over the 3% limit (run ``power-1.2``). The grid's margin given
+under Power grid holds for the whole-run average only.
+
 Power grid
 ----------
 
