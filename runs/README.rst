@@ -353,3 +353,15 @@ and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete`` (``signoff-5``
      - 89,581 (11 spares used)
      - 13,626 (cells)
      - ``release-1.2.rst``
+   * - power-1.2
+     - ``df9937c``, locked limits of release 2.0
+     - power and IR of the release 1.2 ECO layout over the workload's steady window: 141.0 mW
+       (89.8 mW own), IR 3.54% VDD and 3.63% VSS (FAIL, limit 3%)
+     - not run
+     - not run
+     - not run
+     - n/a
+     - not run
+     - as ``signoff-5``
+     - as ``signoff-5``
+     - ``power-1.2.rst``
