@@ -142,6 +142,13 @@ RELEASED_PINS := doc/integration/abstract_pins_1.0.txt
 # corner. A difference fails unless VIEWS_ARCS_OPTIONS lets it pass.
 RELEASED_ARCS := doc/integration/timing_arcs_1.1
 VIEWS_ARCS_OPTIONS ?=
+# The slow model's clk minimum period keeps the specification's 10 ps setup
+# guard below the 740.7 ps period.
+VIEWS_MAX_PERIOD := 730.7
+# $(call views_period,ARC_SUMMARY,LIMIT)
+views_period = awk -v limit=$(2) '$$2 == "clk" && $$3 == "clk" && $$4 == "minimum_period" { \
+	  found = 1; split($$7, value, "="); print "clk minimum period " value[2] " ps, at most " limit; \
+	  if (value[2] + 0 > limit + 0) failed = 1 } END { exit (!found || failed) }' $(1)
 # $(call views_run,SCRIPT,LOG,SETTINGS)
 views_run = $(3) VIEWS_DATABASE=$(VIEWS_DATABASE) $(PNR_RUN) flow/views/$(1) > $(VIEWS_WORK)/$(2) 2>&1 \
 	|| { tail -5 $(VIEWS_WORK)/$(2); exit 1; }
@@ -182,6 +189,10 @@ views-only:
 	    --source "the $$corner timing model of $(VIEWS_DATABASE:$(CURDIR)/%=%)" || exit 1; \
 	  scripts/liberty_arcs damage $(VIEWS_DIR)/$(TOP)_$$corner.lib --output $(VIEWS_WORK)/arcs_damaged_$$corner.lib || exit 1; \
 	done
+	$(call views_period,$(VIEWS_DIR)/timing_arcs_slow.txt,$(VIEWS_MAX_PERIOD))
+	sed 's/minimum_period - - rise_constraint=[0-9.]*/minimum_period - - rise_constraint=740.70/' \
+	  $(VIEWS_DIR)/timing_arcs_slow.txt > $(VIEWS_WORK)/period_damaged.txt
+	! $(call views_period,$(VIEWS_WORK)/period_damaged.txt,$(VIEWS_MAX_PERIOD))
 	scripts/liberty_arcs compare $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_DIR)/$(TOP)_$(corner).lib \
 	  $(RELEASED_ARCS)_$(corner).txt) --title "Timing arcs against release 1.1" \
 	  --output $(VIEWS_DIR)/integration/arcs_vs_1.1.rst $(VIEWS_ARCS_OPTIONS)
