@@ -36,6 +36,15 @@ the twelve routing masks from V1 to M7 and keeps the nineteen layers below.
 | 1.1 | `08112ea` | `make final` (the base that later releases keep) | spare cells, the metal-programmable revision (`ID` still `0x5344_4D01`) and the metal-only ECO stage | SIGNOFF PASS, 29 passed | `release-1.1` |
 | 1.2 | `df9937c` | `make eco ECO=incomplete` on the release 1.1 base: the same cells and layers below V1, twelve routing masks remade | `STATUS.INCOMPLETE` and `ID` `0x5344_4D02` as a metal-only change | SIGNOFF PASS, 30 passed (the base: 29 passed) | `release-1.2` |
 
+Each release was signed off against the limits as they were locked at its release,
+which averaged power and IR over the whole workload run, and its testbench was not yet
+part of the lock. The lock now holds release 1.2's testbench and limits that take power and
+IR over the workload's steady window, so the sign-off of any of these commits, repeated
+today, reports the lock as changed (its `lock` check fails on the changed files).
+Release 1.2's layout was measured again over that window (run `power-1.2`) and misses
+the specification's 3% IR limit at full load. Releases 1.0 and 1.1 were not measured
+again.
+
 Each release builds from its own commit: `make signoff` on a fresh clone with an empty
 `build/` rebuilds everything from the technology set-up script to the GDS, runs the
 project's own checks and the views, and ends in the whole sign-off; the release bars are
@@ -50,9 +59,10 @@ carry placeholder power (3.8 mW a macro in the workload), which the sign-off com
 would add to the specification's SRAM power for the IR analysis; sign-off therefore
 reads copies of those views without power tables (`scripts/sram_power_view`), so that
 each SRAM counts the specification's 2.5 or 5 mW. With the placeholder power on top, the
-layout has not been analysed. The IR limit holds only when the top level feeds the
-block's strap ends on the notch's edges as well as on the outer edges
-(`doc/integration.rst`, Power).
+layout has not been analysed. The signed-off IR figures average the whole workload run,
+and even then the limit holds only when the top level feeds the block's strap ends on
+the notch's edges as well as on the outer edges (`doc/integration.rst`, Power). At full
+load release 1.2 misses the limit with every strap end fed.
 
 **RTL freeze** is at commit `35cba24`. Its synthesized netlist has 77,824 cells (16 of
 them SRAMs) and 25,743 um2 of cell area by Liberty (11,092 um2 of standard cells and
@@ -75,6 +85,12 @@ those of `signoff-4` (the base, signed off for release 1.1) and `signoff-5` (the
 the run that recorded its figures), and of CI's run `ci-5`. `eco-incomplete-1` records
 how the change was wired, and `eco-incomplete-bench` the tests of the change.
 
+The power and IR figures of those sign-offs average the whole workload run of 12,623 ns,
+whose first 8 us load the prior tables and weights over APB and the weight port while
+the datapath idles. Run `power-1.2` measured the released layout again over the
+workload's steady window (8,070 to 12,597 ns), the full-load activity that the
+specification asks for, and both sets are given below.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS, 740.7 ps | slack at least 0 | +20.9 ps in `func`, TNS 0; +4,881 ps in `shift` | release-1.2 |
@@ -86,8 +102,9 @@ how the change was wired, and `eco-incomplete-bench` the tests of the change.
 | Die area (goal at RTL freeze) | at most 58,138 um2 | 58,137.6 um2 (304.992 x 190.620 um box) | release-1.2 |
 | SLVT share | at most 25% | 17.3% | release-1.2 (`make eco-check-final`) |
 | Start utilization | 56% | 56.4% of the L core; 61.1% after routing | release-1.2 (floorplan check) |
-| Static IR drop | at most 3% a rail | VDD 2.34% (16.4 mV), VSS 2.40% (16.8 mV), at 86.0 mW, every strap end fed | release-1.2 |
-| Static IR drop, outer edges fed alone | | VDD 3.28% (22.9 mV), VSS 2.98% (20.9 mV) on the base, not run on the ECO layout: the top must feed the notch's edges | release-1.1 (`make ir-outer`) |
+| Power | | 141.0 mW at full load, of which 89.8 mW in the block's own cells and 51.2 mW in the SRAMs (the specification's 50 mW and the nets they drive), leakage 0.184 mW; 86.0 mW averaged over the whole run (own 35.5 mW, leakage 0.217 mW) | power-1.2, release-1.2 |
+| Static IR drop | at most 3% a rail | **missed at full load**, VDD 3.54% (24.8 mV) and VSS 3.63% (25.4 mV) with every strap end fed; averaged over the whole run, as signed off, VDD 2.34% (16.4 mV) and VSS 2.40% (16.8 mV) | power-1.2, release-1.2 |
+| Static IR drop, outer edges fed alone | | VDD 3.28% (22.9 mV), VSS 2.98% (20.9 mV) on the base, averaged over the whole run; not run on the ECO layout or at full load, and the top must feed the notch's edges | release-1.1 (`make ir-outer`) |
 | Router DRC | none | 0 on the base and 0 on the change's nets | release-1.1, release-1.2 |
 | Global route overflow | none | 17 gcell edges over the layers' reserve after repairs on the base (23 in the first pass), none short of tracks; the change is routed alone around the held wiring | release-1.1, `route-5` |
 | DRC and LVS of the GDS | clean | DRC 0 on 124 of 620 windows, LVS pass | release-1.2 |
@@ -119,11 +136,14 @@ configuration and goals; the views of the ECO layout compared with release 1.1's
 change that builds on an earlier one (`eco/NAME/base`, tried in `eco-chain-1`); and the
 integration notes on what the top sees change (`doc/integration.rst`, Release 1.2).
 
-Open: every routing mask from V1 to M7 is remade, because the stage reroutes each
-touched net whole and the change cuts a net that the base routes up to M7; a stage that
-kept the base wiring of a net and added only its new branch could save upper masks for
-later changes. The flag's spare flip-flop is on no scan chain, so INCOMPLETE is
-neither loaded nor observed in scan test. The description names gates of the release
+Open: at full load release 1.2 misses the specification's 3% IR limit on both rails,
+with 3.54% on VDD and 3.63% on VSS and every strap end fed (run `power-1.2`), which its
+sign-off did not show because it averaged the whole workload run. Every routing mask
+from V1 to M7 is remade, because the stage reroutes each touched net whole and the
+change cuts a net that the base routes up to M7; a stage that kept the base wiring of a
+net and added only its new branch could save upper masks for later changes. The flag's
+spare flip-flop is on no scan chain, so INCOMPLETE is neither loaded nor observed in
+scan test. The description names gates of the release
 1.1 layout, which hold for that base only. The testbench aims the clear at the flag's
 setting edge on the assumption that a `STATUS` read takes its data at the edge where a
 clear acts (`tb/README.rst`, Limits). The trial still hangs a 129 um wire on a small
@@ -133,7 +153,8 @@ global route ends with 17 gcell edges over the reserve that each layer keeps bac
 track each, none short of tracks, and detailed routing is clean), 13 of them at the pin
 edge of lane 1's prior macro, where M6 is the only horizontal layer over a macro, and
 the same sources without spare groups end with 13 (`route-5`); fed at the outer edges
-alone, VDD drops 3.28% in the south-east arm, so the top must feed the notch's edges;
+alone, VDD drops 3.28% in the south-east arm over the whole run, so the top must feed
+the notch's edges;
 the DRC deck runs on the windows that the sign-off command draws, 124 of 620; the `rtl`
 check rests the lanes' metric and search registers on random runs, which our own
 proofs cover in full; the repair after the tree can swap about 21,000 cells to SLVT
