@@ -311,6 +311,16 @@ that it must remake are those it redraws against release 1.2, and the layers bel
 stay those of release 1.1. Run ``eco-chain-1`` tried this with a change of the revision
 alone.
 
+Release 1.2 was signed off with power and IR averaged over the whole workload run
+(86.0 mW, a static drop of 2.34% on VDD and 2.40% on VSS in run ``signoff-5``), and the
+first 8 us of that run load the prior tables and weights while the datapath idles. Run
+``power-1.2`` measured the released layout again over the workload's steady window,
+which is full load. The block then draws 141.0 mW, of which 89.8 mW are its own cells'
+and 51.2 mW the SRAMs' (the specification's 50 mW and the nets they drive), and its
+leakage is 0.184 mW. The static drop with every strap end fed is 3.54% (24.8 mV) on VDD
+and 3.63% (25.4 mV) on VSS, so release 1.2 misses the specification's 3% limit at full
+load (see Power).
+
 Timing models
 -------------
 
@@ -358,6 +368,12 @@ checks of the synchronizer's first two stages. The pins are asynchronous, so the
 drops their hold check and bounds the path from its reset source by one ``clk`` period,
 as ``func.sdc`` does for both.
 
+The slow model shows less setup slack than sign-off on the same layout, because the
+views' session extracts the parasitics with the router's own engine, and the top should
+plan with the model's figure.
+
+.. include:: integration/timers.rst
+
 Power
 -----
 
@@ -379,22 +395,35 @@ block is placed R0. A block placed at (600, 1200), for example, has its chip gri
 straps on M6 at y = 1203, 1215 and so on, on the chip's VDD straps.
 
 The IR analysis feeds each net only at the ends of the chip grid's straps counted in the
-table, never along a strap. It is static, at the full-load activity of the testbench's
-workload, with 2.5 mW for each ``fakeram_256x64`` and 5 mW for each
-``fakeram7_64x256``. The limit is 3% of the supply on each rail.
+table, never along a strap. It is static, with 2.5 mW for each ``fakeram_256x64`` and
+5 mW for each ``fakeram7_64x256``, and the limit is 3% of the supply on each rail. The
+specification asks for the testbench's full-load activity. Up to release 1.2 the
+sign-off averaged the activity over the whole workload run of 12,623 ns, whose first
+8 us are set-up over APB and the weight port. The locked limits now take power and IR
+over the workload's steady window, from 8,070 to 12,597 ns (the testbench prints its
+ends as ``steady_from_ns`` and ``steady_to_ns``).
 
 .. list-table::
    :header-rows: 1
 
    * - Strap ends fed
+     - Activity
      - VDD drop
      - VSS drop
      - Made by
    * - outer edges and the notch's two inner edges
+     - full load (steady window), 141.0 mW
+     - 3.54% (24.8 mV)
+     - 3.63% (25.4 mV)
+     - sign-off's IR check alone, run ``power-1.2`` on the layout of release 1.2
+   * - outer edges and the notch's two inner edges
+     - whole run, 86.0 mW
      - 2.34% (16.4 mV)
      - 2.39% (16.8 mV)
-     - sign-off, run ``signoff-4`` (2.34% and 2.38% in ``signoff-3``)
+     - sign-off, run ``signoff-4`` (2.34% and 2.38% in ``signoff-3``, 2.34% and 2.40%
+       on release 1.2 in ``signoff-5``)
    * - outer edges only
+     - whole run
      - 3.28% (22.9 mV)
      - 2.98% (20.9 mV)
      - ``make ir-outer`` on the layout of ``signoff-4`` (3.26% and 2.99% in ``signoff-3``)
@@ -402,11 +431,13 @@ workload, with 2.5 mW for each ``fakeram_256x64`` and 5 mW for each
 The block was signed off with the notch's edges fed, where the chip grid continues past
 the weight-compute engine. The top level must join its straps to the block's strap ends
 on the notch's two inner edges as well as on the outer edges, with the same abutting
-straps. Fed at the outer edges only, the block's VDD drop is 3.28%, over the 3% limit,
-at the top of the south-east arm under the notch, whose M7 straps are then fed from the
-south edge alone. The drop of the top's own grid comes on top of these figures, so the
-top's share of the limit is what the block leaves (0.6% of the supply with every strap
-end fed).
+straps. Fed at the outer edges only, the block's VDD drop over the whole run is 3.28%,
+over the 3% limit, at the top of the south-east arm under the notch, whose M7 straps are
+then fed from the south edge alone. The drop of the top's own grid comes on top of these figures, so the
+top's share of the limit is what the block leaves. Over the whole run that was 0.6% of
+the supply with every strap end fed, but at full load release 1.2 leaves none and is
+itself 0.54% over the limit on VDD and 0.63% on VSS. The outer-edge run has not been
+repeated at full load, where its drop would be larger still.
 
 Parasitics, netlist and constraints
 -----------------------------------
@@ -499,7 +530,9 @@ Checks and their coverage
      - the whole die, with the metal and vias of the GDS traced to every cell pin (the
        kit has no LVS deck, so no device is extracted) and the SRAMs as black boxes
    * - IR drop
-     - static, at the feed points of the Power section
+     - static, at the feed points of the Power section, with activity over the whole
+       workload run in the sign-off of releases 1.0 to 1.2 (full load only in run
+       ``power-1.2``)
    * - equivalence
      - functional mode, ``scan_out`` left out
    * - scan shift

@@ -1,5 +1,5 @@
 Setup slack in sign-off and in the timing model
-===============================================
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block is timed twice at SS in functional mode. The sign-off command extracts the
 routed layout itself and times it in OpenROAD. The views' session
@@ -29,7 +29,7 @@ already inside it. The flow's own final report times the layout with the router'
 extraction as well and shows the same +8.33 ps and 732.37 ps.
 
 The worst path
---------------
+^^^^^^^^^^^^^^
 
 Both timers find the same worst path, inside lane 2's minimum search, from
 ``g_lane[2].u_lane.quad_q[8][0]`` to ``g_lane[2].u_lane.one_min_q[4][15]``. It launches
@@ -80,7 +80,7 @@ views' extraction. The clock trees grow slower on both sides, and the capture si
 back most of what the launch side loses.
 
 Causes of the difference
-------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 We changed one input at a time on the same path:
 
@@ -118,7 +118,7 @@ derates and the propagated clocks from ``func.sdc``, and the port budgets and th
 10% derate act on no part of the path.
 
 How big the gap is elsewhere
-----------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The gap grows with the share of wire in a path, so it is not the same for every
 endpoint. We timed every endpoint under 200 ps of slack with both SPEF files in the
@@ -154,7 +154,7 @@ same effect in its first description, where a path through an 80 um branch kept
 +32.9 ps with sign-off's parasitics and fell to -0.29 ps in the views.
 
 Margin in sign-off
-------------------
+^^^^^^^^^^^^^^^^^^
 
 The specification's 10 ps setup guard holds for the model when its ``clk`` minimum period
 is at most 730.7 ps, that is when the views' session shows at least +10 ps. On release
