@@ -5,7 +5,10 @@ The plan was reviewed before design work by readers who had no part in it and wo
 concrete cases through it. Each row below is a fault they could show, with the fix now
 in the specification and the test or run that covers it. A second reading of the plan
 added R2-1 to R2-3, and the specification's own changes were read again by a fresh
-reader (R3 rows).
+reader (R3 rows). The plan of release 2.0, which folds release 1.2's change into the
+RTL, locks the testbench and recovers power, was read the same way against the released
+design and its sign-off configuration (PR rows). Where its covering run is still to
+come, the row names that run.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +228,58 @@ reader (R3 rows).
      - low
      - Set wins.
      - bench ``swap``
+   * - PR-1
+     - Sign-off set no power window, so release 1.2's 86.0 mW and its IR drop (2.34% on
+       VDD, 2.40% on VSS) averaged the whole workload run, whose first 8 us are set-up
+       over APB and the weight port. Gating the idle datapath could have met a power
+       target and eased IR with no saving at full rate.
+     - high
+     - Power and IR are taken over the workload's steady window (8,070 to 12,597 ns) in
+       the locked limits. Release 1.2 was measured again on that window, its record
+       corrected, and the power targets taken from that figure.
+     - run ``power-1.2`` (141.0 mW, 89.8 mW of it own, IR 3.54% on VDD and 3.63% on
+       VSS, over the limit), and the same figures for release 2.0 in run
+       ``release-2.0`` (to come)
+   * - PR-2
+     - With the locked testbench in ``tb/``, the ECO stage found the patches of
+       ``eco/incomplete`` already applied and the patch of ``eco/trial`` no longer
+       applied to the folded RTL, so the ECO stage and CI would fail at the first
+       landing.
+     - high
+     - The lock, the fold and the removal of ``eco/incomplete`` from ``make signoff``
+       and CI land together (commit ``710020a``). ``eco/trial`` is rebased on the
+       folded RTL with revision ``0x03`` and patches ``ID`` in its own copy of the
+       testbench.
+     - CI on the first landing (to come), with the trial ECO and its damaged copies on
+       the new base
+   * - PR-3
+     - Releases 1.0 to 1.2 were signed off without the locked testbench and without the
+       power window, so their sign-off repeated from their commits now fails the lock
+       check (files changed).
+     - medium
+     - The README states that each release was signed off against the limits locked at
+       its release, and that its sign-off repeated today reports the lock as changed.
+     - the README's release table
+   * - PR-4
+     - Sign-off feeds every strap end, the notch's included, so a target with the outer
+       edges fed alone could be judged only by a side run outside the verdict
+       (``make ir-outer``). The chip grid's M6 and M7 straps cross the notch's edges
+       from the weight engine's area, so the notch feed is what the top gives in any
+       case.
+     - medium
+     - The outer-edge target is dropped. Sign-off keeps every strap end fed, the notch
+       feed stays an obligation in the integration notes (Power), and the outer-edge run
+       is reported as a sensitivity figure.
+     - the whole sign-off's IR check at full load in run ``release-2.0`` (to come), and
+       ``make ir-outer`` reported as a sensitivity figure
+   * - PR-5
+     - The setup guard was measured by one of two timers. Sign-off gave +20.9 ps on
+       release 1.2, but the views' session, which writes the top's slow model, gave
+       +8.33 ps on the same layout (``clk`` minimum period 732.37 ps), and an early
+       description of release 1.2's change took the model to -0.29 ps.
+     - medium
+     - At least +10 ps in ``func`` both in sign-off and in the slow model (``clk``
+       minimum period at most 730.7 ps), with the difference between the timers
+       explained in the integration notes (Timing models).
+     - sign-off's slack and the slow model's minimum period in run ``release-2.0`` (to
+       come), and a check in the views target that fails above 730.7 ps (to be added)
