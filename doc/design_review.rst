@@ -282,4 +282,4 @@ come, the row names that run.
        minimum period at most 730.7 ps), with the difference between the timers
        explained in the integration notes (Timing models).
      - sign-off's slack and the slow model's minimum period in run ``release-2.0`` (to
-       come), and a check in the views target that fails above 730.7 ps (to be added)
+       come), and the check in ``make views`` that fails the slow model above 730.7 ps (seen to fail on release 1.2's model, 732.37 ps)
