@@ -1,4 +1,4 @@
-# Trial ECO: revision 0x02 and STATUS.WAITED, on spare cells
+# Trial ECO: revision 0x03 and STATUS.WAITED, on spare cells
 #
 #   spare NAME KIND          take the nearest free spare of KIND as NAME
 #   connect NAME/PIN SOURCE  move an input to the net of SOURCE, which is a
@@ -8,9 +8,8 @@
 #
 # Sources are the nets of the base before any change.
 
-# Revision 0x01 to 0x02
-revision 0 low
-revision 1 high
+# Revision 0x02 to 0x03
+revision 0 high
 
 # WAITED: set while tone_valid is high and tone_ready low, cleared by the clk
 # domain's reset. The flip-flop is clocked by clk and stays off the scan chains.
