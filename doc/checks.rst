@@ -65,10 +65,10 @@ crash) also fails, so a check is never passed by default.
    * - timing arcs
      - every timing arc of the hand-off timing models (pin, related pin, type, sense, early
        or late) with its delays, transitions or constraint values, and every pin
-       capacitance, against the summaries of release 1.1's models
-       (``doc/integration/timing_arcs_1.1_slow.txt`` and ``_fast.txt``)
-     - no arc added or removed, no time moved by more than 0.5 ps, no capacitance by more
-       than 0.01 fF
+       capacitance, against the summaries of release 1.2's models
+       (``doc/integration/timing_arcs_1.2_slow.txt`` and ``_fast.txt``)
+     - no arc added or removed, no time moved by more than 0.5 ps or 1%, no capacitance
+       by more than 0.01 fF, or each such change listed (``make views`` of the new base)
      - ``scripts/liberty_arcs compare --corner NAME LIBERTY SUMMARY ... --output RST``
        (run by ``make views``, and on a copy with one arc dropped and one table moved,
        where it must fail)
@@ -350,12 +350,20 @@ indices are interpolated linearly.
 
 ``scripts/liberty_arcs compare`` reads a model at the point that its reference summary
 names and lists the arcs added and removed, every figure that moved by more than
-0.5 ps and every pin whose capacitance moved by more than 0.01 fF, in a table
-(``build/views/integration/arcs_vs_1.1.rst``). A statement of the model that it cannot
-read, a missing table, template or section, two groups with the same key, or a summary
-line that it cannot parse fails the comparison, also where differences are allowed.
-The summaries of release 1.1 were written from the models of ``make views`` on the
-release 1.1 layout. A later ``make views`` on that layout rebuilt both models byte for byte,
+0.5 ps or by more than 1% of the reference, and every pin whose capacitance moved by
+more than 0.01 fF, in a table (``build/views/integration/arcs_vs_1.2.rst``). The
+relative test counts only changes beyond 0.005 ps, the rounding of a summary, so a
+model compared with its own summary shows no change. A statement of the model that it
+cannot read, a missing table, template or section, two groups with the same key, or a
+summary line that it cannot parse fails the comparison, also where differences are
+allowed.
+
+The summaries of release 1.2 are those that ``make signoff`` wrote with the views of
+its ECO layout (commit ``df9937c``). Release 2.0 is a new layout whose arcs change on
+purpose, so ``make views`` lists the changes and passes (``--allow-difference``), and
+the table of the release run is copied to ``doc/integration/arcs_vs_1.2.rst``. The
+summaries of release 1.1 were written from the models of ``make views`` on the release
+1.1 layout. A later ``make views`` on that layout rebuilt both models byte for byte,
 and the comparison found every figure within 0.005 ps, the rounding of the summary.
 
 Metal-only ECO
@@ -405,8 +413,8 @@ checks.
 ``6_final.odb`` and ``6_final.gds`` into ``build/eco/NAME/views``, with the same checks
 and damaged copies, and fails at once if either file is missing. The abstract's pins and
 straps are held to release 1.0's as for the base, because a metal-only change moves
-none. The timing arcs are compared with release 1.1's and written to
-``integration/arcs_vs_1.1.rst`` there, but a difference does not fail, because the
+none. The timing arcs are compared with release 1.2's and written to
+``integration/arcs_vs_1.2.rst`` there, but a difference does not fail, because the
 ECO may change arcs on purpose. The scan chain table is the base's. Finally the views
 netlist must equal the netlist of the ECO proof (``build/eco/NAME/equiv/netlist``),
 so ``make eco-equiv`` must have run first.
