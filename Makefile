@@ -135,8 +135,10 @@ VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_DATABASE ?= $(RESULTS)/6_final.odb
 VIEWS_GDS ?= $(RESULTS)/6_final.gds
 VIEWS_CORNERS := slow fast
-# Pin and strap shapes of the abstract handed over with release 1.0. A later
-# abstract keeps them, or the integration notes state each difference.
+# Pin and strap shapes of the abstract handed over with release 1.0, which
+# releases 1.1 and 1.2 kept. A later abstract keeps the signal pins, the
+# outline and the chip grid's straps; the block's own straps that differ are
+# written to a table.
 RELEASED_PINS := doc/integration/abstract_pins_1.0.txt
 # Arcs and pin capacitances of release 1.2's timing models, one summary a
 # corner. A difference fails unless VIEWS_ARCS_OPTIONS lets it pass. The base
@@ -207,9 +209,14 @@ views-only:
 	scripts/check_abstract --lef $(VIEWS_DIR)/$(TOP).lef --damage-grid $(VIEWS_WORK)/grid_gap.lef
 	scripts/check_abstract --lef $(VIEWS_WORK)/grid_gap.lef --netlist $(VIEWS_DIR)/$(TOP).v \
 	  --outline flow/outline.tcl --expect-fail
-	scripts/compare_abstract_pins --lef $(VIEWS_DIR)/$(TOP).lef --reference $(RELEASED_PINS)
+	scripts/compare_abstract_pins --lef $(VIEWS_DIR)/$(TOP).lef --reference $(RELEASED_PINS) \
+	  --differences $(VIEWS_DIR)/integration/abstract_vs_1.2.rst --title "Abstract against release 1.2"
 	scripts/compare_abstract_pins --lef $(VIEWS_DIR)/$(TOP).lef --damage $(VIEWS_WORK)/pin_moved.lef
-	scripts/compare_abstract_pins --lef $(VIEWS_WORK)/pin_moved.lef --reference $(RELEASED_PINS) --expect-fail
+	scripts/compare_abstract_pins --lef $(VIEWS_WORK)/pin_moved.lef --reference $(RELEASED_PINS) \
+	  --differences $(VIEWS_WORK)/pin_moved.rst --expect-fail
+	scripts/compare_abstract_pins --lef $(VIEWS_DIR)/$(TOP).lef --damage-grid $(VIEWS_WORK)/grid_strap.lef
+	scripts/compare_abstract_pins --lef $(VIEWS_WORK)/grid_strap.lef --reference $(RELEASED_PINS) \
+	  --differences $(VIEWS_WORK)/grid_strap.rst --expect-fail
 	$(call views_run,read_back.tcl,read_back.log,VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef VIEWS_TIMING_MODELS="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)")
 	grep -h 'FLW-094[24]' $(VIEWS_WORK)/read_back.log

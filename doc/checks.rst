@@ -58,10 +58,13 @@ crash) also fails, so a check is never passed by default.
        strap, on both of which it must fail)
    * - abstract pins
      - every pin and supply strap shape of the hand-off LEF against the pin table of the
-       abstract of release 1.0 (``doc/integration/abstract_pins_1.0.txt``)
-     - identical shapes, directions and uses
-     - ``scripts/compare_abstract_pins --lef LEF --reference TABLE`` (run by ``make
-       views``, and on a copy with ``wgt_valid`` moved 0.144 um, where it must fail)
+       abstract of release 1.0 (``doc/integration/abstract_pins_1.0.txt``), which
+       releases 1.1 and 1.2 kept
+     - signal pins, outline and chip grid straps identical; each strap of the block's
+       own that was added, removed or moved listed by layer and net
+     - ``scripts/compare_abstract_pins --lef LEF --reference TABLE --differences RST``
+       (run by ``make views``, and on a copy with ``wgt_valid`` moved 0.144 um and on a
+       copy without one chip grid strap, where it must fail)
    * - timing arcs
      - every timing arc of the hand-off timing models (pin, related pin, type, sense, early
        or late) with its delays, transitions or constraint values, and every pin
@@ -488,6 +491,12 @@ made at run time and never committed.
      - ``scripts/check_abstract --lef LEF --damage COPY``, then
        ``scripts/check_abstract --lef COPY ... --expect-fail`` (``make views``)
      - the notch, pin-cover and pin-access checks fail
+   * - abstract pins
+     - the hand-off LEF with ``wgt_valid`` moved 0.144 um, and a copy without the first
+       chip grid strap of VSS on M7
+     - ``scripts/compare_abstract_pins --lef LEF --damage COPY`` and ``--damage-grid
+       COPY``, then ``--reference TABLE --expect-fail`` on each (``make views``)
+     - one signal shape, and one chip grid shape, of the reference missing
 
    * - timing arcs
      - each corner's timing model with the setup arc of ``wgt_valid`` removed and every
