@@ -209,6 +209,9 @@ views-only:
 	scripts/check_abstract --lef $(VIEWS_DIR)/$(TOP).lef --damage-grid $(VIEWS_WORK)/grid_gap.lef
 	scripts/check_abstract --lef $(VIEWS_WORK)/grid_gap.lef --netlist $(VIEWS_DIR)/$(TOP).v \
 	  --outline flow/outline.tcl --expect-fail
+	scripts/check_abstract --lef $(VIEWS_DIR)/$(TOP).lef --damage-strap $(VIEWS_WORK)/strap_short.lef
+	scripts/check_abstract --lef $(VIEWS_WORK)/strap_short.lef --netlist $(VIEWS_DIR)/$(TOP).v \
+	  --outline flow/outline.tcl --expect-fail
 	scripts/compare_abstract_pins --lef $(VIEWS_DIR)/$(TOP).lef --reference $(RELEASED_PINS) \
 	  --differences $(VIEWS_DIR)/integration/abstract_vs_1.2.rst --title "Abstract against release 1.2"
 	scripts/compare_abstract_pins --lef $(VIEWS_DIR)/$(TOP).lef --damage $(VIEWS_WORK)/pin_moved.lef

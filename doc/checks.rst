@@ -50,12 +50,13 @@ crash) also fails, so a check is never passed by default.
    * - abstract
      - the hand-off LEF: the notch free of obstructions on every layer, the L covered,
        every port a pin of its direction and reachable from the outline, supply pins on
-       M6 and M7 only, and a strap of each net on the chip grid's pattern wherever one
-       fits
+       M6 and M7 only, a strap of each net on the chip grid's pattern wherever one
+       fits, and every supply strap, the block's own too, from edge to edge
      - see the integration notes, Abstract
      - ``scripts/check_abstract --lef LEF --netlist NETLIST --outline flow/outline.tcl``
-       (run by ``make views``, with a bounding-box copy and a copy without one chip grid
-       strap, on both of which it must fail)
+       (run by ``make views``, with a bounding-box copy, a copy without one chip grid
+       strap and a copy with one strap of the block's own 1 um short, on each of which
+       it must fail)
    * - abstract pins
      - every pin and supply strap shape of the hand-off LEF against the pin table of the
        abstract of release 1.0 (``doc/integration/abstract_pins_1.0.txt``), which
@@ -491,6 +492,12 @@ made at run time and never committed.
      - ``scripts/check_abstract --lef LEF --damage COPY``, then
        ``scripts/check_abstract --lef COPY ... --expect-fail`` (``make views``)
      - the notch, pin-cover and pin-access checks fail
+   * - abstract straps
+     - the hand-off LEF without the VDD strap at y = 15 um, and a copy with the first
+       VSS strap of the block's own on M7 ending 1 um short
+     - ``scripts/check_abstract --lef LEF --damage-grid COPY`` and ``--damage-strap
+       COPY``, then ``--expect-fail`` on each (``make views``)
+     - the chip grid check fails on the first, the edge-to-edge check on the second
    * - abstract pins
      - the hand-off LEF with ``wgt_valid`` moved 0.144 um, and a copy without the first
        chip grid strap of VSS on M7
