@@ -159,12 +159,25 @@ proc clear_origin {x y} {
 }
 
 # Registers, by the centres of their cells
+# Global placement may leave a register over a macro or its halo, where the
+# detailed placer cannot keep it, so such a register counts from the nearest
+# edge of that keep-out. Counted from inside a prior macro, one register was
+# 29 to 32 um from every clear place for a group.
 set registers {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} continue
   if {![regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
-  lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach keepout $keepouts {
+    lassign $keepout left lower right upper
+    if {$x <= $left || $x >= $right || $y <= $lower || $y >= $upper} continue
+    set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+      [list [expr {$y - $lower}] $x $lower] [list [expr {$upper - $y}] $x $upper]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] -> x y
+  }
+  lappend registers [list $x $y [$inst getName]]
 }
 if {$registers eq {}} {
   utl::error FLW 892 "No placed register to lay the spare groups out by."
