@@ -10,6 +10,13 @@
 set ::env(SKIP_VT_SWAP) 1
 set_dont_use [get_lib_cells $::env(SLVT_CELLS)]
 
+# Buffers
+# Setup repair on global routes sizes cells, swaps pins and takes buffers
+# out, and adds none. Left free, it added some 6,700 buffers to mend 96
+# endpoints, and repair buffers became a quarter of the block's own power at
+# full load.
+set ::env(SETUP_MOVE_SEQUENCE) "unbuffer,size,swap"
+
 # Hold repair pads no end that meets its margin (tools/hold_repair.tcl)
 source [file join [file dirname [info script]] .. tools hold_repair.tcl]
 

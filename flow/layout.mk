@@ -34,5 +34,9 @@ export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)spares_lock.tcl
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)global_route.tcl
 
+# Detailed route
+# Cells with slack to spare take a higher threshold voltage after routing.
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)vt_recovery.tcl
+
 # Final report
 export POST_FINAL_REPORT_TCL = $(LAYOUT_DIR)final_report.tcl

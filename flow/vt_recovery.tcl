@@ -1,0 +1,125 @@
+# Hook POST_DETAIL_ROUTE_TCL
+
+# Threshold voltages by slack
+# Logic cells with setup slack to spare take the next higher threshold
+# voltage, SLVT to LVT and LVT to RVT, in batches from the most slack down.
+# A batch's cells that end under the guard go back, so every path keeps the
+# guard that it had. Twins of one cell share their footprint and pins, so
+# the routing stands.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set guard 15.0
+set slew_limit 120.0
+
+# Parasitics as the final report extracts them
+if {![info exists ::vt_parasitics_read]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_2_route_vt.spef
+  write_spef $spef
+  read_spef $spef
+}
+
+proc vt_twin {name} {
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $name -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    return ${base}_ASAP7_75t_R
+  }
+  return {}
+}
+
+proc cell_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL"} continue
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin == "NULL"} continue
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL"} continue
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Candidates
+# Registers, clock gates, clock-tree cells, port drivers, ties, spares and
+# physical cells keep their threshold voltage. A port's load is the top's,
+# which the block's timing does not see in full.
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
+  set name [$master getName]
+  if {[regexp {^(SDF|DFF|ICG|TIE|DHL|DLL)} $name]} continue
+  if {[string match spare_* [$inst getName]]} continue
+  set keep 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL"} continue
+    if {[$net getSigType] eq "CLOCK" || ([$iterm isOutputSignal] && [llength [$net getBTerms]] > 0)} {
+      set keep 1
+    }
+  }
+  if {$keep || [vt_twin $name] eq {}} continue
+  lappend candidates $inst
+}
+utl::info FLW 951 "[llength $candidates] cells may take a higher threshold voltage."
+
+set swapped 0
+foreach threshold {300 200 140 100 70 50 35 25} {
+  foreach round {1 2} {
+    set batch {}
+    foreach inst $candidates {
+      set twin [vt_twin [[$inst getMaster] getName]]
+      if {$twin eq {}} continue
+      set twin_master [$db findMaster $twin]
+      if {$twin_master == "NULL"} continue
+      if {[cell_slack $inst] >= $threshold} {
+        lappend batch [list $inst [$inst getMaster]]
+        $inst swapMaster $twin_master
+      }
+    }
+    if {$batch == {}} break
+
+    # Take back the cells under the guard or over the slew limit until none is left
+    set kept [llength $batch]
+    while {1} {
+      set back {}
+      foreach item $batch {
+        lassign $item inst old
+        if {[$inst getMaster] eq $old} continue
+        if {[cell_slack $inst] < $guard || [output_slew $inst] > $slew_limit} {
+          lappend back $item
+        }
+      }
+      if {$back == {}} break
+      foreach item $back {
+        lassign $item inst old
+        $inst swapMaster $old
+        incr kept -1
+      }
+    }
+    incr swapped $kept
+    utl::info FLW 952 [format "Threshold %d ps, round %d: %d of %d cells kept the higher threshold voltage." \
+      $threshold $round $kept [llength $batch]]
+  }
+}
+utl::info FLW 953 "$swapped threshold-voltage changes in all."
+report_worst_slack -max
+report_worst_slack -min
