@@ -36,20 +36,22 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The chip grid meets one strap per net every 12 um from the box origin, VDD
 # centred at 12k + 3 um and VSS at 12k + 9 um, and only at the outline. Fed
 # from the edges alone, that mesh dropped 11% of VDD at the weight store, so
-# each net gets more straps of its own inside each 12 um step: two on M6,
-# which the lanes' buses crowd, and six on M7, which has the spare tracks.
-# All run edge to edge like the chip grid's and are the block's supply pins.
-# 0.544 um is the widest width of the M6 and M7 table. pdngen counts the
-# offset to a strap's centre from the core's corner.
-#
-# A fed strap end carries 2 to 4 mA, alone until it meets a strap of its net
-# on the other layer, at 0.74 ohm/um. So the nets' straps interleave, which
-# puts an M7 strap of each net within 2 um of the west and east edges and a
-# VDD M6 strap 2.8 um from the north edge.
+# each net gets more straps of its own inside each 12 um step: three on M6,
+# which the lanes' buses crowd, and seven on M7, which has the spare tracks.
+# With two and six, the drop at full load was 3.6% (run power-1.2). The nets
+# alternate, 2 um apart on M6 and 6/7 um apart on M7, which puts a strap of
+# each net within 2 um of every edge. All run edge to edge like the chip
+# grid's and are the block's supply pins. 0.544 um is the widest width of the
+# M6 and M7 table. pdngen counts the offset to a strap's centre from the
+# core's corner.
 set mesh_pitch 12.0
 set strap_width 0.544
-set m6_centres {VDD {3.0 7.5} VSS {4.5 9.0}}
-set m7_centres {VDD {0.0 1.0 3.0 4.0 5.0 8.0} VSS {2.0 6.0 7.0 9.0 10.0 11.0}}
+set m6_centres {VDD {3.0 7.0 11.0} VSS {1.0 5.0 9.0}}
+set m7_centres {VDD {} VSS {}}
+for {set k 0} {$k < 14} {incr k} {
+  set centre [format %.3f [expr {fmod(3.0 + $k * 6.0 / 7.0, $mesh_pitch)}]]
+  dict lappend m7_centres [expr {$k % 2 ? "VSS" : "VDD"}] $centre
+}
 foreach {layer centres origin} [list M6 $m6_centres $core_bottom M7 $m7_centres $core_left] {
   foreach {net offsets} $centres {
     foreach centre $offsets {
@@ -60,12 +62,12 @@ foreach {layer centres origin} [list M6 $m6_centres $core_bottom M7 $m7_centres 
 }
 
 # Edge straps
-# The pattern leaves the south edge's M7 feeds 2.7 um (VDD) and 4.2 um (VSS)
-# from an M6 strap of their net, and the north edge's VDD feeds 2.8 um. So
-# both nets get an M6 strap along the south edge, and VDD one 0.75 um under
-# the chip grid's last VSS strap at the north edge.
+# The pattern leaves the south edge's VDD feeds on M7 3 um from an M6 strap
+# of their net, and the north edge's 3.6 um. So VDD gets an M6 strap along
+# the south edge, and one 0.75 um under the chip grid's last VSS strap at the
+# north edge.
 set north_vss [expr {floor(($core_top - 9.0) / $mesh_pitch) * $mesh_pitch + 9.0}]
-set edge_centres [list VDD [expr {$core_bottom + $strap_width / 2}] VSS 2.25 VDD [expr {$north_vss - 0.75}]]
+set edge_centres [list VDD [expr {$core_bottom + $strap_width / 2}] VDD [expr {$north_vss - 0.75}]]
 foreach {net centre} $edge_centres {
   add_pdn_stripe -grid core -layer M6 -nets $net -width $strap_width -pitch $mesh_pitch \
     -offset [expr {$centre - $core_bottom}] -number_of_straps 1 -extend_to_boundary
