@@ -51,10 +51,11 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 # Layout estimate
-# SLVT may take at most a quarter of the cells, and repair after placement adds
-# more, so SLVT is priced well above the default. At 0.11 the first full netlist
-# came out at about 19% SLVT.
-set_layout_estimate -figures {leak_price 0.11}
+# SLVT may take at most a quarter of the cells, and its leakage was most of the
+# block's, so SLVT is priced well above the default. At 0.11 the first full
+# netlist came out at about 19% SLVT; at 0.3, with no SLVT from repair, the
+# layout kept 5%.
+set_layout_estimate -figures {leak_price 0.3}
 
 # Design
 set sources {}
