@@ -226,7 +226,7 @@ module aragats_sdm #(
       .scan_en     (scan_en),
       .rd_valid    (prior_valid),
       .rd_profile  (lane_profile[l]),
-      .word        (prior_word),
+      .lane_word   (prior_word),
       .acc_read    (prior_read),
       .acc_write   (prior_write),
       .acc_capture (prior_capture),

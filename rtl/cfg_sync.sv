@@ -258,9 +258,9 @@ module cfg_sync #(
 
   // Prior tables
   // The strobes go to every lane, so they come straight from registers, set
-  // from the next state. A read takes one edge more than a write: the lanes
-  // register the pair at the end of MERGE, and the response takes it at the
-  // end of REPLY.
+  // from the next state. The macros sample the profile at the end of READ,
+  // and at the end of WORD a write stores the merged word and a read registers
+  // its pair in the lanes. The response takes the pair at the end of REPLY.
   logic prior_read_q;
   logic prior_write_q;
   logic prior_capture_q;
@@ -272,8 +272,8 @@ module cfg_sync #(
       prior_capture_q <= 1'b0;
     end else begin
       prior_read_q    <= state_d == READ;
-      prior_write_q   <= (state_d == MERGE) & cmd_write_q;
-      prior_capture_q <= (state_d == MERGE) & !cmd_write_q;
+      prior_write_q   <= (state_d == WORD) & cmd_write_q;
+      prior_capture_q <= (state_d == WORD) & !cmd_write_q;
     end
   end
 

@@ -1,15 +1,16 @@
 // One lane's prior table: a 64x256 macro read by the traffic every cycle of a
 // frame, and by the register block's read and read-merge-write while the block
-// is idle, so the two never meet. Any read lands in the word register one edge
-// after the macro samples the profile, and a write merges its 32 bits into that
-// word. A register read takes its pair from the word one edge later.
+// is idle, so the two never meet. No register holds the macro's word: the
+// lane's term stage takes the output in the cycle after the read, a write
+// merges its 32 bits into it in that cycle and writes the word back at the
+// next edge, and a register read registers its pair at that edge.
 module prior_table (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         rd_valid,
   input  logic [5:0]   rd_profile,
-  output logic [255:0] word,
+  output logic [255:0] lane_word,
   input  logic         acc_read,
   input  logic         acc_write,
   input  logic         acc_capture,
@@ -20,24 +21,38 @@ module prior_table (
 );
 
   logic         access;
+  logic         rd_valid_q;
+  logic [5:0]   rd_profile_q;
   logic         macro_enable;
   logic [5:0]   macro_address;
   logic [255:0] merged;
   logic [255:0] macro_data;
-  logic         load_q;
-  logic         word_clk;
+
+  // Traffic read
+  // The request is held one cycle, so that the macro's output reaches the
+  // lane's term stage in the cycle before that stage loads.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rd_valid_q <= 1'b0;
+    else
+      rd_valid_q <= rd_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    rd_profile_q <= rd_profile;
+  end
 
   // Macro port
   assign access        = acc_read | acc_write;
-  assign macro_enable  = rd_valid | access;
-  assign macro_address = access ? acc_profile : rd_profile;
+  assign macro_enable  = rd_valid_q | access;
+  assign macro_address = access ? acc_profile : rd_profile_q;
 
   // Write merge
   // We decode the pair into constant slices. Yosys writes a variable slice
   // here as a 256-bit part-select of the 32 data bits at a negative offset,
   // which Verilator ignores when it simulates the netlist of the mutants check.
   always_comb begin
-    merged = word;
+    merged = macro_data;
     for (int pair = 0; pair < 8; pair++) begin
       if (acc_pair == pair)
         merged[32*pair +: 32] = acc_wdata;
@@ -53,24 +68,7 @@ module prior_table (
     .read_data  (macro_data)
   );
 
-  // Word register
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      load_q <= 1'b0;
-    else
-      load_q <= rd_valid | acc_read;
-  end
-
-  clock_gate u_word_gate (
-    .clk         (clk),
-    .enable      (load_q),
-    .test_enable (scan_en),
-    .gated_clk   (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
-    word <= macro_data;
-  end
+  assign lane_word = macro_data;
 
   // Read-back register
   // The lane sits far from the register block, so the pair is registered here
@@ -86,7 +84,7 @@ module prior_table (
   );
 
   always_ff @(posedge rdata_clk) begin
-    rdata_q <= word[32*acc_pair +: 32];
+    rdata_q <= macro_data[32*acc_pair +: 32];
   end
 
   assign acc_rdata = rdata_q;
