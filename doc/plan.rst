@@ -89,14 +89,14 @@ that accepts it (edge 0):
    * - 4
      - the four antennas and the rounding half step reduced to a carry-save pair
    * - 5
-     - z of the first half, shifted and saturated; prior macros sample each lane's
-       profile index
+     - z of the first half, shifted and saturated; each lane's profile index in its
+       prior table's request register
    * - 6
      - the Booth digits of ``|z|``, its sign, rho and ``3 rho`` in each lane's entrance
-       register, and the prior macro's output in the prior table's word register beside
-       it
+       register; prior macros sample the profile index
    * - 7
-     - ``|u|`` and ``3 |u|``, and the sixteen prior terms c_j
+     - ``|u|`` and ``3 |u|``, and the sixteen prior terms c_j, made from the prior
+       macro's output
    * - 8
      - 32 candidate metrics a lane
    * - 9, 10
@@ -118,12 +118,24 @@ Every stage advances on its valid bit and nothing inside the pipeline stalls. Th
 and sample registers load together at edge 2 and hold for the cycles that the product
 trees read them. Each half carries its own rho fields and profile indices down the
 pipeline beside its data, because the weight register already holds the next tone's
-word when the prior macros are read and u and c_j are made. The prior macro of a lane is
-read at edge 5 + h for half h, and its output is registered once, at edge 6 + h, in a
-register that serves as the lane's entrance register for the prior word. The registered ``tone_ready`` is low for one cycle after
+word when the prior macros are read and u and c_j are made. The prior table registers
+the profile index of half h at edge 5 + h and its macro samples it at edge 6 + h, with
+the entrance register. No register holds the macro's 256-bit output. The term stage
+takes it directly, subtracts each stored log-prior from its scaled rho and loads c_j at
+edge 7 + h. The registered ``tone_ready`` is low for one cycle after
 each acceptance at ``LANES = 4`` (three cycles at ``LANES = 2``), so a tone is never
 accepted while the product trees still need the one before. That gives the planned
 throughput of one tone every two cycles (every four at ``LANES = 2``).
+
+Up to release 1.2 a 256-bit word register in each prior table took the macro's output
+one edge after the read, and the term stage read that register. At full load it loaded
+on every cycle, and its 1,024 flip-flops drew 2.68 mW, with another 0.86 mW in their four
+clock gates and trees, out of the 89.8 mW of the block's own cells (run ``power-1.2``).
+Release 2.0 removes it, and each lane gains seven request flip-flops in its place. The
+price is on the term stage's prior input, which now starts at the macro's clock to
+output instead of a flip-flop's (218 ps in the macro's typical-only view, taken as
+240 ps at SS with the sign-off derate). The 24-bit subtraction of c_j and the wire from the macro to the lane must
+fit in the SRAM read stage's budget (see Timing budgets).
 
 Arithmetic
 ----------
@@ -451,7 +463,7 @@ same chain, with D2 for the APB outputs (``pready``, ``pslverr``, ``prdata``) an
 the rest. A ``CFG`` write or a SPLIT clear that completes at the edge where the reset
 acts reports success and is then undone by the reset. ``CTRL.ENABLE`` may rise during a
 prior read-merge-write, which is safe because the first prior read of traffic comes at
-least six edges after the ``clk`` domain sees ENABLE, and the write ends three edges
+least seven edges after the ``clk`` domain sees ENABLE, and the write ends two edges
 after the idle check.
 
 A reset of the ``clk`` domain alone flushes the pipeline and the output buffer, returns
@@ -513,14 +525,24 @@ Memories
 
 Each macro stands behind its own wrapper (``sram_256x64``, ``sram_64x256``). Both have
 typical-only timing views, which sign-off derates by 10%, so clock to output is taken as
-240 ps and setup as 55 ps. A read result is registered in the cycle after the read and
-nothing else uses the macro output, because the output is unknown in any cycle without
-a read. The kit's model of ``fakeram_256x64`` ORs a write into the old word and
-``fakeram7_64x256`` ships no model, so the project writes its own behavioural model of
-both.
+240 ps and setup as 55 ps. A macro's output is used only in the cycle after its read,
+because the output is unknown in any cycle without a read. The weight register, the
+lanes' term stages and the prior read-back registers load from it at the next edge, and
+a prior write merges into it in that cycle. The kit's model of ``fakeram_256x64`` ORs a
+write into the old word and ``fakeram7_64x256`` ships no model, so the project writes
+its own behavioural model of both.
 
 A prior table word holds one profile: ``lambda_j`` of amplitude ``2j + 1`` is in bits
 ``[16j+15:16j]``.
+
+A ``PRIOR`` access is served by the ``clk`` domain's sequencer, which steps through
+CHECK, READ, WORD and MERGE, and then REPLY for a read. Every copy's macro samples the
+profile at the end of READ, and its output stands on the read pins during WORD. A write
+replaces its 32 bits in that output and writes the word back at the end of WORD, in
+every copy at the same edge. A read registers its pair in the lane's read-back register
+at that edge, and the response takes the pair at the end of REPLY. MERGE leaves the
+macros alone. It is kept so that every access takes the same number of cycles as in
+release 1.2.
 
 Floorplan
 ---------
@@ -673,9 +695,9 @@ on the clock itself. SLVT cells are 17% of the logic cells but leak 63% of the 1
 
 At full load a tone is accepted every second cycle and each half of it moves down the
 pipeline on its own cycle, so most stages load every cycle. The gates of all six lane
-stages (``demap_lane``), of the prior word register (``prior_table``), of the product,
-sum and round stages of weight apply and of the LLR port register (``llr_output``) are
-enabled for the whole window. Their 35 gates clock 11,071 registers, which with the
+stages (``demap_lane``), of the prior word register (``prior_table``, removed in
+release 2.0), of the product, sum and round stages of weight apply and of the LLR port
+register (``llr_output``) are enabled for the whole window. Their 35 gates clock 11,071 registers, which with the
 trees behind the gates take 41.7 mW, and gating cannot save any of it at this load. Only
 the stages that hold a whole tone load on alternate cycles: the input register
 (``tone_ingest``), the sample register (``weight_apply``) and the six 64-bit weight
@@ -812,7 +834,9 @@ At SS (0.63 V, 100 C) a stage has 740.7 ps, less 22 ps of setup uncertainty, abo
 the common point, and 5% OCV on the rest, so about 570 ps of logic and wire. An SRAM
 read stage has about 390 ps for the route after the macro (740.7 - 22 - 240 - 10 of
 clock OCV - about 55 for the capturing flop's setup, less 5%), and the stage into a
-macro gives up the macro's 55 ps setup in place of a flop's.
+macro gives up the macro's 55 ps setup in place of a flop's. In the prior tables those
+390 ps also hold the term stage's subtraction of the stored log-priors, since no
+register sits after the macro.
 
 Every port budget holds for all the signals of its prefix in both directions, so
 ``tone_ready`` has 330 ps, ``wgt_ready`` and ``wgt_swap`` 260 ps and ``llr_ready``
