@@ -365,3 +365,16 @@ and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete`` (``signoff-5``
      - as ``signoff-5``
      - as ``signoff-5``
      - ``power-1.2.rst``
+   * - prior-1
+     - ``4c6b60f``
+     - prior tables without a word register: testbench, coverage and mutants as release 1.2
+       (99.30% / 98.68%, 30 / 30, 20 / 20), four-state reset check, five damaged copies
+       all caught, synthesis
+     - -81.9 (synthesis estimate)
+     - -76,837 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - 76,830
+     - 25,496
+     - ``prior-1.rst``
