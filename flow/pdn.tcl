@@ -62,12 +62,15 @@ foreach {layer centres origin} [list M6 $m6_centres $core_bottom M7 $m7_centres 
 }
 
 # Edge straps
-# The pattern leaves the south edge's VDD feeds on M7 3 um from an M6 strap
-# of their net, and the north edge's 3.6 um. So VDD gets an M6 strap along
-# the south edge, and one 0.75 um under the chip grid's last VSS strap at the
-# north edge.
+# pdngen starts the straps at the core's lower edge, so the first VSS strap
+# on M6 lies at 5 um and the first VDD strap at 3 um. A fed strap end carries
+# some 3.7 mA at full load, alone until it meets a strap of its net on M6,
+# and the south edge's VSS feeds carried it 4.5 um. So both nets get an M6
+# strap along the south edge, and VDD one 0.75 um under the chip grid's last
+# VSS strap at the north edge, which the pattern leaves 3.6 um from the north
+# edge's VDD feeds.
 set north_vss [expr {floor(($core_top - 9.0) / $mesh_pitch) * $mesh_pitch + 9.0}]
-set edge_centres [list VDD [expr {$core_bottom + $strap_width / 2}] VDD [expr {$north_vss - 0.75}]]
+set edge_centres [list VDD [expr {$core_bottom + $strap_width / 2}] VSS 2.25 VDD [expr {$north_vss - 0.75}]]
 foreach {net centre} $edge_centres {
   add_pdn_stripe -grid core -layer M6 -nets $net -width $strap_width -pitch $mesh_pitch \
     -offset [expr {$centre - $core_bottom}] -number_of_straps 1 -extend_to_boundary
