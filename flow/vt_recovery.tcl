@@ -81,7 +81,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 951 "[llength $candidates] cells may take a higher threshold voltage."
 
-set swapped 0
+set changed [dict create]
+set worst_before [sta::worst_slack -max]
 foreach threshold {300 200 140 100 70 50 35 25} {
   foreach round {1 2} {
     set batch {}
@@ -92,6 +93,9 @@ foreach threshold {300 200 140 100 70 50 35 25} {
       if {$twin_master == "NULL"} continue
       if {[cell_slack $inst] >= $threshold} {
         lappend batch [list $inst [$inst getMaster]]
+        if {![dict exists $changed [$inst getName]]} {
+          dict set changed [$inst getName] [$inst getMaster]
+        }
         $inst swapMaster $twin_master
       }
     }
@@ -112,14 +116,47 @@ foreach threshold {300 200 140 100 70 50 35 25} {
       foreach item $back {
         lassign $item inst old
         $inst swapMaster $old
+        if {[$inst getMaster] eq [dict get $changed [$inst getName]]} {
+          dict unset changed [$inst getName]
+        }
         incr kept -1
       }
     }
-    incr swapped $kept
     utl::info FLW 952 [format "Threshold %d ps, round %d: %d of %d cells kept the higher threshold voltage." \
       $threshold $round $kept [llength $batch]]
   }
 }
-utl::info FLW 953 "$swapped threshold-voltage changes in all."
+
+# Worst path
+# A cell's new input capacitance loads the paths beside it, which can take
+# the worst slack below where it stood. Changed cells on or beside the worst
+# path go back until it stands there again.
+set restored 0
+for {set round 0} {$round < 50} {incr round} {
+  set worst [sta::worst_slack -max]
+  if {$worst >= $worst_before - 0.1} break
+  set path [find_timing_paths -path_delay max -group_path_count 1]
+  set back 0
+  foreach point [get_property $path points] {
+    foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
+      foreach load [get_pins -quiet -of_objects $net] {
+        set cell [get_cells -quiet -of_objects $load]
+        if {$cell eq {}} continue
+        set name [get_full_name $cell]
+        if {[dict exists $changed $name]} {
+          set inst [$block findInst $name]
+          $inst swapMaster [dict get $changed $name]
+          dict unset changed $name
+          incr back
+        }
+      }
+    }
+  }
+  if {$back == 0} break
+  incr restored $back
+}
+utl::info FLW 954 [format "%d changed cells beside the worst path went back; worst slack %.2f ps, %.2f ps before." \
+  $restored [sta::worst_slack -max] $worst_before]
+utl::info FLW 953 "[dict size $changed] cells keep a higher threshold voltage."
 report_worst_slack -max
 report_worst_slack -min
