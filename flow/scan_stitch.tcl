@@ -382,8 +382,13 @@ set enabled [lmap item [lsort -integer -index 0 [concat $flops(clk) $flops(pclk)
 set scan_enable [[$block findBTerm scan_en] getNet]
 set leaves [tree_level $enabled SE 32 30 [$db findMaster BUFx4_ASAP7_75t_L] scan_en_leaf $scan_enable]
 set branches [tree_level $leaves A 16 60 [$db findMaster BUFx12_ASAP7_75t_L] scan_en_branch $scan_enable]
-foreach inst [lsort -unique $old_drivers] {
-  remove_if_dead $inst
+# A driver may go with another one that fed it alone, so each is looked up
+# by name before it is removed.
+foreach name [lsort -unique [lmap inst $old_drivers {$inst getName}]] {
+  set inst [$block findInst $name]
+  if {$inst != "NULL"} {
+    remove_if_dead $inst
+  }
 }
 
 utl::info FLW 832 "Stitched [llength $clk_order] clk and [llength $members($pclk_chain)] pclk scan flip-flops into [expr {$pclk_chain + 1}] chains, $moved ends moved off a synchronizer; scan_en has [llength $leaves] leaf and [llength $branches] branch buffers for them and [llength $gates] clock gates."
