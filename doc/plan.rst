@@ -724,6 +724,177 @@ worst at a leaf clock buffer of weight apply, and 3.63% (25.4 mV) on VSS, worst 
 SRAM clock tree, both over the 3% limit (run ``power-1.2``). The grid's margin given
 under Power grid holds for the whole-run average only.
 
+Levers of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 must bring own power at full load to at most 85% of release 1.2's 89.754 mW,
+that is 76.29 mW, and leakage to at most 70% of 0.1839 mW, that is 0.1287 mW, while
+every timing, IR and SLVT target is still met. Own power is the sign-off's power less
+its macro power (``power_mw - macro_power_mw``), as the specification defines it. The
+macro power holds the 50 mW stated for the SRAMs and also the switching power of the
+nets that the SRAMs drive. Without the prior word register the prior macros' read data
+drive the lanes' term logic directly, so the switching on those 1,024 nets now counts
+as macro power. It was 1.2 mW in ``power-1.2`` and is 2.2 to 2.6 mW in the layouts
+without the register. Own power therefore leaves out about 1.0 to 1.4 mW that the block
+still spends, and a comparison of the whole block's power must add it back.
+
+We tried each lever in a full layout of the folded RTL, followed by the sign-off's
+power check over the steady window. The layouts form run ``power-2`` and are named
+``power-2/<name>`` (``power-2/e7`` for instance). The table compares the runs that
+separate a lever, each against the run before the change. Flow WNS is the worst setup
+slack in the flow's final report. Its timer uses the same extraction as the timing
+views, which must keep the 10 ps setup guard, so a flow WNS under 10 ps leaves the
+views short of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Runs of ``power-2``
+     - Own power (mW)
+     - Leakage (mW)
+     - Flow WNS (ps)
+     - On main
+   * - clock tree of BUFx4 to BUFx12
+     - ``fold`` to ``e2``
+     - 92.16 to 92.72
+     - 0.1744 to 0.1777
+     - 10.44 to 19.13
+     - yes
+   * - no buffers from setup repair on global routes
+     - ``e2`` to ``e7``
+     - 92.72 to 87.59
+     - 0.1777 to 0.1771
+     - 19.13 to 11.48
+     - yes
+   * - no SLVT from the tree's repair, SLVT priced at 0.3 in synthesis
+     - ``e7`` to ``e8``
+     - 87.59 to 87.53
+     - 0.1771 to 0.1049
+     - 11.48 to 11.17
+     - yes
+   * - the same, on the RTL without the word register
+     - ``c1`` to ``c3``
+     - 80.85 to 82.06
+     - 0.1347 to 0.0887
+     - 13.86 to 12.96
+     - yes
+   * - prior word register removed, with threshold voltages by slack and the denser
+       supply mesh
+     - ``e7`` to ``c1``
+     - 87.59 to 80.85
+     - 0.1771 to 0.1347
+     - 11.48 to 13.86
+     - yes
+   * - power-weighted synthesis on the workload's port activity
+     - ``c3`` to ``c6``
+     - 82.06 to 80.57
+     - 0.0887 to 0.0779
+     - 12.96 to 12.18 (overflow 31 to 51)
+     - no
+   * - power-weighted synthesis on random activity
+     - ``c2`` to ``e9``, and ``c3`` to ``c4``
+     - 79.19 in ``e9``, ``c4`` not measured
+     - 0.1091 in ``e9``
+     - 13.86 in ``e9``, 2.59 in ``c4``
+     - no
+
+The clock trees and gates drew 11.7 mW in ``power-1.2``, and the tree was built of
+BUFx12 alone. The tree builder now picks each buffer from BUFx4 to BUFx12 and roots the
+tree on BUFx12. We expected about a tenth off the clock's power, and ``power-2/e2``
+gave that, 11.48 to 10.29 mW, with the skew down from 41 to 32 ps and the flow WNS up
+from 10.44 to 19.13 ps. Its own power still rose by 0.56 mW, because the buffers and
+inverters outside the tree rose from 20.98 to 22.84 mW in the same run. The design area
+in the flow's final report, macros included, grew by 230 um2 (0.8%).
+
+Setup repair on global routes was free to add buffers, and in the first layouts of the
+folded RTL it added some 6,700 of them to mend 96 endpoints. Repair buffers took 7.5 mW in
+``power-1.2``, and all buffers and inverters outside the clock tree 21.0 mW in
+``power-2/fold``. That repair now sizes cells, swaps pins and takes buffers out, but
+adds none. In ``power-2/e7`` the buffers and inverters fell from 22.84 to 15.34 mW and
+own power by 5.1 mW, the largest gain of any layout lever, while registers and other
+logic rose by 2.4 mW. The price is flow WNS, down from 19.13 to 11.48 ps, about what the
+new clock tree had gained. The design area fell by 830 um2.
+
+SLVT cells were 17% of the logic cells of ``power-1.2`` and leaked 63% of its 184 uW.
+Repair after the clock tree was free to use SLVT and swapped 20,000 to 35,000 cells to
+leakier flavours. Repair after the tree now uses no SLVT, as on
+global routes before, and synthesis prices SLVT at 0.3 instead of 0.11. We expected
+leakage to fall by about half. In ``power-2/e8`` SLVT fell to 5.4% of the cells (14.1% in
+``power-2/e2``) and leakage from 0.1771 to 0.1049 mW (41%) at the same own power. In
+``power-2/c3``, on the RTL without the word register, SLVT fell from 11.7% to 4.2% and
+leakage by 34%, but own power rose by 1.2 mW, all of it in the logic outside the
+clock tree and the registers. The lever costs 0.3 to 0.9 ps of flow WNS and
+more global routing overflow (10 to 17 in ``e8``, 14 to 31 in ``c3``).
+
+After detailed routing, logic cells with setup slack to spare take the next higher
+threshold voltage (SLVT to LVT, LVT to RVT), in batches from the most slack down, and a
+batch's cells that leave a path under 15 ps of slack go back. Registers, clock gates,
+clock-tree cells, port drivers and spares keep theirs. A probe on the layout of
+``power-2/fold`` changed 27,786 cells and cut the leakage at SS by 8%, but the new input
+capacitances took the worst slack from 10.44 to 9.86 ps, so the changed cells on or
+beside the worst path now go back until it stands where it did before. The lever only
+ever ran together with other changes (``power-2/e5``, ``power-2/c1``), so its own share
+at full load was not separated, and the version with the give-back of the worst path
+has not been through a full layout yet.
+
+The prior word register loaded on every cycle of the steady window, and its 1,024
+flip-flops and their gates and trees drew 3.5 mW in ``power-1.2`` (see Pipeline). In
+``power-2/c1``, which also has the threshold voltages by slack and the denser mesh,
+the registers fell from 35.86 to 32.50 mW and the clock tree from 10.28 to 9.53 mW
+against ``power-2/e7``, 4.1 mW between them against the 3.5 mW expected. Own power
+fell by 6.7 mW in all. Of that, 1.0 mW moved to the macro side (see above), so the
+block as a whole gained about 5.7 mW. The flow WNS rose to 13.86 ps, so the prior
+macro's clock to output did not become the worst path, and the area fell by 390 um2.
+``power-2/e5`` kept the register for register accesses alone, idle in traffic, and
+its registers drew about the same (32.70 mW against 32.50 mW).
+
+Synthesis can weigh power beside area and timing, with the RTL's clock gates only.
+On random activity it gave the lowest own power of the series in ``power-2/e9``,
+79.19 mW with a leakage of 0.1091 mW, on ``power-2/c2`` (``c1`` with two M6 straps a
+net), whose own power was not measured. On ``power-2/c3`` the same setting left a flow
+WNS of 2.59 ps (``power-2/c4``), and that layout was dropped. With the workload's port
+activity on main at ``b445ce6`` (``power-2/c6``), own power fell by 1.5 mW against
+``power-2/c3`` and leakage to 0.0779 mW, but the global routing overflow rose from 31
+to 51. It stays out of the flow until a layout with it keeps both timing and routing.
+
+Hold buffers took 0.43 mW in ``power-1.2`` and 0.21 mW (``power-2/c6``) to 0.36 mW
+(``power-2/e8``) in the layouts of the series, so a looser hold repair has nothing worth its risk to
+give.
+
+Clock gating gives nothing more at full load. Every gate of the lanes is enabled for
+the whole steady window, as are those of weight apply's product, sum and round stages
+and of the LLR port register (the clock gate table above). A finer gate, or one that
+closes earlier, still opens on every cycle at this load, so it saves only at part load,
+which the target does not count.
+
+Three levers were ruled out without a layout:
+
+- Lanes 2p and 2p+1 compute the same prior terms, from the same stream, rho and profile.
+  In ``power-2/c1`` a lane's term stage draws 0.96 mW in its logic and 1.14 mW in its
+  384 registers, so one shared term stage a pair would save about 4.2 mW. But the two
+  lanes' regions lie some 70 um apart, and the shared terms would have to cross that
+  into stages with 10 to 30 ps of slack. This is the largest lever left.
+- A lane that serves one stream for two cycles would hold its terms steady, but it
+  needs one more cycle of latency, and the locked testbench checks the latency exactly
+  (12 and 13 cycles).
+- RVT flip-flops would save some 7% of the registers' internal power, but flip-flops
+  and clock buffers are LVT by the plan (see Timing budgets).
+
+So far every layout with the SLVT lever meets the leakage target, the lowest at 0.0779
+mW (``power-2/c6``), 42% of release 1.2's. No layout meets the own-power target. The
+lowest is 79.19 mW (``power-2/e9``), 11.8% below release 1.2's and 2.9 mW over the
+target, and the flow on main before power-weighted synthesis measured 82.06 mW
+(``power-2/c3``), 8.6% below. The IR limit, which release 1.2 missed at full load, is
+taken by a denser supply mesh of three M6 and seven M7 straps a net in each 12 um.
+Without its VSS strap along the south edge, ``power-2/c1`` dropped 2.97% on VDD and
+3.41% on VSS. Main's mesh with that strap is measured in ``power-2/c8``, which had not
+finished when this was written.
+
+Release 2.0's figures are not in this section yet. They will be entered here, beside
+release 1.2's, from the sign-off run of the release layout, which none of the runs
+above is.
+
 Power grid
 ----------
 
