@@ -378,3 +378,16 @@ and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete`` (``signoff-5``
      - 76,830
      - 25,496
      - ``prior-1.rst``
+   * - power-2
+     - ``710020a`` to ``40211cd`` and trial changes
+     - full layouts of the power levers, sign-off power over the steady window (IR on
+       three): own power 92.16 to 79.19 mW, none at the 76.29 mW target, leakage
+       down to 0.0779 mW
+     - +2.59 to +19.13 (final report)
+     - not read
+     - not read
+     - 10 to 51
+     - not read
+     - not read
+     - 27,830 to 29,057 (design, macros included)
+     - ``power-2.rst``
