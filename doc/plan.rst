@@ -801,9 +801,9 @@ views short of it.
 
 The clock trees and gates drew 11.7 mW in ``power-1.2``, and the tree was built of
 BUFx12 alone. The tree builder now picks each buffer from BUFx4 to BUFx12 and roots the
-tree on BUFx12. We expected about a tenth off the clock's power, and ``power-2/e2``
-gave that, 11.48 to 10.29 mW, with the skew down from 41 to 32 ps and the flow WNS up
-from 10.44 to 19.13 ps. Its own power still rose by 0.56 mW, because the buffers and
+tree on BUFx12. We expected the smaller leaf buffers to cut the tree's own power, and
+``power-2/e2`` took the clock power from 11.48 to 10.29 mW, a tenth, with the skew down
+from 41 to 32 ps and the flow WNS up from 10.44 to 19.13 ps. Its own power still rose by 0.56 mW, because the buffers and
 inverters outside the tree rose from 20.98 to 22.84 mW in the same run. The design area
 in the flow's final report, macros included, grew by 230 um2 (0.8%).
 
@@ -859,8 +859,8 @@ activity on main at ``b445ce6`` (``power-2/c6``), own power fell by 1.5 mW again
 to 51. It stays out of the flow until a layout with it keeps both timing and routing.
 
 Hold buffers took 0.43 mW in ``power-1.2`` and 0.21 mW (``power-2/c6``) to 0.36 mW
-(``power-2/e8``) in the layouts of the series, so a looser hold repair has nothing worth its risk to
-give.
+(``power-2/e8``) in the layouts of the series, so a looser hold repair has nothing
+worth its risk to give.
 
 Clock gating gives nothing more at full load. Every gate of the lanes is enabled for
 the whole steady window, as are those of weight apply's product, sum and round stages
@@ -879,17 +879,16 @@ Three levers were ruled out without a layout:
   needs one more cycle of latency, and the locked testbench checks the latency exactly
   (12 and 13 cycles).
 - RVT flip-flops would save some 7% of the registers' internal power, but flip-flops
-  and clock buffers are LVT by the plan (see Timing budgets).
+  and clock buffers stay LVT (see Timing budgets).
 
 So far every layout with the SLVT lever meets the leakage target, the lowest at 0.0779
 mW (``power-2/c6``), 42% of release 1.2's. No layout meets the own-power target. The
 lowest is 79.19 mW (``power-2/e9``), 11.8% below release 1.2's and 2.9 mW over the
-target, and the flow on main before power-weighted synthesis measured 82.06 mW
-(``power-2/c3``), 8.6% below. The IR limit, which release 1.2 missed at full load, is
+target. The flow now on main measured 82.06 mW in ``power-2/c3``, 8.6% below. The IR limit, which release 1.2 missed at full load, is
 taken by a denser supply mesh of three M6 and seven M7 straps a net in each 12 um.
 Without its VSS strap along the south edge, ``power-2/c1`` dropped 2.97% on VDD and
-3.41% on VSS. Main's mesh with that strap is measured in ``power-2/c8``, which had not
-finished when this was written.
+3.41% on VSS. Main's mesh with that strap is measured in ``power-2/c8``, whose figures are
+not in yet.
 
 Release 2.0's figures are not in this section yet. They will be entered here, beside
 release 1.2's, from the sign-off run of the release layout, which none of the runs
