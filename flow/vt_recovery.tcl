@@ -135,7 +135,7 @@ set restored 0
 for {set round 0} {$round < 50} {incr round} {
   set worst [sta::worst_slack -max]
   if {$worst >= $worst_before - 0.1} break
-  set path [find_timing_paths -path_delay max -group_path_count 1]
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
   set back 0
   foreach point [get_property $path points] {
     foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
