@@ -151,3 +151,41 @@ foreach inst [$block getInsts] {
       [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
   }
 }
+
+# Pin edges of the prior macros
+# Each prior macro has 256 read and 256 write data pins along one edge, and
+# the placer packed the lane's cells right up to them, so global routing
+# overflowed in front of that edge. A soft blockage keeps global placement
+# out of a strip in front of each pin edge; detailed placement may still
+# use it, and the port registers and taps in it stay.
+set escape_width 4.0
+foreach lane [lsort [array names prior_macro]] {
+  set inst [$block findInst $prior_macro($lane)]
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set west 0
+  set east 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] != "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    if {[$pin xMin] + [$pin xMax] < 2 * $middle} {
+      incr west
+    } else {
+      incr east
+    }
+  }
+  set halo [$inst getHalo]
+  set grow [expr {$halo eq "NULL" ? 0 : [$halo xMax]}]
+  set width [ord::microns_to_dbu $escape_width]
+  if {$east > $west} {
+    set x0 [expr {[$box xMax] + $grow}]
+    set x1 [expr {$x0 + $width}]
+  } else {
+    set x1 [expr {[$box xMin] - $grow}]
+    set x0 [expr {$x1 - $width}]
+  }
+  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  $blockage setSoft
+  utl::info FLW 815 [format "Prior macro of lane %s: no global placement within %.1f um of its %s pin edge." \
+    $lane $escape_width [expr {$east > $west ? "east" : "west"}]]
+}

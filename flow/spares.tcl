@@ -50,7 +50,8 @@ foreach row [$block getRows] {
 set row_origins [lsort -integer [array names rows_at]]
 set row_bottom [lindex $row_origins 0]
 
-# Macro halos and placement blockages
+# Macro halos and hard placement blockages; the soft ones in front of the
+# prior macros' pin edges take cells in detailed placement
 set keepouts {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -61,6 +62,7 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
 }
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
   set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
