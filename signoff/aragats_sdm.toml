@@ -89,3 +89,16 @@ reason = "the APB registers ignore the byte offset within a word (interface spec
 [[mutants.keep]]
 module = "clock_gate"
 reason = "a wrapper of the kit's integrated clock gate cell, simulated as the bench simulates it"
+
+# Power at full load, over the workload's steady window. Release 1.2 drew
+# 89.754 mW of its own (all but the SRAMs, power_mw - macro_power_mw) and
+# leaked 0.1839 mW (run power-1.2); release 2.0 is to draw at most 85% and
+# leak at most 70% of that.
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 76.291
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.12873
