@@ -95,7 +95,12 @@ if {[llength $revision_ties] != 8} {
 set_dont_touch $revision_ties
 
 # Synthesis
-synthesize -effort high -stages $out/stages
+# Power has a price beside timing and area, with the inputs toggling at the
+# tool's own rate. It gates no clocks itself: the RTL places every clock gate.
+# With the workload's port activity instead the lanes' logic came out harder to
+# route, for no more saving.
+set_clock_gating -off
+synthesize -effort high -power 1 -stages $out/stages
 
 write_netlist -flat -paths $out/$top.v
 write_reference $out/reference.v
