@@ -122,10 +122,6 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] .. tools hold_repair.tcl]
 
 # Repair
-# No cell becomes SLVT here, as on global routes. Free to do so, this repair
-# swapped 20,000 to 35,000 cells to higher-leakage flavours, and the SLVT
-# cells leaked 63% of the block's leakage at full load.
-set_dont_use [get_lib_cells $::env(SLVT_CELLS)]
 repair_timing_helper
 
 # Test mode's reset path
