@@ -1,6 +1,9 @@
 # Trial ECO: revision 0x03 and STATUS.WAITED, on spare cells
 #
 #   spare NAME KIND          take the nearest free spare of KIND as NAME
+#   spare NAME KIND near port PORT
+#                            take the free spare of KIND nearest to the pin
+#                            of PORT, as a register that samples it must
 #   connect NAME/PIN SOURCE  move an input to the net of SOURCE, which is a
 #                            pin of the base (INSTANCE/PIN, by register name),
 #                            an output of a taken spare, or "port NAME"
@@ -13,10 +16,11 @@ revision 0 high
 
 # WAITED: set while tone_valid is high and tone_ready low, cleared by the clk
 # domain's reset. The flip-flop is clocked by clk and stays off the scan chains.
+# It samples tone_valid, so it sits by that pin like the base's port registers.
 # Its next state is !reset & (waited | tone_valid & !tone_ready), with
 # reset = delay3_q/QN and waited = QN of the spare. The reset goes through a
 # buffer beside delay3_q, whose QN has too little drive left for the long wire.
-spare waited         sdfh
+spare waited         sdfh near port tone_valid
 spare ready_low      inv
 spare refused_n      nand2
 spare reset_copy     buf4

@@ -67,6 +67,7 @@ proc term_of {inst pin} {
 # Description
 set description [open $env(ECO_DESCRIPTION) r]
 set spares {}
+set near_ports [dict create]
 set connections {}
 set revisions {}
 set number 0
@@ -77,7 +78,11 @@ while {[gets $description line] >= 0} {
   set words [regexp -all -inline {\S+} $line]
   switch -- [lindex $words 0] {
     spare {
-      if {[llength $words] != 3} { fail "line $number: spare NAME KIND" }
+      if {[llength $words] == 6 && [lrange $words 3 4] eq {near port}} {
+        dict set near_ports [lindex $words 1] [lindex $words 5]
+      } elseif {[llength $words] != 3} {
+        fail "line $number: spare NAME KIND \[near port PORT\]"
+      }
       dict set spares [lindex $words 1] [lindex $words 2]
     }
     connect {
@@ -225,6 +230,34 @@ if {![info exists links]} {
 }
 set chosen [dict create]
 set waiting [dict keys $spares]
+
+# A spare that the description puts near a port, such as a register that
+# samples an input, takes the free cell of its kind nearest to the pin and
+# keeps it: the port registers' reach holds for a change as for the base.
+dict for {name port} $near_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} { fail "no port $port for $name" }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set kind [dict get $spares $name]
+  if {![dict exists $free $kind] || [dict get $free $kind] eq {}} {
+    fail "no free spare of kind $kind for $name"
+  }
+  set best {}
+  foreach inst [dict get $free $kind] {
+    lassign [inst_center $inst] ix iy
+    set candidate [list [expr {abs($ix - $x) + abs($iy - $y)}] [plain [$inst getName]] $inst]
+    if {$best eq {} || [lindex $candidate 0] < [lindex $best 0]
+        || ([lindex $candidate 0] == [lindex $best 0] && [lindex $candidate 1] < [lindex $best 1])} {
+      set best $candidate
+    }
+  }
+  dict set chosen $name [lindex $best 2]
+  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] [lindex $best 2]]
+  set waiting [lsearch -all -inline -not -exact $waiting $name]
+}
+
 while {$waiting ne {}} {
   set progress 0
   foreach name $waiting {
@@ -348,6 +381,7 @@ while {$improved} {
   incr rounds
   if {$rounds > 50} { fail "the choice of spares does not settle" }
   foreach name [lsort [dict keys $chosen]] {
+    if {[dict exists $near_ports $name]} continue
     set kind [dict get $spares $name]
     set current [dict get $chosen $name]
     set best_length [change_length]
@@ -361,7 +395,7 @@ while {$improved} {
       }
     }
     foreach other [lsort [dict keys $chosen]] {
-      if {$other eq $name || [dict get $spares $other] ne $kind} continue
+      if {$other eq $name || [dict get $spares $other] ne $kind || [dict exists $near_ports $other]} continue
       set other_inst [dict get $chosen $other]
       dict set chosen $name $other_inst
       dict set chosen $other $current
