@@ -66,17 +66,17 @@ foreach {layer centres origin} [list M6 $m6_centres $core_bottom M7 $m7_centres 
 # on M6 lies at 5 um and the first VDD strap at 3 um. A fed strap end carries
 # some 4 mA at full load, alone until it meets a strap of its net on the other
 # layer, and with the south edge's VSS feeds 4.5 um from theirs the new mesh
-# gained nothing on VSS. So both nets get an M6 strap along the south edge, as
-# close to it as the core and the spacing allow, VDD one 0.75 um under the
-# chip grid's last VSS strap at the north edge, which the pattern leaves
-# 3.6 um from the north edge's VDD feeds, and VSS one along the notch's lower
-# edge, 2.65 um above the pattern's last VSS strap there.
+# gained nothing on VSS. So both nets get an M6 strap along the south edge,
+# and VDD one 0.75 um under the chip grid's last VSS strap at the north edge,
+# which the pattern leaves 3.6 um from the north edge's VDD feeds. VSS also
+# gets a narrower one along the notch's lower edge, where the pattern's last
+# VSS strap is 2.65 um from the feeds and a full strap would stand too close
+# to the VDD strap beside it.
 set north_vss [expr {floor(($core_top - 9.0) / $mesh_pitch) * $mesh_pitch + 9.0}]
-set south_vdd [expr {$core_bottom + $strap_width / 2}]
-set edge_centres [list VDD $south_vdd VSS [expr {$south_vdd + $strap_width + 0.072}] \
-  VDD [expr {$north_vss - 0.75}] VSS [expr {$notch_y - 0.3}]]
-foreach {net centre} $edge_centres {
-  add_pdn_stripe -grid core -layer M6 -nets $net -width $strap_width -pitch $mesh_pitch \
+set edge_straps [list VDD [expr {$core_bottom + $strap_width / 2}] $strap_width VSS 2.25 $strap_width \
+  VDD [expr {$north_vss - 0.75}] $strap_width VSS [expr {$notch_y - 0.2}] 0.288]
+foreach {net centre width} $edge_straps {
+  add_pdn_stripe -grid core -layer M6 -nets $net -width $width -pitch $mesh_pitch \
     -offset [expr {$centre - $core_bottom}] -number_of_straps 1 -extend_to_boundary
 }
 
