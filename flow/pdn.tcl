@@ -48,9 +48,9 @@ set mesh_pitch 12.0
 set strap_width 0.544
 set m6_centres {VDD {3.0 7.0 11.0} VSS {1.0 5.0 9.0}}
 set m7_centres {VDD {} VSS {}}
-for {set k 0} {$k < 14} {incr k} {
-  set centre [format %.3f [expr {fmod(3.0 + $k * 6.0 / 7.0, $mesh_pitch)}]]
-  dict lappend m7_centres [expr {$k % 2 ? "VSS" : "VDD"}] $centre
+for {set k 0} {$k < 16} {incr k} {
+  set centre [format %.3f [expr {fmod(3.0 + $k * 0.75, $mesh_pitch)}]]
+  dict lappend m7_centres [expr {($k < 8) == ($k % 2 == 0) ? "VDD" : "VSS"}] $centre
 }
 foreach {layer centres origin} [list M6 $m6_centres $core_bottom M7 $m7_centres $core_left] {
   foreach {net offsets} $centres {
@@ -74,7 +74,7 @@ foreach {layer centres origin} [list M6 $m6_centres $core_bottom M7 $m7_centres 
 # to the VDD strap beside it.
 set north_vss [expr {floor(($core_top - 9.0) / $mesh_pitch) * $mesh_pitch + 9.0}]
 set edge_straps [list VDD [expr {$core_bottom + $strap_width / 2}] $strap_width VSS 2.25 $strap_width \
-  VDD [expr {$north_vss - 0.75}] $strap_width VSS [expr {$notch_y - 0.2}] 0.288]
+  VDD [expr {$north_vss - 0.75}] $strap_width]
 foreach {net centre width} $edge_straps {
   add_pdn_stripe -grid core -layer M6 -nets $net -width $width -pitch $mesh_pitch \
     -offset [expr {$centre - $core_bottom}] -number_of_straps 1 -extend_to_boundary
