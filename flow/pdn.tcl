@@ -37,13 +37,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # centred at 12k + 3 um and VSS at 12k + 9 um, and only at the outline. Fed
 # from the edges alone, that mesh dropped 11% of VDD at the weight store, so
 # each net gets more straps of its own inside each 12 um step: three on M6,
-# which the lanes' buses crowd, and seven on M7, which has the spare tracks.
-# With two and six, the drop at full load was 3.6% (run power-1.2). The nets
-# alternate, 2 um apart on M6 and 6/7 um apart on M7, which puts a strap of
-# each net within 2 um of every edge. All run edge to edge like the chip
-# grid's and are the block's supply pins. 0.544 um is the widest width of the
-# M6 and M7 table. pdngen counts the offset to a strap's centre from the
-# core's corner.
+# which the lanes' buses crowd, and eight on M7, which has the spare tracks.
+# With two and six the drop at full load was 3.6% (run power-1.2), and with
+# three and seven still 3.0% to 3.1%; a fourth on M6 met IR but cost 20 ps of
+# setup and overflowed global routing (run power-2). On M6 the nets alternate
+# 2 um apart. On M7 they stand 0.75 um apart and alternate but where the chip
+# grid's straps fall, which leaves one signal track between two straps. All
+# run edge to edge like the chip grid's and are the block's supply pins.
+# 0.544 um is the widest width of the M6 and M7 table. pdngen counts the
+# offset to a strap's centre from the core's corner.
 set mesh_pitch 12.0
 set strap_width 0.544
 set m6_centres {VDD {3.0 7.0 11.0} VSS {1.0 5.0 9.0}}
@@ -68,10 +70,9 @@ foreach {layer centres origin} [list M6 $m6_centres $core_bottom M7 $m7_centres 
 # layer, and with the south edge's VSS feeds 4.5 um from theirs the new mesh
 # gained nothing on VSS. So both nets get an M6 strap along the south edge,
 # and VDD one 0.75 um under the chip grid's last VSS strap at the north edge,
-# which the pattern leaves 3.6 um from the north edge's VDD feeds. VSS also
-# gets a narrower one along the notch's lower edge, where the pattern's last
-# VSS strap is 2.65 um from the feeds and a full strap would stand too close
-# to the VDD strap beside it.
+# which the pattern leaves 3.6 um from the north edge's VDD feeds. pdngen
+# drops a strap that it cannot space from its neighbours, without a message,
+# so these keep well clear of the pattern's straps.
 set north_vss [expr {floor(($core_top - 9.0) / $mesh_pitch) * $mesh_pitch + 9.0}]
 set edge_straps [list VDD [expr {$core_bottom + $strap_width / 2}] $strap_width VSS 2.25 $strap_width \
   VDD [expr {$north_vss - 0.75}] $strap_width]
