@@ -188,15 +188,15 @@ flow's final report, overflow the global router's count, and SLVT the share of c
      - 7.1%
    * - ``c8``
      - main at ``40211cd`` (``c3`` with the VSS strap along the south edge)
-     - not finished
-     -
-     -
-     -
-     -
-     -
+     - 81.94
+     - 0.0915
+     - 10.13
+     - 32.62
+     - 14.24
+     - 24.60
      - 10.55
      - 20
-     - not read
+     - 4.7%
 
 The SRAMs' pin nets, which count in macro power, drew 1.16 mW in ``fold``, ``e2`` and
 ``e7`` and 1.26 mW in ``e8``, where the word register still took the prior macros'
@@ -234,6 +234,11 @@ The IR check at full load:
      - 133.06
      - 2.97%
      - 3.41% (FAIL)
+   * - ``c8``
+     - as ``c1``, with the VSS strap along the south edge
+     - 134.28
+     - 3.03% (FAIL)
+     - 3.14% (FAIL)
 
 Cause and effect
 ----------------
@@ -311,11 +316,112 @@ Failures
   left on device`` after its workload run had printed no verdict. It was not repeated,
   because ``c4`` had already failed on timing.
 
+Second series
+-------------
+
+The runs after ``c8`` took power-weighted synthesis and the soft blockages into the
+flow and worked on IR, which ``c8`` still missed by a little on both rails. Each is a
+full layout with ``signoff run signoff/aragats_sdm.toml --only power,ir``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Own (mW)
+     - Leakage (mW)
+     - VDD
+     - VSS
+     - Flow WNS (ps)
+     - Overflow
+   * - ``c11``
+     - ``c8`` with power-weighted synthesis (random activity), SLVT allowed in the
+       tree's repair, soft blockages before the prior macros
+     - 79.52
+     - 0.0983
+     - 2.95%
+     - 3.007% (FAIL)
+     - 13.97
+     - 28
+   * - ``c12``
+     - ``c11`` without SLVT in the tree's repair
+     - not measured
+     -
+     -
+     -
+     - 1.41
+     - 30
+   * - ``c13``
+     - ``c11`` with four M6 straps a net
+     - not read
+     -
+     - 2.78%
+     - 2.82%
+     - -8.66
+     - 55
+   * - ``c15``
+     - ``c11`` with the south edge straps at the least spacing and a VSS strap at
+       the notch; pdngen dropped both without a message
+     - 79.85
+     - 0.0986
+     - 2.99%
+     - 3.32% (FAIL)
+     - 14.49
+     - 40
+   * - ``c16``
+     - ``c17`` with one more M6 strap in every 12 um step
+     - not measured
+     -
+     -
+     -
+     - 2.96
+     - 108
+   * - ``c17``
+     - ``c11`` with a narrower VSS strap along the notch's lower edge
+     - 80.05
+     - 0.0988
+     - 2.97%
+     - 3.05% (FAIL)
+     - 14.58
+     - 46
+   * - ``c18``
+     - ``c17`` with VSS nearest the south edge
+     - 79.64
+     - 0.1036
+     - 3.06% (FAIL)
+     - 2.91%
+     - 12.88
+     - 31
+   * - ``c19``
+     - ``c17`` without the notch strap and with eight M7 straps a net
+     - 80.27
+     - 0.1009
+     - 2.92%
+     - 2.90%
+     - 14.34
+     - 38
+   * - ``c20``
+     - ``c19`` with synthesis weighing power at 2
+     - 79.81
+     - 0.1013
+     - 2.83%
+     - 3.00%
+     - 14.23
+     - 83
+
+A fourth M6 strap a net met IR but took 22 ps of setup and doubled the overflow, as
+the lanes' buses run on M6; one more M6 strap in every other step still took 11 ps.
+The drop is spread over the west arm rather than made at a few points, so it follows
+the mesh's sheet resistance: the feeds' first microns and the straps along the edges
+moved it by a few tenths of a percent at most. M7 had the room: with eight straps a
+net its signal wiring fell to one track between two straps, and the router still
+ended with no violation. ``c19`` is release 2.0's layout. Weighing power at 2 in
+synthesis saved nothing against 1.
+
 Not measured
 ------------
 
-The power of ``c2``, ``c4`` and ``c7``, and the power and IR of ``c8``, which was still
-running. No layout of the series was signed off in full. Sign-off setup and hold at SS
+The power of ``c2``, ``c4``, ``c7``, ``c12`` and ``c16``. No layout of the series was signed off in full. Sign-off setup and hold at SS
 and FF in both modes, the timing views' minimum period against the 10 ps guard, hold
 in the flow, DRC and the SLVT share of ``e7`` and ``c8`` were not read. The
 threshold-voltage step with the give-back of the worst path (``3f7503c``) has not been
@@ -324,7 +430,8 @@ it, and some pairs differ in more than one change (``e7`` to ``c1``, ``c2`` to
 ``e9``). As in ``power-1.2``, the activity comes from a run without cell delays, so
 glitch power is left out.
 
-No layout reached the own-power target. The lowest, ``e9``, is 2.9 mW over 76.29 mW.
+No layout reached the own-power target. The lowest, ``e9``, is 2.9 mW over 76.29 mW,
+and release 2.0's (``c19``) 4.0 mW.
 Leakage met its target in every layout with the SLVT lever (``e8``, ``c3``, ``c5`` and
 ``c6``) and in ``e9`` (0.1091 mW), and missed it in ``fold``, ``e2``, ``e7``, ``e5`` and
 ``c1``.
