@@ -76,6 +76,19 @@ crash) also fails, so a check is never passed by default.
      - ``scripts/liberty_arcs compare --corner NAME LIBERTY SUMMARY ... --output RST``
        (run by ``make views``, and on a copy with one arc dropped and one table moved,
        where it must fail)
+   * - slow model's minimum period
+     - the ``clk`` minimum period of the slow timing model, which carries the setup
+       slack that the top will see
+     - at most 730.7 ps, the 740.7 ps period less the specification's 10 ps guard
+     - ``make views`` (``views_period`` in the Makefile, on ``timing_arcs_slow.txt``, and
+       on a copy set to 740.70 ps, where it must fail)
+   * - power tables
+     - power of a sign-off run by unit, kind of cell, threshold flavour and clock gate,
+       from its power table, pin activity and final netlist; not a pass or fail of the
+       design, but a script that must not print tables from input it cannot read
+     - every line of the power table and the activity read
+     - ``make power-breakdown POWER_RUN=FOLDER`` (and ``make power-breakdown-damage``, on
+       a copy whose power table ends in mid-line, where it must fail)
    * - views read back
      - the abstract on the seven-layer platform copy's technology LEF and both timing
        models, in a session of their own, without a warning; the views' GDS is the file
