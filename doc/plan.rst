@@ -772,13 +772,13 @@ views short of it.
      - 87.59 to 87.53
      - 0.1771 to 0.1049
      - 11.48 to 11.17
-     - yes
+     - the price only
    * - the same, on the RTL without the word register
      - ``c1`` to ``c3``
      - 80.85 to 82.06
      - 0.1347 to 0.0887
      - 13.86 to 12.96
-     - yes
+     - the price only
    * - prior word register removed, with threshold voltages by slack and the denser
        supply mesh
      - ``e7`` to ``c1``
@@ -797,7 +797,13 @@ views short of it.
      - 79.19 in ``e9``, ``c4`` not measured
      - 0.1091 in ``e9``
      - 13.86 in ``e9``, 2.59 in ``c4``
-     - no
+     - yes, with SLVT in the tree's repair
+   * - soft placement blockage in front of the prior macros' pin edges
+     - ``c3`` to ``c5``
+     - 82.06 to 81.53
+     - 0.0887 to 0.0917
+     - 12.96 to 13.66 (overflow 31 to 16)
+     - yes
 
 The clock trees and gates drew 11.7 mW in ``power-1.2``, and the tree was built of
 BUFx12 alone. The tree builder now picks each buffer from BUFx4 to BUFx12 and roots the
@@ -818,14 +824,18 @@ new clock tree had gained. The design area fell by 830 um2.
 
 SLVT cells were 17% of the logic cells of ``power-1.2`` and leaked 63% of its 184 uW.
 Repair after the clock tree was free to use SLVT and swapped 20,000 to 35,000 cells to
-leakier flavours. Repair after the tree now uses no SLVT, as on
-global routes before, and synthesis prices SLVT at 0.3 instead of 0.11. We expected
+leakier flavours. In these layouts repair after the tree used no SLVT, as on
+global routes, and synthesis priced SLVT at 0.3 instead of 0.11. We expected
 leakage to fall by about half. In ``power-2/e8`` SLVT fell to 5.4% of the cells (14.1% in
 ``power-2/e2``) and leakage from 0.1771 to 0.1049 mW (41%) at the same own power. In
 ``power-2/c3``, on the RTL without the word register, SLVT fell from 11.7% to 4.2% and
 leakage by 34%, but own power rose by 1.2 mW, all of it in the logic outside the
 clock tree and the registers. The lever costs 0.3 to 0.9 ps of flow WNS and
-more global routing overflow (10 to 17 in ``e8``, 14 to 31 in ``c3``).
+more global routing overflow (10 to 17 in ``e8``, 14 to 31 in ``c3``). The flow of
+release 2.0 keeps the price of 0.3 but lets the tree's repair use SLVT again, because
+with power-weighted synthesis (below) a repair without SLVT left 1.4 ps of setup slack
+in a trial layout, and with it 14.0 ps, at 6.5% SLVT and 0.098 mW of leakage. Setup
+repair on global routes still uses no SLVT.
 
 After detailed routing, logic cells with setup slack to spare take the next higher
 threshold voltage (SLVT to LVT, LVT to RVT), in batches from the most slack down, and a
@@ -856,7 +866,10 @@ net), whose own power was not measured. On ``power-2/c3`` the same setting left 
 WNS of 2.59 ps (``power-2/c4``), and that layout was dropped. With the workload's port
 activity on main at ``b445ce6`` (``power-2/c6``), own power fell by 1.5 mW against
 ``power-2/c3`` and leakage to 0.0779 mW, but the global routing overflow rose from 31
-to 51. It stays out of the flow until a layout with it keeps both timing and routing.
+to 51. Release 2.0 synthesizes with power weighed on random activity, with no clock
+gates of synthesis's own (the RTL places every gate), and lets the tree's repair use
+SLVT to keep the setup margin that ``power-2/c4`` lost. In trial layouts own power fell
+from 81.9 to 79.5 mW with it, at a leakage of 0.098 mW.
 
 Hold buffers took 0.43 mW in ``power-1.2`` and 0.21 mW (``power-2/c6``) to 0.36 mW
 (``power-2/e8``) in the layouts of the series, so a looser hold repair has nothing
@@ -884,7 +897,9 @@ Three levers were ruled out without a layout:
 So far every layout with the SLVT lever meets the leakage target, the lowest at 0.0779
 mW (``power-2/c6``), 42% of release 1.2's. No layout meets the own-power target. The
 lowest is 79.19 mW (``power-2/e9``), 11.8% below release 1.2's and 2.9 mW over the
-target. The flow now on main measured 82.06 mW in ``power-2/c3``, 8.6% below. The IR limit, which release 1.2 missed at full load, is
+target. The flow of ``power-2/c3`` measured 82.06 mW, 8.6% below. The flow of release
+2.0 adds to it the soft blockage of ``power-2/c5``, power-weighted synthesis and SLVT
+in the tree's repair, which gave about 79.5 mW in trial layouts. The IR limit, which release 1.2 missed at full load, is
 taken by a denser supply mesh of three M6 and seven M7 straps a net in each 12 um.
 Without its VSS strap along the south edge, ``power-2/c1`` dropped 2.97% on VDD and
 3.41% on VSS. Main's mesh with that strap is measured in ``power-2/c8``, whose figures are
@@ -913,12 +928,14 @@ placeholder power of their own (3.8 mW a macro in the workload), so sign-off rea
 copies of them without power tables and the SRAMs count exactly these figures.
 
 The strap widths are at the widest that the M6 and M7 width table allows, 0.544 um, so
-the analysis sets the number and the places of the straps instead. The block draws about
-87 mW, more than half of it in the SRAMs, and since it is fed only at its edges, the
-drop grows with the distance from them. The deepest point is in the middle of the west
-arm, under the weight store. With only the chip grid's straps the drop was 11.2% of VDD
-(run ``signoff-1``, with the SRAMs' placeholder power on top, about 6.5% without it).
-Each 12 um step therefore carries straps of the block's own between the chip grid's:
+the analysis sets the number and the places of the straps instead. At full load the
+block draws about 130 to 140 mW, more than a third of it in the SRAMs, and since it is
+fed only at its edges, the drop grows with the distance from them. The deepest point
+is in the middle of the west arm, under the weight store. With only the chip grid's
+straps the drop was 11.2% of VDD (run ``signoff-1``, averaged over the whole workload
+run, with the SRAMs' placeholder power on top, about 6.5% without it). Each 12 um step
+therefore carries straps of the block's own between the chip grid's. Release 2.0 has
+three a net on M6 and eight on M7:
 
 .. list-table::
    :header-rows: 1
@@ -928,18 +945,36 @@ Each 12 um step therefore carries straps of the block's own between the chip gri
      - VSS centres (um)
      - Share of the layer
    * - M6
-     - 12k + 3, 12k + 7.5
-     - 12k + 4.5, 12k + 9
-     - 18%
+     - 12k + 3, 7, 11
+     - 12k + 1, 5, 9
+     - 27%
    * - M7
-     - 12k + 0, 1, 3, 4, 5, 8
-     - 12k + 2, 6, 7, 9, 10, 11
-     - 54%
+     - 12k + 0.75, 2.25, 3, 4.5, 6, 7.5, 9.75, 11.25
+     - 12k + 0, 1.5, 3.75, 5.25, 6.75, 8.25, 9, 10.5
+     - 73%
 
 M7 takes most of the metal because its signal demand is low, while M6 carries the
-lanes' buses. With two straps a net on M6 and four on M7 the drop was 3.21% (run
-``ir-1``), and with six on M7, 2.97% (run ``signoff-2``). Straps that would reach over
-the notch's edge end at the notch.
+lanes' buses. On M6 the two nets alternate 2 um apart. On M7 the straps stand 0.75 um
+apart, which leaves one signal track between two of them, and the nets alternate
+except beside the chip grid's straps (VDD at 2.25 and 3, VSS at 8.25 and 9). Straps
+that would reach over the notch's edge end at the notch.
+
+Up to release 1.2 the mesh had two straps a net on M6 (VDD at 12k + 3 and 7.5, VSS at
+12k + 4.5 and 9) and six on M7. With two on M6 and four on M7 the drop was 3.21% (run
+``ir-1``), and with six on M7, 2.97% (run ``signoff-2``), both averaged over the whole
+workload run. At full load that mesh dropped 3.54% on VDD and 3.63% on VSS on the
+release 1.2 layout (run ``power-1.2``) and 3.75% and 3.85% on the folded RTL
+(``power-2/fold``). Power recovery alone could not close a gap of a fifth, so the mesh
+had to grow. With three M6 and seven M7 straps a net every trial layout still missed
+the limit on at least one rail, by 0.007% to 0.43% of the supply, whichever way the
+edge straps below were placed (``power-2/e5`` to ``power-2/c18``). A fourth M6 strap a net met the limit
+(2.78% and 2.82%, ``power-2/c13``) but took 22 ps of setup slack and doubled the global
+routing overflow, because the lanes' buses run on M6. The drop is spread over the west
+arm rather than made at a few points, so it follows the sheet resistance of the mesh,
+and the eighth M7 strap, on the layer with tracks to spare, closed it: 2.92% on VDD and
+2.90% on VSS in ``power-2/c19``, the layout of release 2.0, whose detailed routing
+still ended without a violation. The two layers went from 18% and 54% of their area to
+27% and 73%.
 
 The current maps of ``signoff-2`` showed where the rest of the drop was. Each fed strap
 end carries 2 to 4 mA into a single 0.544 um strap, 0.74 ohm/um on M7, and that strap
@@ -947,12 +982,24 @@ carries it alone until it meets a strap of its net on the other layer. With the 
 straps of a net bunched in pairs (VDD at 12k + 3 and 4.5), the south edge's VDD feeds
 ran 2.7 um and the north edge's 5.8 um before their first M6 strap, and the VSS feeds on
 the west and east edges 5.7 um before their first M7 strap. Those few microns took 7 to
-13 mV of the 20.8 mV. So the straps of the two nets now alternate, which puts an M7
-strap of each net within 2 um of the west and east edges and a VDD M6 strap 2.8 um from
-the north edge. A pair of M6 straps (VDD at 1.352 um, VSS at 2.25 um) runs along the
-south edge, and one more VDD strap 0.75 um under the chip grid's last VSS strap at the
-north edge. The layers' shares stay the same, and no signal track near the notch's
-inner corner is taken.
+13 mV of the 20.8 mV. So the straps of the two nets alternate, and three more M6 straps
+lie along edges where the pattern leaves a net's feeds far from its first strap on the
+other layer:
+
+- VDD at 1.352 um, as close to the south edge as the core allows, and VSS at 2.25 um.
+  The pattern's first VSS strap lies at 5 um, and without a VSS edge strap each VSS
+  feed of that edge carried 3.7 mA over 4.5 um of its M7 strap, so that the denser mesh
+  gained nothing on VSS (3.41% in ``power-2/c1``). The VSS strap stays at 2.25 um
+  because moving it down to the least spacing took VSS from 3.05% to 2.91% but VDD
+  from 2.97% to 3.06% (``power-2/c17`` and ``power-2/c18``).
+- VDD at 188.25 um, 0.75 um under the chip grid's last VSS strap at the north edge,
+  which the pattern leaves 3.6 um from the north edge's VDD feeds.
+
+pdngen drops a strap that it cannot space from its neighbours, and says nothing, so
+the edge straps keep well clear of the pattern's. Together the edge straps and the
+feeds' first microns moved the drop by a few tenths of a percent at most. A VSS strap
+along the notch's lower edge, tried in ``power-2/c15`` and ``power-2/c17``, is not in
+the mesh.
 
 The rows of a weight store pin channel end 1.08 um from the macros on each side, with
 an end cap, and pdngen puts no rail via on an M5 strap that the macros' halo or an end
