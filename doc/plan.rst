@@ -894,20 +894,125 @@ Three levers were ruled out without a layout:
 - RVT flip-flops would save some 7% of the registers' internal power, but flip-flops
   and clock buffers stay LVT (see Timing budgets).
 
-So far every layout with the SLVT lever meets the leakage target, the lowest at 0.0779
-mW (``power-2/c6``), 42% of release 1.2's. No layout meets the own-power target. The
-lowest is 79.19 mW (``power-2/e9``), 11.8% below release 1.2's and 2.9 mW over the
-target. The flow of ``power-2/c3`` measured 82.06 mW, 8.6% below. The flow of release
-2.0 adds to it the soft blockage of ``power-2/c5``, power-weighted synthesis and SLVT
-in the tree's repair, which gave about 79.5 mW in trial layouts. The IR limit, which release 1.2 missed at full load, is
-taken by a denser supply mesh of three M6 and seven M7 straps a net in each 12 um.
-Without its VSS strap along the south edge, ``power-2/c1`` dropped 2.97% on VDD and
-3.41% on VSS. Main's mesh with that strap is measured in ``power-2/c8``, whose figures are
-not in yet.
+Every layout with the SLVT lever met the leakage target, the lowest at 0.0779 mW
+(``power-2/c6``), 42% of release 1.2's. None met the own-power target. The lowest was
+79.19 mW (``power-2/e9``), 11.8% below release 1.2's and 2.9 mW over the target. The
+flow of ``power-2/c3`` measured 82.06 mW, 8.6% below. The flow of release 2.0 adds to
+it the soft blockage of ``power-2/c5``, power-weighted synthesis and SLVT in the tree's
+repair, which gave 79.5 to 80.3 mW in the second series of ``power-2`` (``c11`` to
+``c20``). The IR limit, which release 1.2 missed at full load, took a denser supply
+mesh (see Power grid).
 
-Release 2.0's figures are not in this section yet. They will be entered here, beside
-release 1.2's, from the sign-off run of the release layout, which none of the runs
-above is.
+Release 2.0 at full load
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's layout is that of ``power-2/c19``, signed off in run ``signoff-6``. Over
+the same steady window it compares with release 1.2 as follows. The three kinds of cell
+add up to own power, and the SRAMs count the specification's 50 mW in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (``power-1.2``)
+     - Release 2.0 (``signoff-6``)
+     - Change
+   * - own power (mW)
+     - 89.754
+     - 80.266
+     - -10.6%
+   * - leakage (mW)
+     - 0.1839
+     - 0.1009
+     - -45.2%
+   * - whole block (mW)
+     - 140.954
+     - 132.823
+     - -5.8%
+   * - clock trees and clock gates (mW)
+     - 11.713
+     - 9.972
+     - -14.9%
+   * - registers, spare flip-flops included (mW)
+     - 35.376
+     - 32.984
+     - -6.8%
+   * - other logic (mW)
+     - 42.665
+     - 37.310
+     - -12.6%
+   * - SRAMs and the nets that they drive (mW)
+     - 51.199
+     - 52.557
+     - +2.7%
+   * - static IR drop, VDD
+     - 3.542%
+     - 2.920%
+     - -0.62 points
+   * - static IR drop, VSS
+     - 3.627%
+     - 2.898%
+     - -0.73 points
+
+Own power fell by 9.49 mW, 10.6% of release 1.2's. The goal was 15%, so release 2.0
+misses it by 3.97 mW, and the goal of 76.291 mW stands in ``signoff/pending`` with its
+reason. Leakage fell to 55% of release 1.2's, within the 70% goal. The macro figure rose by 1.36 mW, because the prior macros' read
+data now drive the lanes' term logic (see Levers of release 2.0), so the whole block
+saves 8.13 mW. The IR drop is within the 3% limit on both rails.
+
+What each lever gave, from the runs that separate it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - What it gave
+     - Runs
+   * - clock tree of BUFx4 to BUFx12
+     - clock power 11.48 to 10.29 mW, skew 41 to 32 ps, but 1.9 mW more in the other
+       buffers and inverters
+     - ``power-2/fold`` to ``e2``
+   * - no buffers from setup repair on global routes
+     - buffers and inverters 22.84 to 15.34 mW, own power 5.1 mW less, 7.7 ps of flow
+       WNS given up
+     - ``power-2/e2`` to ``e7``
+   * - SLVT priced at 0.3 in synthesis, SLVT in the tree's repair again
+     - leakage 34% to 41% lower where the repair took no SLVT, and release 2.0 ends at
+       6.8% SLVT against 17.3%
+     - ``power-2/e7`` to ``e8``, ``c1`` to ``c3``, ``signoff-6``
+   * - threshold voltages by slack after routing
+     - not separated, since it always ran with other changes
+     - ``power-2/e5``, ``c1``
+   * - prior word register removed
+     - registers and clock tree 4.1 mW lower, of which about 1.0 mW reappears as macro
+       power
+     - ``power-2/e7`` to ``c1``
+   * - power-weighted synthesis on random activity
+     - own power 81.9 to 79.5 mW in trial layouts, leakage 0.098 mW
+     - ``power-2/e9``, ``c11``
+   * - soft placement blockage before the prior macros' pin edges
+     - overflow 31 to 16 edges, own power 0.5 mW less
+     - ``power-2/c3`` to ``c5``
+   * - three M6 and eight M7 straps a net
+     - IR at full load 3.54% and 3.63% to 2.92% and 2.90%, at one signal track
+       between M7 straps
+     - ``power-1.2``, ``power-2/c19``, ``signoff-6``
+
+The tables below come from ``scripts/power_breakdown`` on run ``signoff-6``, in the
+same form as release 1.2's above.
+
+.. include:: power/release_2.0.rst
+
+The four lanes take 59.7 mW, 74% of own power (63.4 mW in release 1.2), and weight
+apply 11.3 mW. The prior tables fell from 5.4 to 2.0 mW without their word registers.
+The registers take 32.8 mW, of which about 18.2 mW is the internal power of their clock
+pins, and the clock trees and gates 9.4 mW more, so registers and their clock are still
+more than half of own power. The 31 clock gates that stay enabled for the whole window
+clock 10,047 registers, which with their trees take 37.7 mW (41.7 mW in release 1.2),
+and the lanes' 24 of them alone 33.0 mW, two fifths of own power. Repair buffers fell
+from 7.5 to 5.0 mW and the rest of the logic from 34.3 to 31.6 mW. SLVT cells are 6.8%
+of the logic cells and leak 45% of the 101 uW, and LVT cells, the registers and clock
+tree among them, 51%.
 
 Power grid
 ----------
@@ -1033,12 +1138,27 @@ vias to every rail and M6 strap of their net, until no point of a row is more th
      - 3.28% (22.9 mV)
      - 2.98% (20.9 mV)
      - ``signoff-4`` layout
+   * - every strap end, release 1.2 at full load
+     - 3.54% (24.8 mV)
+     - 3.63% (25.4 mV)
+     - ``power-1.2``
+   * - every strap end, release 2.0 at full load (sign-off)
+     - 2.92% (20.4 mV)
+     - 2.90% (20.3 mV)
+     - ``signoff-6``
+   * - outer edges only, release 2.0 at full load (``make ir-outer``)
+     - 3.91% (27.3 mV)
+     - 3.80% (26.6 mV)
+     - ``signoff-6`` layout
 
-So the grid leaves 0.6% of the supply on each rail, enough for 25% more power, with
-the chip grid fed at every strap end of the block. Fed at the outer edges alone, the
-south-east arm under the notch goes over the limit on VDD, because its M7 straps are
-then fed from the south edge only, 103 um away. The top level must therefore feed the
-strap ends on the notch's edges (see the integration notes).
+The first four rows average the whole workload run. On that activity release 1.2's
+mesh left 0.6% of the supply on each rail, but at full load it missed the limit. Release
+2.0's mesh leaves 0.08% on VDD and 0.10% on VSS at full load with the chip grid
+fed at every strap end of the block, which is little: the top's own grid drop comes on
+top of it. Fed at the outer edges alone, the drop goes well over the limit at full load,
+deepest at lane 2's prior macro under the notch's lower edge, because the south-east arm
+is then fed from its south edge only. The top level must therefore feed the strap ends
+on the notch's edges (see the integration notes).
 
 The technology set-up script writes a copy of the installed platform without M8, M9,
 V7 and V8 into the build folder, and every step uses that copy.
@@ -1188,7 +1308,9 @@ store's pin channels, the write port column and the west edge. On the layout of 
 release 1.1 RTL, 14 groups were added to the 56, so 70 groups
 of 18 and the eight revision opposites make 1,268 spare cells, 1.42% of the 89,581
 placed standard cells and 153 um2 of cell area. The register farthest from a group
-is 24.5 um from it.
+is 24.5 um from it. On the layout of release 2.0, 12 groups were added to the 56, so 68
+groups and the revision opposites make 1,232 spare cells, 1.40% of 88,278 placed cells,
+and the farthest register is 25.0 um from a group (run ``signoff-6``).
 
 The number of shares was first 64, and then 72 was tried. With either, the repair
 after the tree ended with one or two endpoints short of setup once hold repair was
@@ -1398,8 +1520,9 @@ checks (``doc/checks.rst``).
 ``make eco-report`` lists every touched net with its routed length, its worst slew
 and the worst setup and hold path through it at SS and FF, in functional mode with the
 parasitics of the ECO's sign-off run. ``make eco-views`` writes the hand-off views of
-the ECO layout, and ``make signoff`` runs the released change after the base (see the
-README).
+the ECO layout, and ``make signoff-eco ECO=NAME`` signs a change off with its own
+configuration. Release 2.0 carries release 1.2's change in its RTL, so ``make signoff``
+signs off the base alone, and CI runs the trial on the base of release 2.0.
 
 An ECO that uses a spare flip-flop must live with how it was built. Its clock pin is on
 the ``clk`` tree, ungated, so it can only hold state of the ``clk`` domain that is
