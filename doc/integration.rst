@@ -11,12 +11,10 @@ registers and access rules, and the design specification the floorplan and power
 
 The block is laid out on the seven-layer stack (M1 to M7). Its outline is an L in a box
 of 304.992 x 190.620 um, and the weight-compute engine sits in the north-east notch of
-120.960 x 86.670 um. The top level reads the block through the views below. For
-release 1.2 they are written by ``make eco-views ECO=incomplete`` into
-``build/eco/incomplete/views`` from the database of the metal-only change
-(``results/asap7/aragats_sdm/eco_incomplete``), with the same scripts that ``make
-views`` runs into ``build/views`` on the release 1.1 database (``6_final.odb`` and
-``6_final.gds``).
+120.960 x 86.670 um. The top level reads the block through the views below, which
+``make views`` writes into ``build/views`` from the final database (``6_final.odb`` and
+``6_final.gds``). Release 1.2's views were written by ``make eco-views ECO=incomplete``
+from the database of its metal-only change, with the same scripts.
 
 .. list-table::
    :header-rows: 1
@@ -57,16 +55,18 @@ written again whenever the layout changes. ``make views`` and ``make eco-views``
 them into the ``integration`` folder of their views: ``scripts/integration_tables``
 writes ``pins.rst``, ``clocks.rst``, ``chains.rst`` and ``supply.rst`` from the views
 and the scan chain table of the same layout, ``scripts/compare_views`` writes
-``model_vs_flat.rst``, and ``scripts/liberty_arcs`` writes ``arcs_vs_1.1.rst``.
-Copies of all six for release 1.2 are kept in ``doc/integration/``::
+``model_vs_flat.rst``, ``scripts/liberty_arcs`` writes ``arcs_vs_1.2.rst`` and
+``scripts/compare_abstract_pins`` writes ``abstract_vs_1.2.rst``. Copies of all seven
+for release 2.0 are kept in ``doc/integration/``::
 
-   cp build/eco/incomplete/views/integration/*.rst doc/integration/
+   cp build/views/integration/*.rst doc/integration/
 
 The script fails, and writes nothing, when an input is missing, a pin or strap end lies
 on no edge of the L, a log line that it reads is absent, or the chain table does not
-match the netlist link by link. The present tables come from the ECO database of run
-``signoff-5``, the layout of release 1.2. The chain table also fails when a spare
-flip-flop is on a chain. No top level has been placed or routed on the views yet.
+match the netlist link by link. The chain table also fails when a spare flip-flop is on
+a chain. The present tables come from the views of run ``signoff-6``, the layout of
+release 2.0. ``arcs_vs_1.1.rst`` is release 1.2's comparison with release 1.1 (see
+Release 1.2). No top level has been placed or routed on the views yet.
 
 Abstract
 --------
@@ -120,7 +120,7 @@ sessions also report the late arrival of a rising edge at the clock pins of the 
 registers and SRAMs, with the derates of ``func.sdc`` and no transition at the pin. The
 skew is the latest arrival less the earliest. The SRAMs' clock pins are clocked about
 35 ps ahead of the flip-flops' mean by design, and that spread is in the ``clk`` rows;
-sign-off's own clock skew figure is 38.4 ps (run ``signoff-4``).
+sign-off's own clock skew figure is 32.0 ps (run ``signoff-6``).
 
 .. include:: integration/clocks.rst
 
@@ -212,17 +212,18 @@ Spare cells and the revision
 ----------------------------
 
 From release 1.1 the block carries spare cells, so that a functional fix after
-tape-out can be made in metal alone. There are 70 groups of 18 LVT cells each:
+tape-out can be made in metal alone. Release 2.0 has 68 groups of 18 LVT cells each:
 two inverters (INVx2), two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1,
 AOI22x1, AO22x1 (a 2:1 mux with one of the inverters on the select, since the kit has
 no mux cell), XOR2x1, BUFx2 and BUFx4, two SDFHx1 scan flip-flops, and three TIELOx1
 that hold every input of the group low. With the eight opposite revision ties below
-that makes 1,268 cells, 1.42% of the 89,581 placed standard cells. The groups follow the
+that makes 1,232 cells, 1.40% of the 88,278 placed standard cells (70 groups and 1,268
+cells in release 1.1). The groups follow the
 density of the registers over the whole L, and every register lies within 30 um of
 a group's centre (measured in x plus y), the distance at which the wire of an ECO net
 costs an x1 spare about 5% of the 740.7 ps stage at SS. The design specification
 (Spare cells) gives the mix, the count and that derivation, and ``make check-spares``
-measures the reach on the final layout (24.5 um at most in run ``signoff-4``).
+measures the reach on the final layout (25.0 um at most in run ``signoff-6``).
 
 Every spare is named ``spare_g<NN>_<kind>_<i>`` and is fixed in place and marked
 dont_touch, so the layout's repair steps have left it alone. Its outputs are open. The
@@ -320,6 +321,143 @@ and 51.2 mW the SRAMs' (the specification's 50 mW and the nets they drive), and 
 leakage is 0.184 mW. The static drop with every strap end fed is 3.54% (24.8 mV) on VDD
 and 3.63% (25.4 mV) on VSS, so release 1.2 misses the specification's 3% limit at full
 load (see Power).
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the block, made to cut its own power at full load and to
+meet the 3% IR limit at full load, which release 1.2 missed. Its RTL carries release
+1.2's change (``STATUS.INCOMPLETE`` and ``ID`` ``0x5344_4D02``), so the ports, registers
+and access rules are those of release 1.2 and software sees the same block. Inside, the
+prior tables have lost the word register that held each macro's output (design
+specification, Pipeline), which moves no cycle at the ports. The top sees these
+differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - power at full load
+     - 140.95 mW, 89.75 mW of it in the block's own cells
+     - 132.82 mW, 80.27 mW of it in the block's own cells
+   * - static IR drop at full load, every strap end fed
+     - VDD 3.54%, VSS 3.63%, over the limit
+     - VDD 2.92%, VSS 2.90%
+   * - slow timing model
+     - ``clk`` minimum period 732.37 ps
+     - ``clk`` minimum period 726.36 ps, and most arcs moved (below)
+   * - abstract
+     - the pins and straps of release 1.0
+     - the same signal pins, outline and chip grid straps, with more straps of the
+       block's own on M6 and M7 (below)
+   * - scan chains
+     - 31 ``clk`` chains of 454 or 455 flip-flops and the ``pclk`` chain of 92, 14,182
+       in all
+     - 31 ``clk`` chains of 422 or 423 and the ``pclk`` chain of 92, 13,183 in all
+   * - ``ID``
+     - ``0x5344_4D02``
+     - ``0x5344_4D02``
+
+Power at full load, over the workload's steady window with the same SRAM figures, in
+runs ``power-1.2`` and ``signoff-6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (mW)
+     - Release 2.0 (mW)
+   * - whole block
+     - 140.95
+     - 132.82
+   * - the block's own cells
+     - 89.75
+     - 80.27
+   * - SRAMs, the specification's 50 mW and the nets that they drive
+     - 51.20
+     - 52.56
+   * - leakage
+     - 0.184
+     - 0.101
+
+The nets that the SRAMs drive take 1.36 mW more than in release 1.2, because the
+prior macros' read data now go straight into the lanes' term logic. The design
+specification (Power at full load) breaks both releases down by unit and kind of cell.
+
+The slow model's ``clk`` minimum period of 726.36 ps keeps the specification's 10 ps
+setup guard below the 740.7 ps period with 4.3 ps to spare. Release 1.2's model missed
+it by 1.7 ps (see Timing models). Sign-off times the same layout at +13.1 ps, 1.2 ps below the
+model's +14.3 ps, whereas on release 1.2 it was the model that was 12.6 ps below
+sign-off. Both timers keep the guard on release 2.0, and the gap between them has not
+been traced on this layout. The
+models have the same 870 arcs a corner as release 1.2's, none added or removed, but
+the layout is new and nearly every figure moved. At SS 864 arcs and 387 pin
+capacitances changed, at FF 841 and 385, and each change is listed in
+``doc/integration/arcs_vs_1.2.rst`` (generated by ``make views``). The functional ports
+moved least at SS: the setup and hold checks of the tone and weight inputs by -53 to
++71 ps, and the LLR outputs' clock to output by -15 to +35 ps. The APB and scan ports
+moved by up to 170 ps (``scan_out[20]``, 667.9 to 497.8 ps from ``clk``), and the
+``clk`` tree paths by -13.6 to +2.6 ps. A top that was closed on release 1.2's views is
+therefore not closed on these, and must be timed again with the release 2.0 models.
+
+The abstract keeps the 453 signal pins, the outline and the chip grid's straps of
+release 1.0, which ``make views`` checks. The block's own straps were redrawn for IR at
+full load (design specification, Power grid), and ``make views`` lists each one that was
+added, removed or moved in ``doc/integration/abstract_vs_1.2.rst``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer and net
+     - Chip grid straps
+     - Own straps, release 1.2
+     - Own straps, release 2.0
+     - Added
+     - Moved
+   * - M6, VDD
+     - 16
+     - 18
+     - 33
+     - 15
+     - 16
+   * - M6, VSS
+     - 16
+     - 17
+     - 32
+     - 15
+     - 16
+   * - M7, VDD
+     - 26
+     - 125
+     - 176
+     - 51
+     - 125
+   * - M7, VSS
+     - 25
+     - 126
+     - 177
+     - 51
+     - 126
+
+No strap was removed. Only the chip grid's straps meet the top, at the same strap ends as
+before, so the top's grid needs no change. The obstructions follow the new straps, and
+each M7 strap of the block's own now leaves one signal track to the next.
+
+The two releases read the same ``ID``. The revision byte stays ``0x02`` in release 2.0,
+because it is kept for metal-only changes of the new layout, the first of which takes
+``0x03``. Software has no reason to tell the two apart, since the function is the same.
+Test can: the ``clk`` chains of release 2.0 hold 422 or 423 flip-flops against 454 or
+455, as the prior word registers are gone, so a flush test that counts the shift cycles
+from ``scan_in[0]`` to ``scan_out[0]`` sees 454 on release 1.2 and 422 on release 2.0
+(the chain table under Test pins and scan chains gives every chain). The layout tells them apart as well, for example by the M7 mesh, which has
+16 straps in each 12 um against 12.
+
+The notch feed stays the top's obligation (see Power). Fed at the outer edges alone,
+release 2.0 drops 3.91% on VDD and 3.80% on VSS at full load, and with every strap end
+fed it leaves the top 0.08% of the supply on VDD and 0.10% on VSS.
 
 Timing models
 -------------
@@ -427,17 +565,27 @@ ends as ``steady_from_ns`` and ``steady_to_ns``).
      - 3.28% (22.9 mV)
      - 2.98% (20.9 mV)
      - ``make ir-outer`` on the layout of ``signoff-4`` (3.26% and 2.99% in ``signoff-3``)
+   * - outer edges and the notch's two inner edges
+     - full load, 132.82 mW
+     - 2.92% (20.4 mV)
+     - 2.90% (20.3 mV)
+     - sign-off, run ``signoff-6`` on the layout of release 2.0
+   * - outer edges only
+     - full load
+     - 3.91% (27.3 mV)
+     - 3.80% (26.6 mV)
+     - ``make ir-outer`` on the layout of ``signoff-6``
 
-The block was signed off with the notch's edges fed, where the chip grid continues past
+The block is signed off with the notch's edges fed, where the chip grid continues past
 the weight-compute engine. The top level must join its straps to the block's strap ends
 on the notch's two inner edges as well as on the outer edges, with the same abutting
-straps. Fed at the outer edges only, the block's VDD drop over the whole run is 3.28%,
-over the 3% limit, at the top of the south-east arm under the notch, whose M7 straps are
-then fed from the south edge alone. The drop of the top's own grid comes on top of these figures, so the
-top's share of the limit is what the block leaves. Over the whole run that was 0.6% of
-the supply with every strap end fed, but at full load release 1.2 leaves none and is
-itself 0.54% over the limit on VDD and 0.63% on VSS. The outer-edge run has not been
-repeated at full load, where its drop would be larger still.
+straps. Fed at the outer edges only, release 2.0 drops 3.91% on VDD and 3.80% on VSS at
+full load, worst at lane 2's prior macro and the leaf clock buffers beside it, about
+(218, 102) um, just under the notch's lower edge. The drop of the top's own grid comes on
+top of these figures, so the top's share of the limit is what the block leaves. At full
+load with every strap end fed that is 0.08% of the supply on VDD and 0.10% on
+VSS in release 2.0. Release 1.2 left none at full load and was itself 0.54% over the
+limit on VDD and 0.63% on VSS, and over the whole run it left 0.6%.
 
 Parasitics, netlist and constraints
 -----------------------------------
@@ -523,16 +671,17 @@ Checks and their coverage
    * - router rule check
      - every wire and via of the routed database, over the whole die
    * - DRC deck
-     - the windows of 10 um that the sign-off command draws, 124 of 620 in run ``signoff-4``, with the
+     - the windows of 10 um that the sign-off command draws, 124 of 620 in run ``signoff-6``, with the
        SRAMs as black boxes. Markers of the rules that stock blocks break too are
        counted but not judged.
    * - LVS
      - the whole die, with the metal and vias of the GDS traced to every cell pin (the
        kit has no LVS deck, so no device is extracted) and the SRAMs as black boxes
    * - IR drop
-     - static, at the feed points of the Power section, with activity over the whole
-       workload run in the sign-off of releases 1.0 to 1.2 (full load only in run
-       ``power-1.2``)
+     - static, at the feed points of the Power section, with full-load activity (the
+       workload's steady window) from release 2.0 on, and over the whole workload run in
+       the sign-off of releases 1.0 to 1.2, whose layout was measured at full load in
+       run ``power-1.2`` alone
    * - equivalence
      - functional mode, ``scan_out`` left out
    * - scan shift

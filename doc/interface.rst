@@ -184,7 +184,7 @@ the access phase whatever ``rst_n`` does.
      - pclk
      - read
      - ``[31:8]`` ``0x5344_4D``, ``[7:0]`` REVISION (``0x01`` in release 1.1, ``0x02`` in
-       release 1.2)
+       releases 1.2 and 2.0)
    * - ``0x0004``
      - ``PARAM``
      - pclk
@@ -217,7 +217,7 @@ Unlisted bits read as 0 and ignore writes. An access to any other address, a wri
 ``ID`` or ``PARAM``, and a read of a prior-table copy that does not exist end with
 ``pslverr``, ``prdata`` of 0 and no effect.
 
-``ID`` reads ``0x5344_4D01`` in release 1.1 and ``0x5344_4D02`` in release 1.2. Bits 31:8
+``ID`` reads ``0x5344_4D01`` in release 1.1 and ``0x5344_4D02`` in releases 1.2 and 2.0. Bits 31:8
 are fixed. Each bit of
 REVISION is driven by a tie cell of its own rather than by logic, so a later revision
 can be set by a change of metal alone, by moving a bit's net to a tie cell of the other

@@ -15,123 +15,123 @@ Times are in ps, and each difference is the model's figure less the flat one. Ev
    * - tone
      - input
      - setup
-     - -30.6
-     - -30.6
+     - 38.1
+     - 38.1
      - +0.0
    * - tone
      - input
      - hold
-     - 244.6
-     - 244.6
+     - 231.5
+     - 231.5
      - +0.0
    * - tone
      - output
      - max clock to output
-     - 436.2
-     - 457.8
-     - -21.6
+     - 434.1
+     - 455.6
+     - -21.5
    * - tone
      - output
      - min clock to output
+     - 412.1
+     - 391.5
+     - +20.6
+   * - weight write
+     - input
+     - setup
+     - -79.4
+     - -79.4
+     - +0.0
+   * - weight write
+     - input
+     - hold
+     - 234.1
+     - 234.1
+     - +0.0
+   * - weight write
+     - output
+     - max clock to output
+     - 479.5
+     - 503.2
+     - -23.7
+   * - weight write
+     - output
+     - min clock to output
+     - 436.3
      - 414.6
-     - 393.9
-     - +20.7
-   * - weight write
-     - input
-     - setup
-     - -71.2
-     - -71.2
-     - +0.0
-   * - weight write
-     - input
-     - hold
-     - 212.0
-     - 212.0
-     - +0.0
-   * - weight write
-     - output
-     - max clock to output
-     - 447.7
-     - 469.8
-     - -22.1
-   * - weight write
-     - output
-     - min clock to output
-     - 420.9
-     - 399.9
-     - +21.0
+     - +21.8
    * - LLR
      - input
      - setup
-     - -53.1
-     - -53.1
+     - -34.5
+     - -34.5
      - +0.0
    * - LLR
      - input
      - hold
-     - 227.0
-     - 227.0
+     - 237.3
+     - 237.3
      - +0.0
    * - LLR
      - output
      - max clock to output
-     - 493.8
-     - 518.1
-     - -24.3
+     - 488.3
+     - 512.7
+     - -24.4
    * - LLR
      - output
      - min clock to output
-     - 410.1
-     - 389.8
-     - +20.3
+     - 422.2
+     - 401.3
+     - +20.9
    * - APB
      - input
      - setup
-     - 782.4
-     - 782.4
-     - +0.0
+     - 860.0
+     - 859.8
+     - +0.2
    * - APB
      - input
      - hold
-     - 96.7
-     - 96.7
+     - 73.8
+     - 73.8
      - +0.0
    * - APB
      - output
      - max clock to output
-     - 452.6
-     - 475.2
-     - -22.6
+     - 365.7
+     - 383.8
+     - -18.1
    * - APB
      - output
      - min clock to output
-     - 276.5
-     - 262.9
-     - +13.6
+     - 254.7
+     - 242.5
+     - +12.3
    * - clk
      - clock
      - min clock tree path
-     - 276.9
-     - 263.0
-     - +13.8
+     - 263.3
+     - 250.1
+     - +13.2
    * - clk
      - clock
      - max clock tree path
-     - 334.8
-     - 351.5
-     - -16.7
+     - 337.4
+     - 354.3
+     - -16.9
    * - pclk
      - clock
      - min clock tree path
-     - 119.8
-     - 113.8
-     - +6.0
+     - 109.5
+     - 104.1
+     - +5.5
    * - pclk
      - clock
      - max clock tree path
-     - 130.3
-     - 136.8
-     - -6.5
+     - 117.4
+     - 123.3
+     - -5.9
 
 .. list-table:: fast corner
    :header-rows: 1
@@ -145,120 +145,120 @@ Times are in ps, and each difference is the model's figure less the flat one. Ev
    * - tone
      - input
      - setup
-     - -28.3
-     - -28.3
+     - -10.3
+     - -10.3
      - +0.0
    * - tone
      - input
      - hold
-     - 154.8
-     - 154.8
+     - 152.3
+     - 152.3
      - +0.0
    * - tone
      - output
      - max clock to output
-     - 250.5
-     - 262.7
-     - -12.2
+     - 244.4
+     - 256.4
+     - -12.0
    * - tone
      - output
      - min clock to output
-     - 240.3
-     - 228.4
-     - +11.9
+     - 234.2
+     - 222.6
+     - +11.6
    * - weight write
      - input
      - setup
-     - -59.5
-     - -59.5
+     - -55.6
+     - -55.6
      - +0.0
    * - weight write
      - input
      - hold
-     - 150.8
-     - 150.8
+     - 149.0
+     - 149.0
      - +0.0
    * - weight write
      - output
      - max clock to output
-     - 258.9
-     - 271.5
-     - -12.6
+     - 265.9
+     - 278.8
+     - -12.8
    * - weight write
      - output
      - min clock to output
-     - 245.5
-     - 233.2
+     - 247.0
+     - 234.6
      - +12.3
    * - LLR
      - input
      - setup
-     - -39.7
-     - -39.7
+     - -29.3
+     - -29.3
      - +0.0
    * - LLR
      - input
      - hold
-     - 151.1
-     - 151.0
+     - 154.4
+     - 154.4
      - +0.0
    * - LLR
      - output
      - max clock to output
-     - 282.3
-     - 296.0
-     - -13.7
+     - 276.1
+     - 289.6
+     - -13.5
    * - LLR
      - output
      - min clock to output
-     - 233.0
-     - 221.5
-     - +11.5
+     - 239.4
+     - 227.6
+     - +11.8
    * - APB
      - input
      - setup
-     - 367.0
-     - 367.0
-     - +0.0
+     - 393.0
+     - 392.9
+     - +0.1
    * - APB
      - input
      - hold
-     - 61.0
-     - 61.0
+     - 49.1
+     - 49.1
      - +0.0
    * - APB
      - output
      - max clock to output
-     - 242.4
-     - 254.4
-     - -12.1
+     - 190.6
+     - 199.9
+     - -9.3
    * - APB
      - output
      - min clock to output
-     - 159.1
-     - 151.3
+     - 143.0
+     - 136.0
+     - +7.0
+   * - clk
+     - clock
+     - min clock tree path
+     - 157.2
+     - 149.4
      - +7.9
    * - clk
      - clock
-     - min clock tree path
-     - 163.8
-     - 155.6
-     - +8.2
-   * - clk
-     - clock
      - max clock tree path
-     - 210.5
-     - 221.0
-     - -10.5
+     - 200.8
+     - 210.8
+     - -10.0
    * - pclk
      - clock
      - min clock tree path
+     - 64.1
+     - 60.9
+     - +3.2
+   * - pclk
+     - clock
+     - max clock tree path
      - 71.3
-     - 67.8
-     - +3.6
-   * - pclk
-     - clock
-     - max clock tree path
-     - 77.6
-     - 81.5
-     - -3.9
+     - 74.8
+     - -3.6
