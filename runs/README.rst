@@ -5,8 +5,9 @@ One row for each run that decided something, failed ones too. Slack is in ps at 
 slow corner (setup) and the fast corner (hold), as the flow's own report gives it,
 unless the row says otherwise. The record of each run is beside this file.
 ``signoff.csv`` holds the main figures of the last whole sign-off runs, as the sign-off
-command writes them with ``--record``: the base's under ``aragats_sdm`` (``signoff-4``)
-and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete`` (``signoff-5``).
+command writes them with ``--record``: release 2.0's under ``aragats_sdm``
+(``signoff-6``) and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete``
+(``signoff-5``).
 
 .. list-table::
    :header-rows: 1
@@ -379,10 +380,11 @@ and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete`` (``signoff-5``
      - 25,496
      - ``prior-1.rst``
    * - power-2
-     - ``710020a`` to ``40211cd`` and trial changes
-     - full layouts of the power levers, sign-off power over the steady window (IR on
-       three): own power 92.16 to 79.19 mW, none at the 76.29 mW target, leakage
-       down to 0.0779 mW
+     - ``710020a`` to ``2e4aa66`` and trial changes
+     - full layouts of the power levers, sign-off power over the steady window, and IR in
+       the second series: own power 92.16 to 79.19 mW, none at the 76.29 mW target,
+       leakage down to 0.0779 mW; ``c19``, release 2.0's layout, 80.27 mW with IR 2.92%
+       VDD and 2.90% VSS
      - +2.59 to +19.13 (final report)
      - not read
      - not read
@@ -391,3 +393,16 @@ and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete`` (``signoff-5``
      - not read
      - 27,830 to 29,057 (design, macros included)
      - ``power-2.rst``
+   * - signoff-6
+     - ``f88d323``, release 2.0 candidate
+     - closure run on the built layout of ``power-2/c19``: own checks, views and the
+       whole sign-off, SIGNOFF OPEN, 27 passed, goals open; own power 80.27 mW against the 76.29 mW goal
+       (pending), leakage 0.1009 mW, IR 2.92% VDD and 2.90% VSS at full load
+     - +13.1 (sign-off)
+     - 0
+     - +1.2 (sign-off)
+     - 38 (19 after repairs, none short of tracks)
+     - 0
+     - 88,278
+     - 13,392 (cells)
+     - ``signoff-6.rst``
