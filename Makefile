@@ -651,7 +651,7 @@ eco-equiv-rtl:
 # A copy of the ECO layout with one cell moved 1 um, streamed as the flow
 # streams the layout, which both layout checks must refuse. The cell is the
 # first spare that the ECO took, or else the first cell on a touched net. The
-# mask list, stated without M7, must be refused as well.
+# mask list, stated without its last mask, must be refused as well.
 ECO_DAMAGE_VARIANT := eco_$(ECO)_damaged
 ECO_DAMAGE_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO_DAMAGE_VARIANT)
 
@@ -667,8 +667,8 @@ eco-damage:
 	  --touched $(ECO_DIR)/touched_nets.txt --expect-fail
 	scripts/check_eco_layers --platform $(PLATFORM_DIR) --base $(BASE_RESULTS)/6_final.gds \
 	  --eco $(ECO_DAMAGE_RESULTS)/6_final.gds --threads $(THREADS) --expect-fail
-	grep -v '^M7$$' $(ECO_INPUT)/masks.txt > $(ECO_DIR)/masks_without_M7.txt
-	scripts/check_eco_layers --masks $(ECO_DIR)/masks_without_M7.txt --redrawn $(ECO_DIR)/masks.txt --expect-fail
+	sed '$$d' $(ECO_INPUT)/masks.txt > $(ECO_DIR)/masks_short.txt
+	scripts/check_eco_layers --masks $(ECO_DIR)/masks_short.txt --redrawn $(ECO_DIR)/masks.txt --expect-fail
 
 eco-checks: eco-check-def eco-check-layers eco-drc eco-equiv
 

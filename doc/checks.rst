@@ -532,7 +532,7 @@ made at run time and never committed.
        (``make eco-equiv-damage``)
      - the designs differ at that bit
    * - ECO masks
-     - the change's mask list without M7
+     - the change's mask list without its last mask
      - ``scripts/check_eco_layers --masks COPY --redrawn MEASURED --expect-fail``
        (``make eco-damage``)
      - M7 redrawn but not stated

@@ -107,7 +107,7 @@ release run, or at full load from `power-1.2`.
 | Cells | about 84,000 placed | 88,278 placed after routing (no fill, tap or decap), 1,232 of them spare cells and revision ties; 79,652 synthesized besides SRAMs | 89,581; 78,018 |
 | Macros | 12 of 256x64, 4 of 64x256 | 12 and 4, R0 and MY only | the same |
 | Throughput | at most 2 cycles a tone | 2.000 (bench `workload`) | 2.000 |
-| Latency | at most 16 cycles | 13 at `LANES = 4`; `LANES = 2` not run for release 2.0 | 13, and 15 at `LANES = 2` |
+| Latency | at most 16 cycles | 13 at `LANES = 4`, 15 at `LANES = 2` (`make lanes2` on the release RTL, 4 cycles a tone) | 13, and 15 at `LANES = 2` |
 | Die area (goal at RTL freeze) | at most 58,138 um2 | 58,137.6 um2 (304.992 x 190.620 um box) | the same |
 | SLVT share | at most 25% | 6.8% | 17.3% |
 | Start utilization | 56% | 56.7% of the L core; 60.6% after routing | 56.4%; 61.1% |
