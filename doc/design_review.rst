@@ -238,8 +238,8 @@ come, the row names that run.
        the locked limits. Release 1.2 was measured again on that window, its record
        corrected, and the power targets taken from that figure.
      - run ``power-1.2`` (141.0 mW, 89.8 mW of it own, IR 3.54% on VDD and 3.63% on
-       VSS, over the limit), and the same figures for release 2.0 in run
-       ``release-2.0`` (to come)
+       VSS, over the limit), and the same figures for release 2.0 in runs
+       ``signoff-6`` and ``release-2.0`` (own 80.27 mW, IR 2.92% and 2.90%)
    * - PR-2
      - With the locked testbench in ``tb/``, the ECO stage found the patches of
        ``eco/incomplete`` already applied and the patch of ``eco/trial`` no longer
@@ -250,8 +250,8 @@ come, the row names that run.
        and CI land together (commit ``710020a``). ``eco/trial`` is rebased on the
        folded RTL with revision ``0x03`` and patches ``ID`` in its own copy of the
        testbench.
-     - CI on the first landing (to come), with the trial ECO and its damaged copies on
-       the new base
+     - CI on the release 2.0 commit (run ``ci-6``, 12 passed), with the trial ECO and
+       its damaged copies on the new base
    * - PR-3
      - Releases 1.0 to 1.2 were signed off without the locked testbench and without the
        power window, so their sign-off repeated from their commits now fails the lock
@@ -270,7 +270,8 @@ come, the row names that run.
      - The outer-edge target is dropped. Sign-off keeps every strap end fed, the notch
        feed stays an obligation in the integration notes (Power), and the outer-edge run
        is reported as a sensitivity figure.
-     - the whole sign-off's IR check at full load in run ``release-2.0`` (to come), and
+     - the whole sign-off's IR check at full load in run ``release-2.0`` (2.92% VDD,
+       2.90% VSS), and
        ``make ir-outer`` reported as a sensitivity figure
    * - PR-5
      - The setup guard was measured by one of two timers. Sign-off gave +20.9 ps on
@@ -281,5 +282,6 @@ come, the row names that run.
      - At least +10 ps in ``func`` both in sign-off and in the slow model (``clk``
        minimum period at most 730.7 ps), with the difference between the timers
        explained in the integration notes (Timing models).
-     - sign-off's slack and the slow model's minimum period in run ``release-2.0`` (to
-       come), and the check in ``make views`` that fails the slow model above 730.7 ps (seen to fail on release 1.2's model, 732.37 ps)
+     - sign-off's slack (+13.1 ps) and the slow model's minimum period (726.36 ps) in
+       run ``release-2.0``, and the check in ``make views`` that fails the slow model
+       above 730.7 ps (seen to fail on release 1.2's model, 732.37 ps)

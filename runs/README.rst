@@ -406,3 +406,28 @@ command writes them with ``--record``: release 2.0's under ``aragats_sdm``
      - 88,278
      - 13,392 (cells)
      - ``signoff-6.rst``
+   * - ci-6
+     - ``9ad58c7``
+     - CI on a clean clone, beside the release run: 12 passed, 0 failed, in 35 minutes; the
+       trial ECO on the new base with its damaged copies
+     - as ``signoff-6``
+     - 0
+     - as ``signoff-6``
+     - as ``signoff-6``
+     - 0
+     - as ``signoff-6``
+     - as ``signoff-6``
+     - ``ci-6.rst``
+   * - release-2.0
+     - ``9ad58c7``
+     - fresh clone: ``make signoff`` (its sign-off step killed for memory and run again
+       alone) and the release bars; SIGNOFF OPEN with the own-power goal open, release
+       bars FAIL on that goal alone; the layout of ``signoff-6`` byte for byte
+     - +13.1 (sign-off)
+     - 0
+     - +1.2 (sign-off)
+     - as ``signoff-6``
+     - 0
+     - 88,278
+     - 13,392 (cells)
+     - ``release-2.0.rst``

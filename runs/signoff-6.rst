@@ -156,6 +156,7 @@ wrote the tables in ``doc/power/release_2.0.rst``.
 
 The sign-off wrote its 18 recorded figures, own power among them, to
 ``runs/signoff.csv`` under ``aragats_sdm`` and left release 1.2's rows as they were.
-Not run here: the release bars (run ``release-2.0``, to come), ``make lanes2``, ``make
-hold-report`` and a repeat on a fresh clone. The layout was built before the run and
-was not rebuilt.
+Not run here: the release bars and a repeat on a fresh clone (both in run
+``release-2.0``, which gave the same layout and figures), ``make lanes2`` (run on the
+same RTL afterwards: latency 15 cycles, 4 cycles a tone) and ``make hold-report``. The
+layout was built before the run and was not rebuilt.

@@ -42,7 +42,7 @@ engine starts a record while another is still open, and the revision `0x02`.
 | 1.0 | `3d655bc` | `make final` at that commit | the block signed off on the seven-layer stack, with its views and integration notes | SIGNOFF PASS, 29 passed | `release-1.0` |
 | 1.1 | `08112ea` | `make final` (the base of release 1.2) | spare cells, the metal-programmable revision (`ID` still `0x5344_4D01`) and the metal-only ECO stage | SIGNOFF PASS, 29 passed | `release-1.1` |
 | 1.2 | `df9937c` | `make eco ECO=incomplete` on the release 1.1 base: the same cells and layers below V1, twelve routing masks remade | `STATUS.INCOMPLETE` and `ID` `0x5344_4D02` as a metal-only change | SIGNOFF PASS, 30 passed (the base: 29 passed) | `release-1.2` |
-| 2.0 | this commit | `make final` at this commit | a new layout with release 1.2's function: 10.6% less own power and the IR limit met at full load, new timing models and supply straps | SIGNOFF OPEN, 27 passed, the own-power goal open (`signoff-6`) | `release-2.0`, to come |
+| 2.0 | `9ad58c7` | `make final` at that commit | a new layout with release 1.2's function: 10.6% less own power and the IR limit met at full load, new timing models and supply straps | SIGNOFF OPEN, 28 passed, the own-power goal open; the release bars fail on that goal alone | `release-2.0` |
 
 Releases 1.0 to 1.2 were signed off against the limits as they were locked at their
 release, which averaged power and IR over the whole workload run, and their testbench
@@ -90,7 +90,8 @@ the model (commit `710020a`) and removes the prior tables' word register (commit
 Runs are named as in `runs/README.rst`. Every release 2.0 figure below is from
 `signoff-6`, the closure run of the release candidate (`make signoff` with the project's
 own checks, the views and the whole sign-off on the layout of `make final`), unless its
-row names another run. The release run `release-2.0` on a fresh clone is still to come.
+row names another run. The release run `release-2.0` on a fresh clone of `9ad58c7` gave
+the same layout byte for byte and the same figures.
 Power and IR are taken over the workload's steady window (8,070 to 12,597 ns of the
 12,623 ns run), which is full load. Release 1.2's figures beside them are from its
 release run, or at full load from `power-1.2`.
@@ -168,8 +169,9 @@ The test command, which CI runs on a clean checkout, is:
 
     bash .ci/run
 
-It took about 22 minutes on this machine for release 1.2 (run `ci-5`), and has not
-been timed on release 2.0. It runs the model's tests and the sign-off command on the
+It passed on the release 2.0 commit in 35 minutes (run `ci-6`, `ci: 12 passed, 0
+failed`), beside the release run on the same machine; alone, release 1.2's took 22
+minutes (run `ci-5`), and release 2.0's has not been timed alone. It runs the model's tests and the sign-off command on the
 lock, the design files, the testbench, coverage and mutants, and the testbench of the
 trial ECO on its patched RTL (`make eco-sim ECO=trial`), beside the layout at full size
 through detailed routing and the final stage with its GDS. On the layout it then runs,
