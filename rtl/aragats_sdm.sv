@@ -190,11 +190,14 @@ module aragats_sdm #(
 
   // Weight apply
   logic                   prior_valid;
+  logic [LANES-1:0]       prior_reload;
   logic [LANES-1:0][5:0]  lane_profile;
   logic                   z_valid;
   logic                   z_first;
   logic [LANES-1:0][9:0]  lane_z;
   logic [LANES-1:0][9:0]  lane_rho;
+  logic [LANES-1:0]       lane_reload;
+  logic [1:0]             lane_set;
 
   weight_apply #(
     .LANES (LANES)
@@ -205,12 +208,16 @@ module aragats_sdm #(
     .sample_load   (sample_load),
     .sample_in     (samples),
     .weights       (weights),
+    .prior_write   (prior_write),
     .prior_valid   (prior_valid),
+    .prior_reload  (prior_reload),
     .prior_profile (lane_profile),
     .z_valid       (z_valid),
     .z_first       (z_first),
     .z             (lane_z),
-    .z_rho         (lane_rho)
+    .z_rho         (lane_rho),
+    .z_reload      (lane_reload),
+    .z_set         (lane_set)
   );
 
   // Lanes and prior tables
@@ -225,6 +232,7 @@ module aragats_sdm #(
       .rst_n       (clk_core_rst_n),
       .scan_en     (scan_en),
       .rd_valid    (prior_valid),
+      .rd_reload   (prior_reload[l]),
       .rd_profile  (lane_profile[l]),
       .lane_word   (prior_word),
       .acc_read    (prior_read),
@@ -236,7 +244,9 @@ module aragats_sdm #(
       .acc_rdata   (access_rdata[l])
     );
 
-    demap_lane u_lane (
+    demap_lane #(
+      .SETS (8 / LANES)
+    ) u_lane (
       .clk       (clk),
       .rst_n     (clk_core_rst_n),
       .scan_en   (scan_en),
@@ -244,6 +254,8 @@ module aragats_sdm #(
       .in_valid  (z_valid),
       .in_z      (lane_z[l]),
       .in_rho    (lane_rho[l]),
+      .in_reload (lane_reload[l]),
+      .in_set    (lane_set),
       .in_prior  (prior_word),
       .out_valid (lane_valid[l]),
       .out_llr   (lane_llr[l])

@@ -2,8 +2,11 @@
 // the prior terms c_j and the metric of every level, search the exact minimum
 // over each label bit's two sets of sixteen levels in two stages, and turn the
 // difference of each pair of minima into a rounded, shifted and saturated
-// 6-bit LLR.
-module demap_lane (
+// 6-bit LLR. The prior terms of each half's stream are held in a set of their
+// own and made again only when the upstream tags call for it.
+module demap_lane #(
+  parameter int SETS = 2
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -11,6 +14,8 @@ module demap_lane (
   input  logic         in_valid,
   input  logic [9:0]   in_z,
   input  logic [9:0]   in_rho,
+  input  logic         in_reload,
+  input  logic [1:0]   in_set,
   input  logic [255:0] in_prior,
   output logic         out_valid,
   output logic [29:0]  out_llr
@@ -18,6 +23,7 @@ module demap_lane (
 
   localparam int AMPLITUDES = 16;
   localparam int BITS = 5;
+  localparam int SET_BITS = (SETS > 1) ? $clog2(SETS) : 1;
 
   typedef logic signed [25:0] metric_t;
 
@@ -154,15 +160,20 @@ module demap_lane (
   // products side by side with no encoding or sum in front of them. The digits
   // and rho fan out widely, so each multiplier gets its own copy of the
   // digits, and rho has one copy for |u| and one for every four prior terms.
-  // Register arrays are loaded element by element, because some RTL readers
-  // turn an array that is assigned as a whole into one flat vector and lose
-  // its element names.
+  // The copies for the prior terms load only when a set is made, so the term
+  // logic stays still in between. Register arrays are loaded element by
+  // element, because some RTL readers turn an array that is assigned as a
+  // whole into one flat vector and lose its element names.
   logic [10:0] z_bits;
   booth_t      z_digits;
   booth_t      digits_q [2];
   logic        negative_entry_q;
-  logic [9:0]  rho_q [5];
+  logic [9:0]  rho_q;
+  logic [9:0]  term_rho_q [4];
   logic [11:0] rho_triple_q;
+  logic        reload_entry_q;
+  logic [1:0]  set_entry_q;
+  logic        term_rho_clk;
 
   assign z_bits = {in_z, 1'b0};
 
@@ -176,10 +187,19 @@ module demap_lane (
   always_ff @(posedge entry_clk) begin
     for (int k = 0; k < 2; k++)
       digits_q[k] <= z_digits;
-    for (int k = 0; k < 5; k++)
-      rho_q[k] <= in_rho;
+    rho_q            <= in_rho;
     negative_entry_q <= in_z[9];
     rho_triple_q     <= 12'(in_rho) + 12'({in_rho, 1'b0});
+    reload_entry_q   <= in_reload;
+    set_entry_q      <= in_set;
+  end
+
+  clock_gate u_term_rho_gate (.clk(clk), .enable(in_valid && in_reload), .test_enable(scan_en),
+                              .gated_clk(term_rho_clk));
+
+  always_ff @(posedge term_rho_clk) begin
+    for (int k = 0; k < 4; k++)
+      term_rho_q[k] <= in_rho;
   end
 
   // |u|, 3|u| and prior terms
@@ -193,10 +213,9 @@ module demap_lane (
   logic [18:0] u_magnitude_q [4];
   logic [20:0] u_triple_q [4];
   logic        negative_term_q;
-  logic signed [23:0] term_d [AMPLITUDES];
-  logic signed [23:0] term_q [AMPLITUDES];
+  logic signed [22:0] term_d [AMPLITUDES];
 
-  assign u_magnitude_d = 19'(booth_product(22'(rho_q[0]), 10, digits_q[0]));
+  assign u_magnitude_d = 19'(booth_product(22'(rho_q), 10, digits_q[0]));
   assign u_triple_d = 21'(booth_product(22'(rho_triple_q), 12, digits_q[1]));
 
   for (genvar j = 0; j < AMPLITUDES; j++) begin : g_term
@@ -204,18 +223,41 @@ module demap_lane (
 
     logic [23:0] scaled_rho;
 
-    assign scaled_rho = rho_q[1 + j / 4] * 24'(WEIGHT);
-    assign term_d[j] = $signed(scaled_rho) - 24'($signed(in_prior[16 * j +: 16]));
+    assign scaled_rho = term_rho_q[j / 4] * 24'(WEIGHT);
+    assign term_d[j] = 23'($signed(scaled_rho) - 24'($signed(in_prior[16 * j +: 16])));
+  end
+
+  // Held sets of prior terms
+  // A term lies between -2^15 and 31^2 4 rho + 2^15, so 23 bits hold it. The
+  // set of the coming half is chosen by a copy of its index for every four
+  // terms.
+  logic signed [22:0] held_q [SETS][AMPLITUDES];
+  logic [SET_BITS-1:0] set_term_q [4];
+  logic signed [22:0] term [AMPLITUDES];
+
+  for (genvar s = 0; s < SETS; s++) begin : g_set
+    logic set_clk;
+
+    clock_gate u_set_gate (.clk(clk), .enable(entry_valid && reload_entry_q && set_entry_q == 2'(s)),
+                           .test_enable(scan_en), .gated_clk(set_clk));
+
+    always_ff @(posedge set_clk) begin
+      for (int j = 0; j < AMPLITUDES; j++)
+        held_q[s][j] <= term_d[j];
+    end
   end
 
   always_ff @(posedge term_clk) begin
     for (int k = 0; k < 4; k++) begin
       u_magnitude_q[k] <= u_magnitude_d;
       u_triple_q[k]    <= u_triple_d;
+      set_term_q[k]    <= set_entry_q[SET_BITS-1:0];
     end
-    for (int j = 0; j < AMPLITUDES; j++)
-      term_q[j] <= term_d[j];
     negative_term_q <= negative_entry_q;
+  end
+
+  for (genvar j = 0; j < AMPLITUDES; j++) begin : g_select
+    assign term[j] = held_q[set_term_q[j / 4]][j];
   end
 
   // Candidate metrics
@@ -236,8 +278,8 @@ module demap_lane (
     assign triple = 26'(u_triple_q[j / 4]);
     assign offset = odd_multiple(2 * j + 1, single, triple);
 
-    assign near_d[j] = 26'(term_q[j]) - offset;
-    assign far_d[j] = 26'(term_q[j]) + offset;
+    assign near_d[j] = 26'(term[j]) - offset;
+    assign far_d[j] = 26'(term[j]) + offset;
   end
 
   always_ff @(posedge metric_clk) begin
@@ -323,10 +365,16 @@ module demap_lane (
   // The shift is static in traffic. Each LLR takes its own local copy, so
   // that the route from the register block stays off the scaling path and no
   // copy drives more than one shifter.
+  // The copies load only when the shift differs, and in reset, which gives
+  // them their first value.
   logic [4:0]  shift_q [BITS];
   logic [29:0] llr_d;
+  logic        shift_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_shift_gate (.clk(clk), .enable(!rst_n || shift_q[0] != llr_shift), .test_enable(scan_en),
+                           .gated_clk(shift_clk));
+
+  always_ff @(posedge shift_clk) begin
     for (int k = 0; k < BITS; k++)
       shift_q[k] <= llr_shift;
   end

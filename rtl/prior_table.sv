@@ -3,12 +3,15 @@
 // is idle, so the two never meet. No register holds the macro's word: the
 // lane's term stage takes the output in the cycle after the read, a write
 // merges its 32 bits into it in that cycle and writes the word back at the
-// next edge, and a register read registers its pair at that edge.
+// next edge, and a register read registers its pair at that edge. The traffic
+// address changes only when the lane makes a set of prior terms again, so the
+// output stays still between those reads.
 module prior_table (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         rd_valid,
+  input  logic         rd_reload,
   input  logic [5:0]   rd_profile,
   output logic [255:0] lane_word,
   input  logic         acc_read,
@@ -30,7 +33,8 @@ module prior_table (
 
   // Traffic read
   // The request is held one cycle, so that the macro's output reaches the
-  // lane's term stage in the cycle before that stage loads.
+  // lane's term stage in the cycle before that stage loads. The macro is read
+  // in every cycle of traffic, at the profile of the last set made.
   always_ff @(posedge clk) begin
     if (!rst_n)
       rd_valid_q <= 1'b0;
@@ -39,7 +43,8 @@ module prior_table (
   end
 
   always_ff @(posedge clk) begin
-    rd_profile_q <= rd_profile;
+    if (rd_reload)
+      rd_profile_q <= rd_profile;
   end
 
   // Macro port

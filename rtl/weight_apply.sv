@@ -5,7 +5,8 @@
 // rows, the sum stage reduces the four antennas to a carry-save pair, and the
 // last stage makes the one carry-propagate add and saturates. Each half carries
 // its streams' rho and profile fields beside its data, because the weight
-// register holds the next tone's record by the time the lanes use them.
+// register holds the next tone's record by the time the lanes use them. The
+// tags of the lanes' held prior terms sit here, beside those fields.
 module weight_apply #(
   parameter int LANES = 4
 ) (
@@ -15,16 +16,21 @@ module weight_apply #(
   input  logic                  sample_load,
   input  logic [95:0]           sample_in,
   input  logic [383:0]          weights,
+  input  logic                  prior_write,
   output logic                  prior_valid,
+  output logic [LANES-1:0]      prior_reload,
   output logic [LANES-1:0][5:0] prior_profile,
   output logic                  z_valid,
   output logic                  z_first,
   output logic [LANES-1:0][9:0] z,
-  output logic [LANES-1:0][9:0] z_rho
+  output logic [LANES-1:0][9:0] z_rho,
+  output logic [LANES-1:0]      z_reload,
+  output logic [1:0]            z_set
 );
 
   localparam int STREAMS = LANES / 2;
   localparam int HALVES = 4 / STREAMS;
+  localparam int SET_BITS = $clog2(HALVES);
   localparam int ANTENNAS = 4;
   localparam int DIGITS = 6;
 
@@ -297,6 +303,15 @@ module weight_apply #(
   logic [9:0]  product_rho_q [STREAMS];
   logic [5:0]  product_profile_q [STREAMS];
   logic        product_first_q;
+  logic [1:0]          product_set_q;
+  logic [1:0]          set_d;
+
+  always_comb begin
+    set_d = '0;
+    for (int h = 0; h < HALVES; h++)
+      if (phase[h])
+        set_d = 2'(h);
+  end
 
   always_ff @(posedge product_clk) begin
     for (int l = 0; l < LANES; l++) begin
@@ -311,6 +326,7 @@ module weight_apply #(
       product_profile_q[p] <= profile_d[p];
     end
     product_first_q <= phase[0];
+    product_set_q   <= set_d;
   end
 
   // Sum stage
@@ -365,6 +381,7 @@ module weight_apply #(
   logic [9:0]  sum_rho_q [STREAMS];
   logic [5:0]  sum_profile_q [STREAMS];
   logic        sum_first_q;
+  logic [1:0]          sum_set_q;
 
   always_ff @(posedge sum_clk) begin
     for (int l = 0; l < LANES; l++) begin
@@ -377,12 +394,51 @@ module weight_apply #(
       sum_profile_q[p] <= product_profile_q[p];
     end
     sum_first_q <= product_first_q;
+    sum_set_q   <= product_set_q;
+  end
+
+  // Tags of the held prior terms
+  // Each lane keeps one set of prior terms c_j for every half, made from that
+  // half's rho and profile. A set is made again only when its stream's fields
+  // differ from the tag. A PRIOR write can change the terms of any tag, so it
+  // drops them all, as does a reset.
+  logic [15:0]        tag_q [STREAMS][HALVES];
+  logic [HALVES-1:0]  tag_valid_q [STREAMS];
+  logic [STREAMS-1:0] reload_d;
+  logic               tag_clk;
+
+  logic [SET_BITS-1:0] sum_half;
+
+  assign sum_half = sum_set_q[SET_BITS-1:0];
+
+  for (genvar p = 0; p < STREAMS; p++) begin : g_tag
+    assign reload_d[p] = sum_valid && !(tag_valid_q[p][sum_half]
+                                        && tag_q[p][sum_half] == {sum_profile_q[p], sum_rho_q[p]});
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < STREAMS; p++) begin
+      if (!rst_n || prior_write)
+        tag_valid_q[p] <= '0;
+      else if (reload_d[p])
+        tag_valid_q[p][sum_half] <= 1'b1;
+    end
+  end
+
+  clock_gate u_tag_gate (.clk(clk), .enable(|reload_d), .test_enable(scan_en), .gated_clk(tag_clk));
+
+  always_ff @(posedge tag_clk) begin
+    for (int p = 0; p < STREAMS; p++)
+      for (int h = 0; h < HALVES; h++)
+        if (reload_d[p] && sum_set_q == 2'(h))
+          tag_q[p][h] <= {sum_profile_q[p], sum_rho_q[p]};
   end
 
   assign prior_valid = sum_valid;
 
   for (genvar l = 0; l < LANES; l++) begin : g_profile
     assign prior_profile[l] = sum_profile_q[l / 2];
+    assign prior_reload[l] = reload_d[l / 2];
   end
 
   // Final add and saturation to z
@@ -390,6 +446,8 @@ module weight_apply #(
   logic [9:0] z_q [LANES];
   logic [9:0] round_rho_q [STREAMS];
   logic       round_first_q;
+  logic [STREAMS-1:0]  round_reload_q;
+  logic [1:0]          round_set_q;
 
   for (genvar l = 0; l < LANES; l++) begin : g_round
     logic signed [19:0] shifted;
@@ -405,15 +463,19 @@ module weight_apply #(
       z_q[l] <= z_d[l];
     for (int p = 0; p < STREAMS; p++)
       round_rho_q[p] <= sum_rho_q[p];
-    round_first_q <= sum_first_q;
+    round_first_q  <= sum_first_q;
+    round_reload_q <= reload_d;
+    round_set_q    <= sum_set_q;
   end
 
   assign z_valid = round_valid;
   assign z_first = round_first_q;
+  assign z_set = round_set_q;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     assign z[l] = z_q[l];
     assign z_rho[l] = round_rho_q[l / 2];
+    assign z_reload[l] = round_reload_q[l / 2];
   end
 
 endmodule
