@@ -68,6 +68,18 @@ module demap_lane #(
     return ({26{take_a}} & a) | ({26{take_b}} & b) | ({26{take_c}} & c) | ({26{take_d}} & d);
   endfunction
 
+  // Bits of a signed term c_j: its largest value is 4 (2j + 1)^2 1023 + 2^15
+  function automatic int term_width(input int amplitude);
+    longint top;
+    int     width;
+
+    top = 64'(4 * (2 * amplitude + 1) * (2 * amplitude + 1)) * 1023 + 32768;
+    width = 17;
+    while ((64'(1) << (width - 1)) <= top)
+      width++;
+    return width;
+  endfunction
+
   // An odd multiple of |u| up to 31 |u| as a sum of two shifted terms
   function automatic metric_t odd_multiple(input int amplitude, input metric_t single,
                                            input metric_t triple);
@@ -228,23 +240,31 @@ module demap_lane #(
   end
 
   // Held sets of prior terms
-  // A term lies between -2^15 and 31^2 4 rho + 2^15, so 23 bits hold it. The
+  // Term j lies between -2^15 and 4 (2j + 1)^2 1023 + 2^15, so each set keeps
+  // only the bits that range needs, from 17 for j = 0 to 23 for j >= 11. The
   // set of the coming half is chosen by a copy of its index for every four
   // terms.
-  logic signed [22:0] held_q [SETS][AMPLITUDES];
+  logic [SETS-1:0]     set_clk;
   logic [SET_BITS-1:0] set_term_q [4];
-  logic signed [22:0] term [AMPLITUDES];
+  logic signed [22:0]  term [AMPLITUDES];
 
   for (genvar s = 0; s < SETS; s++) begin : g_set
-    logic set_clk;
-
     clock_gate u_set_gate (.clk(clk), .enable(entry_valid && reload_entry_q && set_entry_q == 2'(s)),
-                           .test_enable(scan_en), .gated_clk(set_clk));
+                           .test_enable(scan_en), .gated_clk(set_clk[s]));
+  end
 
-    always_ff @(posedge set_clk) begin
-      for (int j = 0; j < AMPLITUDES; j++)
-        held_q[s][j] <= term_d[j];
+  for (genvar j = 0; j < AMPLITUDES; j++) begin : g_held
+    localparam int WIDTH = term_width(j);
+
+    logic signed [WIDTH-1:0] held_q [SETS];
+
+    for (genvar s = 0; s < SETS; s++) begin : g_set
+      always_ff @(posedge set_clk[s]) begin
+        held_q[s] <= term_d[j][WIDTH-1:0];
+      end
     end
+
+    assign term[j] = 23'(held_q[set_term_q[j / 4]]);
   end
 
   always_ff @(posedge term_clk) begin
@@ -256,9 +276,6 @@ module demap_lane #(
     negative_term_q <= negative_entry_q;
   end
 
-  for (genvar j = 0; j < AMPLITUDES; j++) begin : g_select
-    assign term[j] = held_q[set_term_q[j / 4]][j];
-  end
 
   // Candidate metrics
   // near_d[j] is the level of amplitude 2j + 1 on the side of z, far_d[j] the
