@@ -135,16 +135,16 @@ VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_DATABASE ?= $(RESULTS)/6_final.odb
 VIEWS_GDS ?= $(RESULTS)/6_final.gds
 VIEWS_CORNERS := slow fast
-# Pin and strap shapes of the abstract handed over with release 1.0, which
-# releases 1.1 and 1.2 kept. A later abstract keeps the signal pins, the
-# outline and the chip grid's straps; the block's own straps that differ are
-# written to a table.
-RELEASED_PINS := doc/integration/abstract_pins_1.0.txt
-# Arcs and pin capacitances of release 1.2's timing models, one summary a
+# Pin and strap shapes of the abstract handed over with release 2.0, whose
+# signal pins, outline and chip grid's straps are release 1.0's. A later
+# abstract keeps those; the block's own straps that differ are written to a
+# table.
+RELEASED_PINS := doc/integration/abstract_pins_2.0.txt
+# Arcs and pin capacitances of release 2.0's timing models, one summary a
 # corner. A difference fails unless VIEWS_ARCS_OPTIONS lets it pass. The base
 # is a new layout whose arcs change on purpose, so make views writes the
 # changes down and passes; the release's table goes to the integration notes.
-RELEASED_ARCS := doc/integration/timing_arcs_1.2
+RELEASED_ARCS := doc/integration/timing_arcs_2.0
 VIEWS_ARCS_OPTIONS ?=
 # The slow model's clk minimum period keeps the specification's 10 ps setup
 # guard below the 740.7 ps period.
@@ -198,8 +198,8 @@ views-only:
 	  $(VIEWS_DIR)/timing_arcs_slow.txt > $(VIEWS_WORK)/period_damaged.txt
 	! $(call views_period,$(VIEWS_WORK)/period_damaged.txt,$(VIEWS_MAX_PERIOD))
 	scripts/liberty_arcs compare $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_DIR)/$(TOP)_$(corner).lib \
-	  $(RELEASED_ARCS)_$(corner).txt) --title "Timing arcs against release 1.2" \
-	  --output $(VIEWS_DIR)/integration/arcs_vs_1.2.rst $(VIEWS_ARCS_OPTIONS)
+	  $(RELEASED_ARCS)_$(corner).txt) --title "Timing arcs against release 2.0" \
+	  --output $(VIEWS_DIR)/integration/arcs_vs_2.0.rst $(VIEWS_ARCS_OPTIONS)
 	scripts/liberty_arcs compare $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_WORK)/arcs_damaged_$(corner).lib \
 	  $(VIEWS_DIR)/timing_arcs_$(corner).txt) --output $(VIEWS_WORK)/arcs_damaged.rst --expect-fail removed --expect-fail changed
 	scripts/check_abstract --lef $(VIEWS_DIR)/$(TOP).lef --netlist $(VIEWS_DIR)/$(TOP).v --outline flow/outline.tcl
@@ -213,7 +213,7 @@ views-only:
 	scripts/check_abstract --lef $(VIEWS_WORK)/strap_short.lef --netlist $(VIEWS_DIR)/$(TOP).v \
 	  --outline flow/outline.tcl --expect-fail
 	scripts/compare_abstract_pins --lef $(VIEWS_DIR)/$(TOP).lef --reference $(RELEASED_PINS) \
-	  --differences $(VIEWS_DIR)/integration/abstract_vs_1.2.rst --title "Abstract against release 1.2"
+	  --differences $(VIEWS_DIR)/integration/abstract_vs_2.0.rst --title "Abstract against release 2.0"
 	scripts/compare_abstract_pins --lef $(VIEWS_DIR)/$(TOP).lef --damage $(VIEWS_WORK)/pin_moved.lef
 	scripts/compare_abstract_pins --lef $(VIEWS_WORK)/pin_moved.lef --reference $(RELEASED_PINS) \
 	  --differences $(VIEWS_WORK)/pin_moved.rst --expect-fail
@@ -694,7 +694,7 @@ eco-test: eco
 	$(MAKE) --no-print-directory eco-checks eco-equiv-damage eco-damage
 
 # Hand-off views of the ECO layout, made and checked as those of the base, from
-# the ECO's final database and GDS. The arcs against release 1.2's are written
+# the ECO's final database and GDS. The arcs against release 2.0's are written
 # down but do not fail, because an ECO may change some on purpose. The scan
 # chain table is the base's, which a metal-only change keeps.
 ECO_VIEWS_DIR := $(ECO_DIR)/views
