@@ -171,17 +171,17 @@ module demap_lane #(
   // for a negative z, and 3 rho beside rho, so that |u| and 3|u| are two
   // products side by side with no encoding or sum in front of them. The digits
   // and rho fan out widely, so each multiplier gets its own copy of the
-  // digits. rho has one copy for |u| and one for the prior terms, which loads
-  // only when a set is made, so the term logic stays still in between.
-  // Register arrays are loaded element by element, because some RTL readers
-  // turn an array that is assigned as a whole into one flat vector and lose
-  // its element names.
+  // digits, and rho has one copy for |u| and one for every four prior terms.
+  // The copies for the prior terms load only when a set is made, so the term
+  // logic stays still in between. Register arrays are loaded element by
+  // element, because some RTL readers turn an array that is assigned as a
+  // whole into one flat vector and lose its element names.
   logic [10:0] z_bits;
   booth_t      z_digits;
   booth_t      digits_q [2];
   logic        negative_entry_q;
   logic [9:0]  rho_q;
-  logic [9:0]  term_rho_q;
+  logic [9:0]  term_rho_q [4];
   logic [11:0] rho_triple_q;
   logic        reload_entry_q;
   logic [1:0]  set_entry_q;
@@ -210,7 +210,8 @@ module demap_lane #(
                               .gated_clk(term_rho_clk));
 
   always_ff @(posedge term_rho_clk) begin
-    term_rho_q <= in_rho;
+    for (int k = 0; k < 4; k++)
+      term_rho_q[k] <= in_rho;
   end
 
   // |u|, 3|u| and prior terms
@@ -234,7 +235,7 @@ module demap_lane #(
 
     logic [23:0] scaled_rho;
 
-    assign scaled_rho = term_rho_q * 24'(WEIGHT);
+    assign scaled_rho = term_rho_q[j / 4] * 24'(WEIGHT);
     assign term_d[j] = 23'($signed(scaled_rho) - 24'($signed(in_prior[16 * j +: 16])));
   end
 
