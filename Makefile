@@ -26,7 +26,7 @@ RTL_FILES := $(filter %.sv %.v,$(shell cat rtl/files.f))
 .PHONY: all platform synth floorplan place cts route final vectors model-test sim lanes2 \
 	equiv equiv-layout equiv-mutant early check ci signoff clean check-route check-floorplan check-ports \
 	check-vt check-final check-spares check-spares-damage check-layers sram-power ir-outer pictures hold-report check-views-netlist check-reset-x check-damage check-scan check-scan-damage views \
-	views-only power-breakdown power-breakdown-damage
+	views-only power-breakdown power-breakdown-damage reload-test reload-test-damage reload-check
 
 all: place
 
@@ -304,6 +304,78 @@ lanes2: $(LANES2_STAMP)
 	  && [ "$$(tail -1 $(LANES2_DIR)/workload.log)" = "BENCH PASS" ] \
 	  || { tail -20 $(LANES2_DIR)/workload.log; exit 1; }
 	grep -h '^FIGURE' $(LANES2_DIR)/workload.log
+
+# Held prior terms
+# Directed runs of the lanes' held prior terms on the RTL at both sizes
+# (tests/reload/README.rst), then damaged copies of the RTL, each of which must
+# fail the runs named beside it by an LLR mismatch at both sizes. A run that
+# ends with neither verdict fails the target.
+RELOAD_DIR := $(BUILD)/reload
+RELOAD_BENCH := tb/aragats_sdm_tb_pkg.sv tests/reload/aragats_sdm_reload_tb.sv tests/reload/aragats_sdm_reload_tb_lanes2.sv
+RELOAD_TOPS := aragats_sdm_reload_tb aragats_sdm_reload_tb_lanes2
+RELOAD_TESTS := prior_write prior_write_rst prior_write_presetn fields prior_read shift groups rst_fields
+RELOAD_SEED ?= 1
+RELOAD_DAMAGES := no_write_drop no_reset_drop shift_stuck
+RELOAD_CATCH_no_write_drop := prior_write prior_write_presetn
+RELOAD_CATCH_no_reset_drop := rst_fields
+RELOAD_CATCH_shift_stuck := shift
+
+# $(call reload_run,FILE_LIST,TOP,TEST,LOG)
+reload_run = $(call simulate,-f $(1) $(RTL_SIM_MODELS) $(RELOAD_BENCH),$(2),1,+test=$(3) +seed=$(RELOAD_SEED) $(BENCH_PERIOD),$(4))
+
+reload-test:
+	rm -rf $(RELOAD_DIR)/rtl && mkdir -p $(RELOAD_DIR)/rtl
+	failed=0; SECONDS=0; \
+	for top in $(RELOAD_TOPS); do \
+	  for test in $(RELOAD_TESTS); do \
+	    log=$(RELOAD_DIR)/rtl/$$top-$$test.log; \
+	    if $(call reload_run,rtl/files.f,$$top,$$test,$$log) && grep -qx "RELOAD PASS $$test" $$log; then \
+	      echo "pass  $$top $$test"; \
+	    else \
+	      echo "FAIL  $$top $$test ($$log)"; grep -m 3 '^RELOAD ERROR' $$log; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	echo "reload-test: $(words $(RELOAD_TOPS)) sizes, $(words $(RELOAD_TESTS)) runs each, $$SECONDS s"; \
+	exit $$failed
+
+reload-test-damage:
+	rm -rf $(RELOAD_DIR)/damage && mkdir -p $(RELOAD_DIR)/damage
+	failed=0; SECONDS=0; \
+	for entry in $(foreach damage,$(RELOAD_DAMAGES),$(damage):$(subst $(space),$(comma),$(RELOAD_CATCH_$(damage)))); do \
+	  damage=$${entry%%:*}; catch=",$${entry#*:},"; dir=$(RELOAD_DIR)/damage/$$damage; \
+	  mkdir -p $$dir/logs && cp -r rtl $$dir/ || exit 1; \
+	  patch -d $$dir -p1 --no-backup-if-mismatch < tests/reload/damage/$$damage.patch > $$dir/patch.log \
+	    || { cat $$dir/patch.log; exit 1; }; \
+	  ! diff -rq rtl $$dir/rtl > /dev/null || { echo "FAIL  $$damage: the patch changed nothing"; exit 1; }; \
+	  sed "s|^|$$dir/|" rtl/files.f > $$dir/files.f; \
+	  for top in $(RELOAD_TOPS); do \
+	    for test in $(RELOAD_TESTS); do \
+	      log=$$dir/logs/$$top-$$test.log; \
+	      $(call reload_run,$$dir/files.f,$$top,$$test,$$log); status=$$?; \
+	      if [ $$status = 0 ] && grep -qx "RELOAD PASS $$test" $$log; then \
+	        verdict=passed; \
+	      elif [ $$status != 0 ] && grep -q "^RELOAD FAIL $$test" $$log && grep -q 'LLR mismatch' $$log; then \
+	        verdict=caught; \
+	      else \
+	        echo "FAIL  $$damage $$top $$test: no verdict ($$log)"; failed=1; continue; \
+	      fi; \
+	      case "$$catch" in *,$$test,*) wanted=caught;; *) wanted=;; esac; \
+	      first=$$(grep -m 1 'LLR mismatch' $$log | sed 's/^RELOAD ERROR //'); \
+	      if [ $$verdict = caught ] && [ -n "$$wanted" ]; then \
+	        echo "pass  $$damage $$top $$test fails, $$first"; \
+	      elif [ $$verdict = caught ]; then \
+	        echo "note  $$damage $$top $$test fails too, $$first"; \
+	      elif [ -n "$$wanted" ]; then \
+	        echo "FAIL  $$damage $$top $$test passed on the damaged copy"; failed=1; \
+	      fi; \
+	    done; \
+	  done; \
+	done; \
+	echo "reload-test-damage: $(words $(RELOAD_DAMAGES)) damaged copies, $$SECONDS s"; \
+	exit $$failed
+
+reload-check: reload-test reload-test-damage
 
 # Equivalence of the netlists with the RTL
 # The synthesized netlist is proved with every input free. The layout netlist
@@ -754,4 +826,4 @@ eco-report:
 
 clean:
 	rm -rf $(BUILD)/platform $(SYNTH_DIR) $(FLOW_WORK) $(SIM_DIR) $(LANES2_DIR) $(BUILD)/equiv $(CHECK_DIR) $(VIEWS_DIR) \
-	  $(BUILD)/eco $(BUILD)/eco_sim
+	  $(BUILD)/eco $(BUILD)/eco_sim $(RELOAD_DIR)
