@@ -972,14 +972,14 @@ module aragats_sdm_reload_tb #(
     phase(48);
   endtask
 
-  // rst_n asserted at swept offsets after the first tone of a group with new
-  // fields, then traffic with those fields. The symbol of eight tones reads
-  // group 0 (new fields) and group 1 (old fields), so after the reset the
-  // tones read group 0 again.
+  // rst_n asserted at every cycle of the tone's latency after the first tone
+  // of a group with new fields, then traffic with those fields. The symbol of
+  // eight tones reads group 0 (new fields) and group 1 (old fields), so after
+  // the reset the tones read group 0 again.
   task automatic run_rst_fields();
     fields_t old_fields;
     fields_t new_fields;
-    int offsets = (LANES == 4) ? 10 : 14;
+    int offsets = (LANES == 4) ? 14 : 16;
     longint start;
     start_up(3, 7, 8);
     old_fields = random_fields();
