@@ -1000,9 +1000,11 @@ module aragats_sdm_reload_tb #(
     fill_banks();
     for (int trial = 0; trial < 2 * offsets; trial++) begin
       go();
+      queue_tones(4);
+      wait_drained();
       start = tones_accepted;
-      queue_tones(16);
-      while (tones_accepted < start + 9)
+      queue_tones(12);
+      while (tones_accepted < start + 5)
         @(negedge clk);
       repeat (trial % offsets) @(negedge clk);
       #((trial < offsets ? 0.05 : 0.45) * period_ns);
@@ -1011,7 +1013,7 @@ module aragats_sdm_reload_tb #(
       pulse_rst(4 + trial % 5);
       configure(3, 7, 8);
     end
-    phase(8);
+    phase(4);
   endtask
 
   // End of every run
