@@ -22,6 +22,14 @@ crash) also fails, so a check is never passed by default.
      - no unknown value
      - simulation of ``tests/xcheck/aragats_sdm_xcheck_tb.sv``, then
        ``scripts/check_reset_x judge LOG --status STATUS --run NAME``
+   * - held prior terms
+     - directed runs on the RTL at ``LANES = 4`` and 2: ``PRIOR`` writes between traffic
+       phases, also after an ``rst_n``-aborted write and after ``presetn`` alone, group
+       changes of rho or profile, ``PRIOR`` reads, ``LLR_SHIFT`` changes and ``rst_n``
+       swept around a group with new fields (``tests/reload/README.rst``)
+     - every LLR equal to the reference model's, and every change of the terms shown by
+       some LLR
+     - ``make reload-test``
    * - SLVT share and Vt mix
      - cells by threshold flavour, and that flip-flops, clock gates and clock-tree
        cells are LVT
@@ -463,6 +471,13 @@ made at run time and never committed.
      - ``scripts/check_reset_x damage --out DIR``, a run on ``DIR/files.f``, then
        ``judge ... --expect-unknown llr_valid``
      - ``llr_valid`` unknown from the first judged cycle
+   * - held prior terms
+     - copies of the RTL whose tags ignore ``PRIOR`` writes, whose tags ignore the ``clk``
+       domain's reset, and whose ``LLR_SHIFT`` copies load in reset only
+       (``tests/reload/damage``)
+     - ``make reload-test-damage``
+     - each copy fails by an LLR mismatch at both sizes, in ``prior_write`` and
+       ``prior_write_presetn``, in ``rst_fields`` and in ``shift`` respectively
    * - SLVT share and Vt mix
      - the synthesized netlist with every RVT logic cell made SLVT and every
        flip-flop RVT
