@@ -583,7 +583,7 @@ check-views-netlist: views equiv-layout
 
 # The whole sign-off, after the project's own checks of what it does not
 # measure
-signoff: final sram-power check-route check-layers check-final check-scan check-reset-x equiv equiv-layout views \
+signoff: final sram-power check-route check-layers check-final check-scan check-reset-x reload-check equiv equiv-layout views \
 	check-views-netlist
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
