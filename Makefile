@@ -26,7 +26,7 @@ RTL_FILES := $(filter %.sv %.v,$(shell cat rtl/files.f))
 .PHONY: all platform synth floorplan place cts route final vectors model-test sim lanes2 \
 	equiv equiv-layout equiv-mutant early check ci signoff clean check-route check-floorplan check-ports \
 	check-vt check-final check-spares check-spares-damage check-layers sram-power ir-outer pictures hold-report check-views-netlist check-reset-x check-damage check-scan check-scan-damage views \
-	views-only power-breakdown power-breakdown-damage
+	views-only power-breakdown power-breakdown-damage power-breakdown-renamed
 
 all: place
 
@@ -462,8 +462,9 @@ EARLY_DESIGN ?= $(RESULTS)/3_place.odb.def
 early: $(if $(filter %.def,$(EARLY_DESIGN)),place,synth) sram-power
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN)
 
-# Power of a sign-off run by unit, kind, threshold flavour and clock gate, from
-# its power table, pin activity and final netlist
+# Power of a sign-off run by unit, kind, threshold flavour and clock gate, and
+# the lanes' prior-term stage part by part, from its power table, pin activity
+# and final netlist
 POWER_RUN ?= $(BUILD)/signoff/$(TOP)
 POWER_RUN_NAME ?= $(notdir $(POWER_RUN))
 POWER_DIR := $(BUILD)/power_breakdown
@@ -486,6 +487,21 @@ power-breakdown-damage:
 	  > $(POWER_DIR)/damaged.log 2>&1; then echo "fail  power_breakdown took a truncated power table"; exit 1; fi
 	grep 'power_breakdown: .*instances.tsv' $(POWER_DIR)/damaged.log
 	@echo "pass  power_breakdown fails on a truncated power table"
+	$(MAKE) --no-print-directory power-breakdown-renamed
+
+# And on a copy whose lanes have lost their LLR-shift copies, for which the
+# prior-term table must find no cell
+POWER_RENAMED_DIR := $(POWER_DIR)/renamed
+
+power-breakdown-renamed:
+	rm -rf $(POWER_RENAMED_DIR) && mkdir -p $(POWER_RENAMED_DIR)/power $(POWER_RENAMED_DIR)/activity \
+	  $(POWER_RENAMED_DIR)/layout
+	for file in power/instances.tsv activity/activity.tcl layout/final.v; do \
+	  sed 's/u_lane\.shift_q/u_lane.shift_r/g' $(POWER_RUN)/$$file > $(POWER_RENAMED_DIR)/$$file || exit 1; done
+	if scripts/power_breakdown $(POWER_RENAMED_DIR) --run renamed --limits signoff/$(TOP).limits.toml \
+	  > $(POWER_DIR)/renamed.log 2>&1; then echo "fail  power_breakdown took lanes without shift copies"; exit 1; fi
+	grep 'power_breakdown: .*no cell found for the LLR-shift copies' $(POWER_DIR)/renamed.log
+	@echo "pass  power_breakdown fails on lanes without their LLR-shift copies"
 
 # Static IR drop with the strap ends on the notch's two inner edges left
 # unfed, for a top level that feeds the outer edges of the L only

@@ -84,11 +84,15 @@ crash) also fails, so a check is never passed by default.
        on a copy set to 740.70 ps, where it must fail)
    * - power tables
      - power of a sign-off run by unit, kind of cell, threshold flavour and clock gate,
-       from its power table, pin activity and final netlist; not a pass or fail of the
-       design, but a script that must not print tables from input it cannot read
-     - every line of the power table and the activity read
+       and of the lanes' prior-term stage part by part (term logic and registers, rho
+       copies, the held sets' clock gates, select and tags, LLR-shift copies), from its
+       power table, pin activity and final netlist; not a pass or fail of the design, but
+       a script that must not print tables from input it cannot read
+     - every line of the power table and the activity read, and a cell found for every
+       part that the netlist must have
      - ``make power-breakdown POWER_RUN=FOLDER`` (and ``make power-breakdown-damage``, on
-       a copy whose power table ends in mid-line, where it must fail)
+       a copy whose power table ends in mid-line and on one whose lanes' ``shift_q`` are
+       renamed, where it must fail)
    * - views read back
      - the abstract on the seven-layer platform copy's technology LEF and both timing
        models, in a session of their own, without a warning; the views' GDS is the file
