@@ -85,7 +85,7 @@ crash) also fails, so a check is never passed by default.
    * - power tables
      - power of a sign-off run by unit, kind of cell, threshold flavour and clock gate,
        and of the lanes' prior-term stage part by part (term logic and registers, rho
-       copies, the held sets' clock gates, select and tags, LLR-shift copies), from its
+       copies, the new clock gates, select and tags, LLR-shift copies), from its
        power table, pin activity and final netlist; not a pass or fail of the design, but
        a script that must not print tables from input it cannot read
      - every line of the power table and the activity read, and a cell found for every
