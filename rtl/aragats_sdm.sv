@@ -224,6 +224,8 @@ module aragats_sdm #(
   logic [LANES-1:0]       lane_valid;
   logic [LANES-1:0][29:0] lane_llr;
 
+  logic [LANES-1:0][183:0] lane_term;
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [255:0] prior_word;
 
@@ -245,7 +247,8 @@ module aragats_sdm #(
     );
 
     demap_lane #(
-      .SETS (8 / LANES)
+      .SETS (8 / LANES),
+      .PART (l % 2)
     ) u_lane (
       .clk       (clk),
       .rst_n     (clk_core_rst_n),
@@ -257,6 +260,8 @@ module aragats_sdm #(
       .in_reload (lane_reload[l]),
       .in_set    (lane_set),
       .in_prior  (prior_word),
+      .partner_term (lane_term[l ^ 1]),
+      .own_term  (lane_term[l]),
       .out_valid (lane_valid[l]),
       .out_llr   (lane_llr[l])
     );

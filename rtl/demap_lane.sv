@@ -5,7 +5,8 @@
 // 6-bit LLR. The prior terms of each half's stream are held in a set of their
 // own and made again only when the upstream tags call for it.
 module demap_lane #(
-  parameter int SETS = 2
+  parameter int SETS = 2,
+  parameter int PART = 0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,6 +18,8 @@ module demap_lane #(
   input  logic         in_reload,
   input  logic [1:0]   in_set,
   input  logic [255:0] in_prior,
+  input  logic [183:0] partner_term,
+  output logic [183:0] own_term,
   output logic         out_valid,
   output logic [29:0]  out_llr
 );
@@ -240,10 +243,12 @@ module demap_lane #(
   end
 
   // Held sets of prior terms
-  // Term j lies between -2^15 and 4 (2j + 1)^2 1023 + 2^15, so each set keeps
-  // only the bits that range needs, from 17 for j = 0 to 23 for j >= 11. The
-  // set of the coming half is chosen by a copy of its index for every four
-  // terms.
+  // The two lanes of a pair serve the same stream in the same cycle, so they
+  // share their terms. Each makes and holds the eight of its part from its own
+  // prior table and takes the other eight from its partner. Term j lies
+  // between -2^15 and 4 (2j + 1)^2 1023 + 2^15, so each set keeps only the
+  // bits that range needs, from 17 for j = 0 to 23 for j >= 11. The set of the
+  // coming half is chosen by a copy of its index for every four terms.
   logic [SETS-1:0]     set_clk;
   logic [SET_BITS-1:0] set_term_q [4];
   logic signed [22:0]  term [AMPLITUDES];
@@ -256,15 +261,20 @@ module demap_lane #(
   for (genvar j = 0; j < AMPLITUDES; j++) begin : g_held
     localparam int WIDTH = term_width(j);
 
-    logic signed [WIDTH-1:0] held_q [SETS];
+    if (j / 8 == PART) begin : g_own
+      logic signed [WIDTH-1:0] held_q [SETS];
 
-    for (genvar s = 0; s < SETS; s++) begin : g_set
-      always_ff @(posedge set_clk[s]) begin
-        held_q[s] <= term_d[j][WIDTH-1:0];
+      for (genvar s = 0; s < SETS; s++) begin : g_set
+        always_ff @(posedge set_clk[s]) begin
+          held_q[s] <= term_d[j][WIDTH-1:0];
+        end
       end
-    end
 
-    assign term[j] = 23'(held_q[set_term_q[j / 4]]);
+      assign term[j] = 23'(held_q[set_term_q[j / 4]]);
+      assign own_term[23 * (j % 8) +: 23] = term[j];
+    end else begin : g_partner
+      assign term[j] = $signed(partner_term[23 * (j % 8) +: 23]);
+    end
   end
 
   always_ff @(posedge term_clk) begin
