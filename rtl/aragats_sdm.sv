@@ -224,7 +224,7 @@ module aragats_sdm #(
   logic [LANES-1:0]       lane_valid;
   logic [LANES-1:0][29:0] lane_llr;
 
-  logic [LANES-1:0][183:0] lane_term;
+  logic [LANES-1:0][8 / LANES * 184 - 1:0] lane_held;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [255:0] prior_word;
@@ -260,8 +260,8 @@ module aragats_sdm #(
       .in_reload (lane_reload[l]),
       .in_set    (lane_set),
       .in_prior  (prior_word),
-      .partner_term (lane_term[l ^ 1]),
-      .own_term  (lane_term[l]),
+      .partner_held (lane_held[l ^ 1]),
+      .own_held  (lane_held[l]),
       .out_valid (lane_valid[l]),
       .out_llr   (lane_llr[l])
     );

@@ -18,8 +18,8 @@ module demap_lane #(
   input  logic         in_reload,
   input  logic [1:0]   in_set,
   input  logic [255:0] in_prior,
-  input  logic [183:0] partner_term,
-  output logic [183:0] own_term,
+  input  logic [SETS*184-1:0] partner_held,
+  output logic [SETS*184-1:0] own_held,
   output logic         out_valid,
   output logic [29:0]  out_llr
 );
@@ -245,7 +245,8 @@ module demap_lane #(
   // Held sets of prior terms
   // The two lanes of a pair serve the same stream in the same cycle, so they
   // share their terms. Each makes and holds the eight of its part from its own
-  // prior table and takes the other eight from its partner. Term j lies
+  // prior table, and chooses the other eight from its partner's sets, which
+  // change only when a set is made. Term j lies
   // between -2^15 and 4 (2j + 1)^2 1023 + 2^15, so each set keeps only the
   // bits that range needs, from 17 for j = 0 to 23 for j >= 11. The set of the
   // coming half is chosen by a copy of its index for every four terms.
@@ -270,10 +271,19 @@ module demap_lane #(
         end
       end
 
+      for (genvar s = 0; s < SETS; s++) begin : g_share
+        assign own_held[184 * s + 23 * (j % 8) +: 23] = 23'(held_q[s]);
+      end
+
       assign term[j] = 23'(held_q[set_term_q[j / 4]]);
-      assign own_term[23 * (j % 8) +: 23] = term[j];
     end else begin : g_partner
-      assign term[j] = $signed(partner_term[23 * (j % 8) +: 23]);
+      logic signed [22:0] partner_q [SETS];
+
+      for (genvar s = 0; s < SETS; s++) begin : g_share
+        assign partner_q[s] = $signed(partner_held[184 * s + 23 * (j % 8) +: 23]);
+      end
+
+      assign term[j] = partner_q[set_term_q[j / 4]];
     end
   end
 
