@@ -124,6 +124,36 @@ source [file join [file dirname [info script]] .. tools hold_repair.tcl]
 # Repair
 repair_timing_helper
 
+# Scan-in ports
+# A chain's head sits on a late leaf of the tree, and its SI is fed from the
+# port's buffer over a long wire, so hold at the head has little to spare. On
+# one layout it passed repair's margin here and ended 4 ps short in shift at
+# SS once routed. Buffers go in one at a time ahead of each head's SI until
+# its hold slack clears a margin that routing does not eat. scan_in has 4 ns
+# of setup on either side in shift and no setup path in func.
+set scan_in_margin 20.0
+foreach port [get_ports {scan_in[*]}] {
+  set added 0
+  while {1} {
+    set path [find_timing_paths -from $port -path_delay min]
+    if {$path == {}} {
+      utl::error FLW 877 "No hold path from [get_full_name $port]."
+    }
+    set slack [get_property $path slack]
+    set load [get_property [lindex [get_property $path points] end] pin]
+    if {$slack >= $scan_in_margin || $added >= 4} break
+    set chain [regsub {.*\[(\d+)\]} [get_full_name $port] {\1}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $load \
+      -buffer_name scan_in_delay_$chain -net_name scan_in_stage_$chain
+    incr added
+    estimate_parasitics -placement
+  }
+  if {$added > 0} {
+    utl::info FLW 878 [format "%s: %d delay buffers ahead of %s, hold slack %.1f ps." \
+      [get_full_name $port] $added [get_full_name $load] $slack]
+  }
+}
+
 # Test mode's reset path
 # With test_mode high, as in shift mode, rst_n and presetn reach the first
 # delay stage of their reset synchronizers through the bypass gate, timed as
