@@ -158,5 +158,45 @@ for {set round 0} {$round < 50} {incr round} {
 utl::info FLW 954 [format "%d changed cells beside the worst path went back; worst slack %.2f ps, %.2f ps before." \
   $restored [sta::worst_slack -max] $worst_before]
 utl::info FLW 953 "[dict size $changed] cells keep a higher threshold voltage."
+
+# Setup guard
+# Routing can leave the worst path near the specification's 10 ps guard,
+# which the views' timer and sign-off read a few ps apart. The logic cells
+# of the worst path take the next lower threshold voltage, RVT to LVT and
+# LVT to SLVT, one path at a time, until the worst slack clears the target.
+set setup_target 14.0
+set movable [dict create]
+foreach inst $candidates {
+  dict set movable [$inst getName] $inst
+}
+proc vt_faster {name} {
+  if {[regexp {^(.*)_ASAP7_75t_R$} $name -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    return ${base}_ASAP7_75t_SL
+  }
+  return {}
+}
+set faster 0
+set worst_before [sta::worst_slack -max]
+for {set round 0} {$round < 100} {incr round} {
+  if {[sta::worst_slack -max] >= $setup_target} break
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  set swapped 0
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq {} || ![dict exists $movable [get_full_name $cell]]} continue
+    set inst [dict get $movable [get_full_name $cell]]
+    set twin [vt_faster [[$inst getMaster] getName]]
+    if {$twin eq {} || [$db findMaster $twin] == "NULL"} continue
+    $inst swapMaster [$db findMaster $twin]
+    incr swapped
+  }
+  if {$swapped == 0} break
+  incr faster $swapped
+}
+utl::info FLW 955 [format "%d cells on the worst paths took a lower threshold voltage; worst slack %.2f ps, %.2f ps before." \
+  $faster [sta::worst_slack -max] $worst_before]
 report_worst_slack -max
 report_worst_slack -min
