@@ -131,6 +131,10 @@ foreach threshold {300 200 140 100 70 50 35 25} {
 # A cell's new input capacitance loads the paths beside it, which can take
 # the worst slack below where it stood. Changed cells on or beside the worst
 # path go back until it stands there again.
+set plain [dict create]
+foreach inst $candidates {
+  dict set plain [string map {\\ {}} [$inst getName]] [$inst getName]
+}
 set restored 0
 for {set round 0} {$round < 50} {incr round} {
   set worst [sta::worst_slack -max]
@@ -142,7 +146,10 @@ for {set round 0} {$round < 50} {incr round} {
       foreach load [get_pins -quiet -of_objects $net] {
         set cell [get_cells -quiet -of_objects $load]
         if {$cell eq {}} continue
-        set name [get_full_name $cell]
+        set name [string map {\\ {}} [get_full_name $cell]]
+        if {[dict exists $plain $name]} {
+          set name [dict get $plain $name]
+        }
         if {[dict exists $changed $name]} {
           set inst [$block findInst $name]
           $inst swapMaster [dict get $changed $name]
@@ -167,7 +174,7 @@ utl::info FLW 953 "[dict size $changed] cells keep a higher threshold voltage."
 set setup_target 14.0
 set movable [dict create]
 foreach inst $candidates {
-  dict set movable [$inst getName] $inst
+  dict set movable [string map {\\ {}} [$inst getName]] $inst
 }
 proc vt_faster {name} {
   if {[regexp {^(.*)_ASAP7_75t_R$} $name -> base]} {
@@ -186,8 +193,12 @@ for {set round 0} {$round < 100} {incr round} {
   set swapped 0
   foreach point [get_property $path points] {
     set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell eq {} || ![dict exists $movable [get_full_name $cell]]} continue
-    set inst [dict get $movable [get_full_name $cell]]
+    if {$cell eq {}} continue
+    # Flattened names carry escaped brackets in one of the two, so both are
+    # compared without the escapes
+    set name [string map {\\ {}} [get_full_name $cell]]
+    if {![dict exists $movable $name]} continue
+    set inst [dict get $movable $name]
     set twin [vt_faster [[$inst getMaster] getName]]
     if {$twin eq {} || [$db findMaster $twin] == "NULL"} continue
     $inst swapMaster [$db findMaster $twin]
