@@ -92,8 +92,9 @@ reason = "a wrapper of the kit's integrated clock gate cell, simulated as the be
 
 # Power at full load, over the workload's steady window. Release 1.2 drew
 # 89.754 mW of its own (all but the SRAMs, power_mw - macro_power_mw) and
-# leaked 0.1839 mW (run power-1.2); release 2.0 is to draw at most 85% and
-# leak at most 70% of that.
+# leaked 0.1839 mW (run power-1.2); the block is to draw at most 85% and leak
+# at most 70% of that. Release 2.0 drew 80.266 mW and leaked 0.1009 mW (run
+# signoff-6).
 [[goal]]
 figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
