@@ -67,8 +67,8 @@ crash) also fails, so a check is never passed by default.
        it must fail)
    * - abstract pins
      - every pin and supply strap shape of the hand-off LEF against the pin table of the
-       abstract of release 1.0 (``doc/integration/abstract_pins_1.0.txt``), which
-       releases 1.1 and 1.2 kept
+       abstract of release 2.0 (``doc/integration/abstract_pins_2.0.txt``), whose signal
+       pins, outline and chip grid straps are release 1.0's
      - signal pins, outline and chip grid straps identical; each strap of the block's
        own that was added, removed or moved listed by layer and net
      - ``scripts/compare_abstract_pins --lef LEF --reference TABLE --differences RST``
@@ -77,8 +77,8 @@ crash) also fails, so a check is never passed by default.
    * - timing arcs
      - every timing arc of the hand-off timing models (pin, related pin, type, sense, early
        or late) with its delays, transitions or constraint values, and every pin
-       capacitance, against the summaries of release 1.2's models
-       (``doc/integration/timing_arcs_1.2_slow.txt`` and ``_fast.txt``)
+       capacitance, against the summaries of release 2.0's models
+       (``doc/integration/timing_arcs_2.0_slow.txt`` and ``_fast.txt``)
      - no arc added or removed, no time moved by more than 0.5 ps or 1%, no capacitance
        by more than 0.01 fF, or each such change listed (``make views`` of the new base)
      - ``scripts/liberty_arcs compare --corner NAME LIBERTY SUMMARY ... --output RST``
@@ -380,17 +380,20 @@ indices are interpolated linearly.
 ``scripts/liberty_arcs compare`` reads a model at the point that its reference summary
 names and lists the arcs added and removed, every figure that moved by more than
 0.5 ps or by more than 1% of the reference, and every pin whose capacitance moved by
-more than 0.01 fF, in a table (``build/views/integration/arcs_vs_1.2.rst``). The
+more than 0.01 fF, in a table (``build/views/integration/arcs_vs_2.0.rst``). The
 relative test counts only changes beyond 0.005 ps, the rounding of a summary, so a
 model compared with its own summary shows no change. A statement of the model that it
 cannot read, a missing table, template or section, two groups with the same key, or a
 summary line that it cannot parse fails the comparison, also where differences are
 allowed.
 
-The summaries of release 1.2 are those that ``make signoff`` wrote with the views of
-its ECO layout (commit ``df9937c``). Release 2.0 is a new layout whose arcs change on
-purpose, so ``make views`` lists the changes and passes (``--allow-difference``), and
-the table of the release run is copied to ``doc/integration/arcs_vs_1.2.rst``. The
+The summaries of release 2.0 are those that ``make signoff`` wrote with the views of its
+release run (commit ``9ad58c7``), and those of release 1.2 the ones written with the
+views of its ECO layout (commit ``df9937c``). Releases 2.0 and 2.1 are new layouts whose
+arcs change on purpose, so ``make views`` lists the changes and passes
+(``--allow-difference``), and the table of each release run is copied to
+``doc/integration`` (``arcs_vs_1.2.rst`` for release 2.0, ``arcs_vs_2.0.rst`` for
+release 2.1). The
 summaries of release 1.1 were written from the models of ``make views`` on the release
 1.1 layout. A later ``make views`` on that layout rebuilt both models byte for byte,
 and the comparison found every figure within 0.005 ps, the rounding of the summary.
@@ -441,9 +444,9 @@ checks.
 ``make eco-views ECO=NAME`` runs the steps of ``make views`` on the ECO's
 ``6_final.odb`` and ``6_final.gds`` into ``build/eco/NAME/views``, with the same checks
 and damaged copies, and fails at once if either file is missing. The abstract's pins and
-straps are held to release 1.0's as for the base, because a metal-only change moves
-none. The timing arcs are compared with release 1.2's and written to
-``integration/arcs_vs_1.2.rst`` there, but a difference does not fail, because the
+straps are held to release 2.0's as for the base, because a metal-only change moves
+none. The timing arcs are compared with release 2.0's and written to
+``integration/arcs_vs_2.0.rst`` there, but a difference does not fail, because the
 ECO may change arcs on purpose. The scan chain table is the base's. Finally the views
 netlist must equal the netlist of the ECO proof (``build/eco/NAME/equiv/netlist``),
 so ``make eco-equiv`` must have run first.

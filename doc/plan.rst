@@ -121,8 +121,10 @@ pipeline beside its data, because the weight register already holds the next ton
 word when the prior macros are read and u and c_j are made. The prior table registers
 the profile index of half h at edge 5 + h and its macro samples it at edge 6 + h, with
 the entrance register. No register holds the macro's 256-bit output. The term stage
-takes it directly, subtracts each stored log-prior from its scaled rho and loads c_j at
-edge 7 + h. The registered ``tone_ready`` is low for one cycle after
+takes it directly and subtracts each stored log-prior from its scaled rho. From release
+2.1 it loads the result into a held set of c_j at edge 7 + h only when the half's rho or
+profile has changed, and the metric stage chooses the set of its half (see Held prior
+terms). The registered ``tone_ready`` is low for one cycle after
 each acceptance at ``LANES = 4`` (three cycles at ``LANES = 2``), so a tone is never
 accepted while the product trees still need the one before. That gives the planned
 throughput of one tone every two cycles (every four at ``LANES = 2``).
@@ -1014,6 +1016,134 @@ from 7.5 to 5.0 mW and the rest of the logic from 34.3 to 31.6 mW. SLVT cells ar
 of the logic cells and leak 45% of the 101 uW, and LVT cells, the registers and clock
 tree among them, 51%.
 
+Held prior terms
+~~~~~~~~~~~~~~~~
+
+Release 2.0's power tables show every datapath clock gate enabled for the whole steady
+window, so finer gating gives nothing at full load. What changes less often than it is
+loaded is the term stage. A term c_j depends only on the stream's rho and the
+log-priors of its profile, which a tone group fixes for all its tones (four in the
+workload), yet each lane made and loaded its sixteen c_j on every cycle, because it
+alternates between two streams. In release 2.0 that stage drew 9.2 mW of the 80.3 mW of
+own power: 4.0 mW of term logic, 4.6 mW of term registers and 0.5 mW of rho copies
+(``scripts/power_breakdown`` on ``signoff-6``). Lanes 2p and 2p + 1 serve the I and Q
+axes of the same stream in the same cycle, so their c_j are also equal.
+
+Release 2.1 holds the terms. Weight apply keeps a tag for each stream slot and half:
+the profile and rho that the half's terms were made from, and a valid bit. When a half
+reaches the sum stage with fields that differ from its tag, or with no valid tag, the
+tag takes the new fields and the half is marked for a reload, which travels with it to
+the lanes. A reload sets the prior table's traffic address, loads the lane's copies of
+rho for the terms, and loads the half's set of terms at the term edge. The metric stage
+chooses the set of its half. Every PRIOR write drops all tags, because it can change
+the terms of any of them, and so does a reset of the ``clk`` domain, which can cut a
+reload between its tag and its set. A reset of the ``pclk`` domain alone leaves them,
+since it changes no table.
+
+A lane pair shares its terms. Lane 2p makes and holds c_0 to c_7 from its own prior
+table, lane 2p + 1 makes and holds c_8 to c_15 from its own, and each chooses the other
+eight from its partner's sets. The sets change only at a reload, so the wires between
+the lanes stay still at full load, and each prior macro still serves its lane in
+traffic. Each macro is read in every cycle of traffic as before, at the address of the
+last reload, so its output stays still between reloads and the term logic with it.
+
+A lane holds one set a half: two at ``LANES = 4`` and four at ``LANES = 2``, where a
+lane serves one stream a cycle. A term lies between -2^15 and 4 (2j + 1)^2 1023 + 2^15,
+so set j keeps 17 bits for j = 0 up to 23 bits from j = 11 on, 156 bits for c_0 to c_7
+and 181 for c_8 to c_15. The copies of the LLR shift, which the tables showed clocked
+on every cycle at a constant value (169 uW), now load only when the shift differs and
+in reset.
+
+Forms weighed
+^^^^^^^^^^^^^
+
+Two forms were weighed, each in a trial synthesis and a trial layout of the whole
+flow, measured with the sign-off's power check at full load (run ``term-1``): (a) one
+term stage for each I/Q lane pair, each lane making half of the terms from its own
+table and taking the other half from its partner, and (b) held sets in every lane. Two
+forms that join them followed. Start utilization is the floorplan check's figure from
+the trial synthesis (the check allows 56% plus or minus 2), overflow counts gcell edges
+over the layers' reserve after repairs on global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Own power (mW)
+     - Leakage (mW)
+     - Flow WNS (ps)
+     - Overflow
+     - Start utilization
+   * - release 2.0 (``signoff-6``)
+     - 80.266
+     - 0.1009
+     - +15.0
+     - 19
+     - 56.7%
+   * - (a) terms shared by a pair (``term-1/a1``)
+     - 78.082
+     - 0.1000
+     - +14.7
+     - 16
+     - 56.0%
+   * - (b) held sets in each lane (``term-1/b1``)
+     - 74.943
+     - 0.1290
+     - -13.1
+     - 163
+     - 58.5%
+   * - (b) with each term in the bits it needs (``term-1/b2``)
+     - 75.044
+     - 0.1068
+     - -16.9
+     - 109
+     - 58.0%
+   * - (a) and (b), a lane's own terms chosen there and sent to the partner
+       (``term-1/h1``)
+     - 76.139
+     - 0.1037
+     - +14.6
+     - 115
+     - 56.8%
+   * - (a) and (b), the partner's sets sent and chosen in each lane (``term-1/h2``)
+     - 75.229
+     - 0.0997
+     - +14.5
+     - 50
+     - 57.1%
+
+Form (a) saves 2.2 mW: half the term logic and registers go, but the terms that change
+on every cycle then cross between the lanes, up to 100 um in the south-east arm. Form
+(b) saves 5.3 mW, as much as the tables promised, but its 736 set flip-flops and their
+selects do not fit the start utilization, it leaks more and its layout fails timing.
+The select that chooses a set on every cycle costs 0.69 mW a lane in ``term-1/b1``,
+more than the term registers it replaces, because its outputs switch as those
+registers' did and its select lines switch on every cycle. ``h1`` and ``h2`` take both
+forms: each lane holds only its own eight terms, so the sets cost no more area than
+release 2.0's term registers, and the term logic halves again. ``h1`` sends the chosen
+terms across and pays for wires that switch on every cycle; ``h2`` sends the sets, which
+stay still, and chooses in each lane. Release 2.1 takes ``h2``.
+
+Area, timing and group size
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 started at 56.7% of the L core, about 600 um2 under the check's 58%. Held
+sets in every lane added 838 um2 at full width (58.5%) and 622 um2 with each term in
+the bits it needs (58.0%), and a single rho copy for all sixteen terms made synthesis
+grow each lane by 25 um2 more to drive it. The shared form adds 182 um2 (57.1%), of
+which 55 um2 are the tags in weight apply.
+
+The worst setup path of release 2.0 ran from lane 3's prior macro into its term
+register at +13.1 ps. The budget of that stage is unchanged (Timing budgets), and the
+held sets sit on the same net as that register did. In release 2.1 the stage ends at
+the sets' D pins.
+
+At one-tone groups (``GROUP_M1`` = 0) every half reloads on every use, at two-tone groups
+every other use, and at the workload's four-tone groups one use in four. The locked
+limits take the workload's steady window, and the sign-off's power check takes one run
+and one window, so the saving at other group sizes is an estimate from the power table
+of the closure run (Release 2.1 at full load).
+
 Power grid
 ----------
 
@@ -1173,7 +1303,9 @@ read stage has about 390 ps for the route after the macro (740.7 - 22 - 240 - 10
 clock OCV - about 55 for the capturing flop's setup, less 5%), and the stage into a
 macro gives up the macro's 55 ps setup in place of a flop's. In the prior tables those
 390 ps also hold the term stage's subtraction of the stored log-priors, since no
-register sits after the macro.
+register sits after the macro. From release 2.1 the subtraction ends at the D pins of
+two held sets instead of one term register, which the layout must place together with
+the bits they share (see Held prior terms).
 
 Every port budget holds for all the signals of its prefix in both directions, so
 ``tone_ready`` has 330 ps, ``wgt_ready`` and ``wgt_swap`` 260 ps and ``llr_ready``

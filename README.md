@@ -172,8 +172,9 @@ The test command, which CI runs on a clean checkout, is:
 It passed on the release 2.0 commit in 35 minutes (run `ci-6`, `ci: 12 passed, 0
 failed`), beside the release run on the same machine; alone, release 1.2's took 22
 minutes (run `ci-5`), and release 2.0's has not been timed alone. It runs the model's tests and the sign-off command on the
-lock, the design files, the testbench, coverage and mutants, and the testbench of the
-trial ECO on its patched RTL (`make eco-sim ECO=trial`), beside the layout at full size
+lock, the design files, the testbench, coverage and mutants, the testbench of the
+trial ECO on its patched RTL (`make eco-sim ECO=trial`), and the directed test of the
+held prior terms with its damaged copies (`make reload-check`), beside the layout at full size
 through detailed routing and the final stage with its GDS. On the layout it then runs,
 side by side, the gate script of the routed layout (`make check-route`: unplaced cells,
 illegal macros, unconnected supplies, unrouted nets, router violations and negative
@@ -192,10 +193,11 @@ Other targets of the `Makefile`:
 | `make platform` | seven-layer copy of the ASAP7 platform in `build/platform` and its check |
 | `make synth` | synthesis at the slow corner into `build/synth` |
 | `make floorplan place cts route final` | the layout flow, one database for each stage |
-| `make views` | hand-off views in `build/views`: GDS, LEF abstract of the L, Liberty and SPEF at SS and FF, netlist, SDC, the models beside flat timing, the slow model's `clk` minimum period against the 10 ps guard, the arcs and the abstract compared with release 1.2's, and the integration notes' tables (`doc/integration.rst`) |
+| `make views` | hand-off views in `build/views`: GDS, LEF abstract of the L, Liberty and SPEF at SS and FF, netlist, SDC, the models beside flat timing, the slow model's `clk` minimum period against the 10 ps guard, the arcs and the abstract compared with release 2.0's, and the integration notes' tables (`doc/integration.rst`) |
 | `make ir-outer` | the static IR check with the block fed at the outer edges of the L only |
 | `make hold-report` | the hold buffers of the final layout by the path each one fixes |
-| `make power-breakdown` | power of a sign-off run (`POWER_RUN`) by unit, kind of cell, threshold flavour and clock gate, as reStructuredText tables; `make power-breakdown-damage` shows that it fails on a truncated power table |
+| `make power-breakdown` | power of a sign-off run (`POWER_RUN`) by unit, kind of cell, threshold flavour and clock gate, and the lanes' prior-term stage by part, as reStructuredText tables; `make power-breakdown-damage` and `make power-breakdown-renamed` show that it fails on a truncated power table and on a netlist whose shift copies it cannot find |
+| `make reload-check` | the directed test of the held prior terms at both sizes (`tests/reload/README.rst`) and its damaged copies, each of which must fail it |
 | `make pictures` | the layout pictures of this README |
 | `make sim` | every testbench run in the simulator |
 | `make lanes2` | synthesis and the workload at `LANES = 2`, with its latency |
@@ -204,7 +206,7 @@ Other targets of the `Makefile`:
 | `make check-*` | the project's own checks (`doc/checks.rst`), `make check-spares` and `make check-spares-damage` among them |
 | `make eco`, `make eco-checks`, `make eco-damage`, `make eco-equiv-damage`, `make eco-signoff` | the metal-only ECO of `eco/NAME` (`ECO=NAME`, `trial` by default) on the final layout, its checks (placement and untouched nets, layers below V1 and the masks to remake, router DRC, the proof in two steps), the damaged copies that they must refuse, and its own sign-off (`doc/plan.rst`, Metal-only ECO) |
 | `make eco-source`, `make eco-sim` | the patched copy of the RTL, testbench, model and design description, and the patched testbench on the patched RTL |
-| `make eco-check-final`, `make eco-report`, `make eco-views`, `make eco-pictures` | the final-layout targets on the ECO layout, the report of its nets, its hand-off views compared with release 1.2's, and its pictures |
+| `make eco-check-final`, `make eco-report`, `make eco-views`, `make eco-pictures` | the final-layout targets on the ECO layout, the report of its nets, its hand-off views compared with release 2.0's, and its pictures |
 | `make eco-test`, `make eco-ci` | `make eco` with its checks and damaged copies, and with the final-layout targets as well, as CI runs it on the trial |
 | `make signoff-eco` | a change's stage, checks, final-layout targets and views, then its whole sign-off with its own configuration and the report of its nets, as release 1.2 was signed off |
 | `make eco-equiv-rtl` | the single proof of the ECO netlist against the patched RTL, which found no answer on the trial |
