@@ -263,19 +263,25 @@ module demap_lane #(
     localparam int WIDTH = term_width(j);
 
     if (j / 8 == PART) begin : g_own
-      logic signed [WIDTH-1:0] held_q [SETS];
+      // Each set is a register of its own, as the sets load on clocks of
+      // their own: an array of them would read as one memory written on
+      // several clocks.
+      logic signed [WIDTH-1:0] held [SETS];
 
       for (genvar s = 0; s < SETS; s++) begin : g_set
+        logic signed [WIDTH-1:0] held_q;
+
         always_ff @(posedge set_clk[s]) begin
-          held_q[s] <= term_d[j][WIDTH-1:0];
+          held_q <= term_d[j][WIDTH-1:0];
         end
+        assign held[s] = held_q;
       end
 
       for (genvar s = 0; s < SETS; s++) begin : g_share
-        assign own_held[184 * s + 23 * (j % 8) +: 23] = 23'(held_q[s]);
+        assign own_held[184 * s + 23 * (j % 8) +: 23] = 23'(held[s]);
       end
 
-      assign term[j] = 23'(held_q[set_term_q[j / 4]]);
+      assign term[j] = 23'(held[set_term_q[j / 4]]);
     end else begin : g_partner
       logic signed [22:0] partner_q [SETS];
 
