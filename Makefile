@@ -23,7 +23,7 @@ hash = $(shell { sha256sum /dev/null $(sort $(1)) && printf '%s\n' '$(2)'; } | s
 
 RTL_FILES := $(filter %.sv %.v,$(shell cat rtl/files.f))
 
-.PHONY: all platform synth floorplan place cts route final vectors model-test sim lanes2 \
+.PHONY: all platform synth floorplan place cts route final vectors model-test sim lanes2 power-groups \
 	equiv equiv-layout equiv-mutant early check ci signoff clean check-route check-floorplan check-ports \
 	check-vt check-final check-spares check-spares-damage check-layers sram-power ir-outer pictures hold-report check-views-netlist check-reset-x check-damage check-scan check-scan-damage views \
 	views-only power-breakdown power-breakdown-damage power-breakdown-renamed reload-test reload-test-damage \
@@ -547,6 +547,22 @@ power-breakdown:
 	mkdir -p $(POWER_DIR) $(dir $(POWER_TABLES))
 	scripts/power_breakdown $(POWER_RUN) --run $(POWER_RUN_NAME) --limits signoff/$(TOP).limits.toml \
 	  --output $(POWER_TABLES)
+
+# Power at two-tone groups (GROUP_M1 = 1), for the saving of the held prior
+# terms by group size (doc/plan.rst, Release 2.1 at full load): sign-off's
+# power check over the first frame of the testbench's backlog run, which
+# takes a tone every two cycles from about 4,777 to 5,665 ns in groups of two,
+# read from 4,800 to 5,650 ns. scripts/power_groups writes a copy of the
+# configuration that differs only in that run and window, and fails if it
+# cannot tell the window's keys apart. POWER_GROUPS_ROOT lets the same run
+# judge another checkout's build, such as release 2.0's.
+POWER_GROUPS_ROOT ?= $(CURDIR)
+POWER_GROUPS_RUN := test=backlog,seed=4
+
+power-groups: $(if $(filter $(CURDIR),$(POWER_GROUPS_ROOT)),final sram-power)
+	cd $(POWER_GROUPS_ROOT) && $(CURDIR)/scripts/power_groups --config signoff/$(TOP).toml \
+	  --workload "$(POWER_GROUPS_RUN)" --from-ns 4800 --to-ns 5650 --output build/power_groups \
+	  && signoff run build/power_groups/$(TOP).toml --only power -j $(THREADS) --out build/signoff/power_groups
 
 # The same on a copy of the run whose power table ends in mid-line, where it
 # must fail
