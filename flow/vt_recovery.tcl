@@ -209,5 +209,29 @@ for {set round 0} {$round < 100} {incr round} {
 }
 utl::info FLW 955 [format "%d cells on the worst paths took a lower threshold voltage; worst slack %.2f ps, %.2f ps before." \
   $faster [sta::worst_slack -max] $worst_before]
+
+# Scan-enable tree
+# Functional timing holds scan_en at 0 by case analysis, and the flow's timer
+# then gives the tree's nets no slew, so the passes above and the repair
+# before them raise its buffers' threshold voltage freely. Sign-off times the
+# slew of every net all the same, and on release 2.1's layout found 334 ps
+# against the 320 ps limit at the far load of one RVT BUFx2 leaf (timing of
+# the same layout with sign-off's parasitics: 280 ps with that leaf in LVT,
+# and no other pin of the tree over 255 ps with all of it in LVT). Every
+# buffer of the tree goes back to LVT, the flavour it was built in. Twins
+# share their footprint and pins, so the routing stands.
+set lowered 0
+foreach inst [$block getInsts] {
+  if {![regexp {^scan_en_(leaf|branch)_[0-9]+$} [$inst getName]]} continue
+  if {[regexp {^(.*)_ASAP7_75t_(R|SL)$} [[$inst getMaster] getName] -> base]} {
+    set twin [$db findMaster ${base}_ASAP7_75t_L]
+    if {$twin == "NULL"} {
+      utl::error FLW 957 "No LVT twin of [[$inst getMaster] getName] for [$inst getName]."
+    }
+    $inst swapMaster $twin
+    incr lowered
+  }
+}
+utl::info FLW 956 "$lowered buffers of the scan-enable tree back to LVT."
 report_worst_slack -max
 report_worst_slack -min
