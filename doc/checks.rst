@@ -274,7 +274,10 @@ their D, SE and SI are tied low until a metal change uses one. So the ``scan_cha
 check of ``scripts/check_floorplan`` counts them apart instead of as scan flip-flops in
 no chain, and ``scripts/scan_shift bench`` leaves them out of the flip-flops that must
 be on the table and prints their number. Every other scan flip-flop is held to the
-chains as before.
+chains as before. The check follows a chain from ``scan_in[N]`` from one scan input to
+the next through buffers, hold buffers and inverters, clock inverters among them, since
+timing repair after the tree put a ``CKINVDCx20`` pair on ``scan_in[24]`` in the layout
+of release 2.1, where the check found chain 24 empty until it knew that cell.
 
 On the final layout of the release 1.1 RTL every item passes, with 70 groups, 1,268
 spare cells (1.42% of 89,581 placed standard cells) and the farthest register 24.5 um

@@ -7,8 +7,9 @@ in the specification and the test or run that covers it. A second reading of the
 added R2-1 to R2-3, and the specification's own changes were read again by a fresh
 reader (R3 rows). The plan of release 2.0, which folds release 1.2's change into the
 RTL, locks the testbench and recovers power, was read the same way against the released
-design and its sign-off configuration (PR rows). Where its covering run is still to
-come, the row names that run.
+design and its sign-off configuration (PR-1 to PR-5), and so was the plan of release
+2.1, which holds the lanes' prior terms (PR-6 to PR-10). Where its covering run is still
+to come, the row names that run.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +286,72 @@ come, the row names that run.
      - sign-off's slack (+13.1 ps) and the slow model's minimum period (726.36 ps) in
        run ``release-2.0``, and the check in ``make views`` that fails the slow model
        above 730.7 ps (seen to fail on release 1.2's model, 732.37 ps)
+   * - PR-6
+     - Held sets as first sketched save about 2 to 3 mW, not the whole term stage: the
+       rho copies still load on every cycle, a macro that is not read gives no steady
+       value in the power simulation, so the term logic keeps switching, and the select
+       of a set costs 0.3 to 0.6 mW a lane.
+     - high
+     - The form is chosen by trial layouts at full load. Both inputs of the term logic
+       are held between reloads (the macro is read in every cycle at the address of the
+       last reload, the rho copies load only at a reload), the select is counted, and
+       the shared form of a lane pair is weighed beside it. The power breakdown shows
+       the term logic, the held sets, the new clock gates, the select and the tags as
+       rows of their own.
+     - run ``term-1`` (select 0.69 mW a lane in held sets of all sixteen terms; the
+       shared form ``h2`` taken at 75.23 mW), and the breakdown of the closure run
+       ``signoff-7`` (``doc/power/release_2.1.rst``: the term stage 2.86 mW against
+       release 2.0's 9.20 mW, the select 1.37 mW of it)
+   * - PR-7
+     - No run of the locked testbench sends a group with the same rho and profile after
+       a PRIOR write to that profile, so a set left valid passes all twelve runs.
+     - high
+     - A directed test of the project's own (``tests/reload``): traffic, ENABLE low
+       until idle, a write of one pair of the profile in use, ENABLE high with no CFG
+       write, every LLR against the model, for every lane and set, also after an
+       ``rst_n``-aborted write and after ``presetn`` alone, with tests of rho-only and
+       profile-only changes, PRIOR reads, shift changes, group sizes and ``rst_n`` swept
+       across a reload, at both sizes. Damaged copies without the PRIOR-write drop,
+       without the reset drop and with the shift copies stuck must fail it.
+     - ``make reload-check`` in CI and ``make signoff`` (16 runs pass, each damaged copy
+       fails its runs). Sign-off's mutant draw on release 2.1 holds that very change, the
+       PRIOR-write drop of the tags, which the locked testbench leaves alive (``signoff-7``:
+       19 of 20 control mutants caught), and which the damaged copy ``no_write_drop``
+       shows the directed test to catch
+   * - PR-8
+     - Release 2.0 starts at 56.7% of the L core against 56% plus or minus 2, about
+       600 um2 of room, and held sets in every lane add at least about 634 um2 at the
+       prior macros' pin edges.
+     - medium
+     - The area is budgeted from trial synthesis; the outline, the 56% start and the
+       check stay. Each term keeps only the bits its range needs, and each lane of a
+       pair holds only its own eight terms.
+     - run ``term-1`` (58.5% and 58.0% for held sets in every lane, 57.1% for the shared
+       form) and the floorplan check in ``signoff-7`` (57.1% of the L core at the start,
+       60.9% after routing)
+   * - PR-9
+     - The worst setup path ran from lane 3's prior macro into its term stage at
+       +13.1 ps against the +10 ps guard, and more load on the term outputs costs about
+       3.6 ps.
+     - medium
+     - The prior read stage keeps its budget (design specification, Timing budgets), the
+       terms end at the held sets' D pins, and a lane holds only eight terms of two
+       sets, 674 flip-flops a pair against 768 term registers. A word register before
+       the terms was not needed.
+     - the worst paths from every prior macro in ``signoff-7`` (+18.1, +17.2, +20.7 and
+       +14.9 ps from lanes 0 to 3, lane 3's the worst of the block, into a held set) and
+       the slow model's ``clk`` minimum period (727.00 ps, at most 730.7)
+   * - PR-10
+     - Held sets cost power at small tone groups: at one-tone groups each set reloads on
+       every use, and the saving is only at the workload's four-tone groups, which is
+       all that sign-off judges.
+     - low
+     - The saving is stated at ``GROUP_M1`` 0, 1 and 3: groups of four from the
+       workload in sign-off, groups of two from sign-off's power check over the backlog
+       run's first frame on both releases (``make power-groups``), and one-tone groups,
+       which no run keeps at full load, as an estimate from the reload parts' growth
+       between the two.
+     - runs ``signoff-6``, ``signoff-7`` and ``groups-1`` (5.7 mW saved at groups of four,
+       3.7 mW at groups of two, about 1.0 mW estimated at one-tone groups; design
+       specification, Release 2.1 at full load)
+

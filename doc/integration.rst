@@ -55,18 +55,20 @@ written again whenever the layout changes. ``make views`` and ``make eco-views``
 them into the ``integration`` folder of their views: ``scripts/integration_tables``
 writes ``pins.rst``, ``clocks.rst``, ``chains.rst`` and ``supply.rst`` from the views
 and the scan chain table of the same layout, ``scripts/compare_views`` writes
-``model_vs_flat.rst``, ``scripts/liberty_arcs`` writes ``arcs_vs_1.2.rst`` and
-``scripts/compare_abstract_pins`` writes ``abstract_vs_1.2.rst``. Copies of all seven
-for release 2.0 are kept in ``doc/integration/``::
+``model_vs_flat.rst``, ``scripts/liberty_arcs`` writes ``arcs_vs_2.0.rst`` and
+``scripts/compare_abstract_pins`` writes ``abstract_vs_2.0.rst``. Copies of all seven
+for release 2.1 are kept in ``doc/integration/``::
 
    cp build/views/integration/*.rst doc/integration/
 
 The script fails, and writes nothing, when an input is missing, a pin or strap end lies
 on no edge of the L, a log line that it reads is absent, or the chain table does not
 match the netlist link by link. The chain table also fails when a spare flip-flop is on
-a chain. The present tables come from the views of run ``signoff-6``, the layout of
-release 2.0. ``arcs_vs_1.1.rst`` is release 1.2's comparison with release 1.1 (see
-Release 1.2). No top level has been placed or routed on the views yet.
+a chain. The present tables come from the views of run ``signoff-7``, the layout of
+release 2.1. ``arcs_vs_1.2.rst`` and ``abstract_vs_1.2.rst`` are release 2.0's
+comparisons with release 1.2 (see Release 2.0), and ``arcs_vs_1.1.rst`` is release
+1.2's with release 1.1 (see Release 1.2). No top level has been placed or routed on the
+views yet.
 
 Abstract
 --------
@@ -212,18 +214,18 @@ Spare cells and the revision
 ----------------------------
 
 From release 1.1 the block carries spare cells, so that a functional fix after
-tape-out can be made in metal alone. Release 2.0 has 68 groups of 18 LVT cells each:
+tape-out can be made in metal alone. Release 2.1 has 66 groups of 18 LVT cells each:
 two inverters (INVx2), two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1,
 AOI22x1, AO22x1 (a 2:1 mux with one of the inverters on the select, since the kit has
 no mux cell), XOR2x1, BUFx2 and BUFx4, two SDFHx1 scan flip-flops, and three TIELOx1
 that hold every input of the group low. With the eight opposite revision ties below
-that makes 1,232 cells, 1.40% of the 88,278 placed standard cells (70 groups and 1,268
-cells in release 1.1). The groups follow the
+that makes 1,196 cells, 1.31% of the 91,211 placed standard cells (68 groups and 1,232
+cells in release 2.0, 70 and 1,268 in release 1.1). The groups follow the
 density of the registers over the whole L, and every register lies within 30 um of
 a group's centre (measured in x plus y), the distance at which the wire of an ECO net
 costs an x1 spare about 5% of the 740.7 ps stage at SS. The design specification
 (Spare cells) gives the mix, the count and that derivation, and ``make check-spares``
-measures the reach on the final layout (25.0 um at most in run ``signoff-6``).
+measures the reach on the final layout (26.8 um at most in run ``signoff-7``).
 
 Every spare is named ``spare_g<NN>_<kind>_<i>`` and is fixed in place and marked
 dont_touch, so the layout's repair steps have left it alone. Its outputs are open. The
@@ -458,6 +460,132 @@ from ``scan_in[0]`` to ``scan_out[0]`` sees 454 on release 1.2 and 422 on releas
 The notch feed stays the top's obligation (see Power). Fed at the outer edges alone,
 release 2.0 drops 3.91% on VDD and 3.80% on VSS at full load, and with every strap end
 fed it leaves the top 0.08% of the supply on VDD and 0.10% on VSS.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new layout of the block, made to bring its own power at full load
+within the goal of 76.291 mW, which release 2.0 missed. Its function, ports, registers,
+latency and ``ID`` are release 2.0's, so software and the top's protocol see the same
+block. Inside, each pair of lanes holds its prior terms and makes them again only when
+a stream's rho or profile changes (design specification, Held prior terms), which moves
+no cycle at the ports. The top sees these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - power at full load
+     - 132.82 mW, 80.27 mW of it in the block's own cells
+     - 125.37 mW, 74.58 mW of it in the block's own cells
+   * - static IR drop at full load, every strap end fed
+     - VDD 2.92%, VSS 2.90%
+     - VDD 2.75%, VSS 2.77%
+   * - slow timing model
+     - ``clk`` minimum period 726.36 ps
+     - ``clk`` minimum period 727.00 ps, and most arcs moved (below)
+   * - abstract
+     - the signal pins, outline and chip grid straps of release 1.0, the block's own
+       straps of release 2.0
+     - the same, own straps included (``doc/integration/abstract_vs_2.0.rst``)
+   * - scan chains
+     - 31 ``clk`` chains of 422 or 423 flip-flops and the ``pclk`` chain of 92, 13,183
+       in all
+     - 31 ``clk`` chains of 417 and the ``pclk`` chain of 92, 13,019 in all
+   * - ``ID``
+     - ``0x5344_4D02``
+     - ``0x5344_4D02``
+
+Power at full load, over the workload's steady window with the same SRAM figures, in
+runs ``power-1.2``, ``signoff-6`` and ``signoff-7``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (mW)
+     - Release 2.0 (mW)
+     - Release 2.1 (mW)
+   * - whole block
+     - 140.95
+     - 132.82
+     - 125.37
+   * - the block's own cells
+     - 89.75
+     - 80.27
+     - 74.58
+   * - SRAMs, the specification's 50 mW and the nets that they drive
+     - 51.20
+     - 52.56
+     - 50.79
+   * - leakage
+     - 0.184
+     - 0.101
+     - 0.104
+
+The saving of the held terms depends on how often a tone group changes, since a set is
+made again at each group's first tone. The workload has groups of four tones
+(``GROUP_M1`` = 3). The backlog run of the testbench, tones on every second cycle in
+groups of two, was measured on both layouts in run ``groups-1``, and groups of one tone
+are an estimate (design specification, Release 2.1 at full load):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``GROUP_M1``
+     - Release 2.0 own power (mW)
+     - Release 2.1 own power (mW)
+     - Saving (mW)
+     - Basis
+   * - 3 (four tones, the workload)
+     - 80.266 (``signoff-6``)
+     - 74.584 (``signoff-7``)
+     - 5.68
+     - measured
+   * - 1 (two tones, the backlog run)
+     - 80.614 (``groups-1``)
+     - 76.940 (``groups-1``)
+     - 3.67
+     - measured
+   * - 0 (one tone)
+     - about 80.6
+     - about 79.7
+     - about 1.0
+     - estimate
+
+The SRAMs' nets take 1.77 mW less than in release 2.0, because each prior
+macro is read at the address of the last reload and its read data stay still between
+reloads. The design specification (Release 2.1 at full load) breaks the power down by
+unit, kind of cell and the parts of the term stage.
+
+The slow model's ``clk`` minimum period of 727.00 ps keeps the specification's 10 ps
+setup guard below the 740.7 ps period with 3.7 ps to spare, and sign-off times the same
+layout at +14.9 ps. The models have the same 870 arcs a corner as release 2.0's, none
+added or removed, but the layout is new and nearly every figure moved: at SS 869 arcs
+and 398 pin capacitances changed, at FF 848 and 398, each listed in
+``doc/integration/arcs_vs_2.0.rst`` (generated by ``make views``). At SS the setup and
+hold checks of the tone and weight inputs moved by -47 to +46 ps, the LLR outputs'
+clock to output by -20 to +84 ps, ``tone_ready``'s by +9 to +12 ps, and the early rise
+transition of ``wgt_ready`` by +117 ps. The ``clk`` tree paths moved by +1 to +19 ps. The
+APB ports moved by up to 265 ps (the hold check of ``paddr[13]``, 67.0 to -198.1 ps) and
+the ``scan`` ports by up to 296 ps (the early fall transition of ``scan_out[16]``), both
+on 10 ns clocks. A top that was closed on release 2.0's views is therefore not closed on
+these, and must be timed again with the release 2.1 models.
+
+The abstract keeps every pin and strap of release 2.0, the block's own M6 and M7 straps
+included, which ``make views`` checks and lists in
+``doc/integration/abstract_vs_2.0.rst`` (no strap added, removed or moved). The top's
+grid and its feed of the notch's edges need no change.
+
+A 2.1 die reads the same ``ID`` as a 2.0 die, and the revision byte stays ``0x02``, which
+is kept for metal-only changes; software has no reason to tell them apart. Test can: the
+``clk`` chains of release 2.1 hold 417 flip-flops against 422 or 423, since the term
+registers became held sets of each lane's own eight terms, so a flush test that counts
+the shift cycles from ``scan_in[0]`` to ``scan_out[0]`` sees 422 on release 2.0 and 417
+on release 2.1 (the chain table under Test pins and scan chains gives every chain).
 
 Timing models
 -------------

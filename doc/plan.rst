@@ -1139,10 +1139,176 @@ held sets sit on the same net as that register did. In release 2.1 the stage end
 the sets' D pins.
 
 At one-tone groups (``GROUP_M1`` = 0) every half reloads on every use, at two-tone groups
-every other use, and at the workload's four-tone groups one use in four. The locked
-limits take the workload's steady window, and the sign-off's power check takes one run
-and one window, so the saving at other group sizes is an estimate from the power table
-of the closure run (Release 2.1 at full load).
+every other use, and at the workload's four-tone groups one use in four. Sign-off's power
+check takes the workload's steady window, which the limits fix. ``make power-groups``
+runs the same check over the first frame of the testbench's backlog run, which takes a
+tone every two cycles in groups of two, from a copy of the configuration that differs
+only in run and window. No run of the testbench keeps one-tone groups at full load, so
+the saving there is an estimate (Release 2.1 at full load).
+
+Release 2.1 at full load
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's layout is the form ``h2`` of run ``term-1`` with the sets as registers of
+their own, a scan-in delay buffer on one chain head, and the scan-enable tree in LVT,
+signed off in run ``signoff-7``. Over the workload's steady window it compares with the
+releases before it as follows. The three kinds of cell add up to own power, and the
+SRAMs count the specification's 50 mW in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (``power-1.2``)
+     - Release 2.0 (``signoff-6``)
+     - Release 2.1 (``signoff-7``)
+     - Change from 2.0
+   * - own power (mW)
+     - 89.754
+     - 80.266
+     - 74.584
+     - -7.1%
+   * - leakage (mW)
+     - 0.1839
+     - 0.1009
+     - 0.1042
+     - +3.3%
+   * - whole block (mW)
+     - 140.954
+     - 132.823
+     - 125.372
+     - -5.6%
+   * - clock trees and clock gates (mW)
+     - 11.713
+     - 9.972
+     - 9.124
+     - -8.5%
+   * - registers, spare flip-flops included (mW)
+     - 35.376
+     - 32.984
+     - 28.661
+     - -13.1%
+   * - other logic (mW)
+     - 42.665
+     - 37.310
+     - 36.799
+     - -1.4%
+   * - SRAMs and the nets that they drive (mW)
+     - 51.199
+     - 52.557
+     - 50.788
+     - -3.4%
+   * - static IR drop, VDD
+     - 3.542%
+     - 2.920%
+     - 2.75%
+     - -0.17 points
+   * - static IR drop, VSS
+     - 3.627%
+     - 2.898%
+     - 2.77%
+     - -0.13 points
+
+Own power fell by 5.68 mW from release 2.0 and by 15.17 mW, 16.9%, from release 1.2, so
+release 2.1 meets the goal of 76.291 mW with 1.71 mW to spare, and ``signoff/pending``
+is empty. Leakage is 57% of release 1.2's, within the 70% goal. The SRAMs' figure
+fell by 1.77 mW as well, because each prior macro is now read at the address of the last
+reload and its read data stay still between reloads, so the whole block saves
+7.45 mW. The IR drop is within the 3% limit on both rails.
+
+The lanes' prior-term stage, from ``scripts/power_breakdown`` on runs ``signoff-6`` and
+``signoff-7``, with each part traced as the tables below say (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 2.0
+     - Release 2.1
+   * - term logic
+     - 3.989
+     - 0.577
+   * - term registers or held sets
+     - 4.552
+     - 0.542
+   * - rho copies for the terms
+     - 0.489
+     - 0.085
+   * - the sets' clock gates and their trees
+     - none
+     - 0.186
+   * - select of a set
+     - none
+     - 1.372
+   * - tags in weight apply
+     - none
+     - 0.102
+   * - LLR-shift copies
+     - 0.169
+     - 0.000
+   * - the stage in all
+     - 9.199
+     - 2.864
+
+The stage draws 6.33 mW less, more than the 5.68 mW that own power fell. The lanes as a
+whole fell by 4.6 mW (59.7 to 55.1 mW), so the rest of them drew about 1.6 mW more in
+the new layout, which has not been traced further.
+The select, which chooses a set on every cycle, is now the largest part
+(1.37 mW), as run ``term-1`` foresaw.
+
+Saving by group size
+^^^^^^^^^^^^^^^^^^^^
+
+A set is made again at each tone group's first tone, so the parts of the stage that
+work only at a reload, the term logic, the held sets, the rho copies and the sets' clock
+gates, draw in proportion to the reload rate: at groups of two (run ``groups-1``,
+the backlog run's first frame) they drew 1.7 to 2.0 times as much as at the workload's
+groups of four, while the select and the tags changed little. Release 2.0's stage
+loads its terms on every cycle and drew the same at both sizes (9.14 and 9.20 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``GROUP_M1``
+     - Release 2.0 own power (mW)
+     - Release 2.1 own power (mW)
+     - Saving (mW)
+     - Basis
+   * - 3 (four tones, the workload)
+     - 80.266 (``signoff-6``)
+     - 74.584 (``signoff-7``)
+     - 5.68
+     - measured
+   * - 1 (two tones, the backlog run)
+     - 80.614 (``groups-1``)
+     - 76.940 (``groups-1``)
+     - 3.67
+     - measured
+   * - 0 (one tone)
+     - about 80.6
+     - about 79.7
+     - about 1.0
+     - estimate
+
+Groups of four and of two are measured by sign-off's power check. At one-tone groups
+every use reloads, twice as often as at groups of two, so the reload parts
+(2.71 mW at groups of two) are taken to double and the rest to stay; release 2.0 is
+taken at its figure for groups of two. That leaves release 2.1 about 1.0 mW under
+release 2.0 at one-tone groups, an estimate that no run has measured: no run of the
+testbench keeps one-tone groups at full load.
+
+The tables below come from ``scripts/power_breakdown`` on run ``signoff-7``, in the
+same form as release 2.0's above.
+
+.. include:: power/release_2.1.rst
+
+The four lanes take 55.1 mW, 74% of own power (59.7 mW in release 2.0), and weight
+apply 11.4 mW with its tags. The prior tables fell from 2.0 to 0.6 mW, as their profile
+registers and macro addresses now change only at a reload. The registers take 28.4 mW,
+of which about 15.6 mW is the internal power of their clock pins (18.2 mW in release
+2.0), and the clock trees and gates 9.1 mW more. Repair buffers take 5.3 mW and the rest
+of the logic 30.8 mW. SLVT cells are 6.5% of the logic cells and leak 46% of the
+104 uW, and LVT cells, the registers, clock tree and scan-enable tree among them, 50%.
 
 Power grid
 ----------

@@ -5,8 +5,8 @@ One row for each run that decided something, failed ones too. Slack is in ps at 
 slow corner (setup) and the fast corner (hold), as the flow's own report gives it,
 unless the row says otherwise. The record of each run is beside this file.
 ``signoff.csv`` holds the main figures of the last whole sign-off runs, as the sign-off
-command writes them with ``--record``: release 2.0's under ``aragats_sdm``
-(``signoff-6``) and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete``
+command writes them with ``--record``: release 2.1's under ``aragats_sdm``
+(``signoff-7``) and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete``
 (``signoff-5``).
 
 .. list-table::
@@ -431,3 +431,41 @@ command writes them with ``--record``: release 2.0's under ``aragats_sdm``
      - 88,278
      - 13,392 (cells)
      - ``release-2.0.rst``
+   * - term-1
+     - ``9f54319`` to ``7b7139d`` and trial changes
+     - trial syntheses and whole layouts of the held prior terms, sign-off power over the
+       steady window: own power 74.94 to 78.08 mW against release 2.0's 80.27 mW; ``h2``,
+       the form taken, 75.23 mW, leakage 0.0997 mW
+     - -16.9 to +14.7 (final report)
+     - not read
+     - -2.2 to +6.2 (final report)
+     - 16 to 163 after repairs
+     - not read
+     - not read
+     - 25,578 to 26,732 (design, macros included)
+     - ``term-1.rst``
+   * - signoff-7
+     - ``563b91c``
+     - closure run of release 2.1 after three that stopped (floorplan check, ``rtl``,
+       ``electrical``): SIGNOFF PASS, 28 passed; own power 74.584 mW, leakage 0.1042 mW,
+       IR 2.75% VDD and 2.77% VSS
+     - +14.9 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 58 (60 after repairs, none short of tracks)
+     - 0
+     - 91,211
+     - 13,541 (cells)
+     - ``signoff-7.rst``
+   * - groups-1
+     - ``9ad58c7`` and ``563b91c``
+     - sign-off's power check over the backlog run's first frame (groups of two) on
+       releases 2.0 and 2.1: own power 80.614 and 76.940 mW
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - as ``signoff-6`` and ``signoff-7``
+     - not read
+     - ``groups-1.rst``

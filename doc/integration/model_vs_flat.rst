@@ -15,123 +15,123 @@ Times are in ps, and each difference is the model's figure less the flat one. Ev
    * - tone
      - input
      - setup
-     - 38.1
-     - 38.1
+     - -9.2
+     - -9.2
      - +0.0
    * - tone
      - input
      - hold
-     - 231.5
-     - 231.5
+     - 227.4
+     - 227.4
      - +0.0
    * - tone
      - output
      - max clock to output
-     - 434.1
-     - 455.6
-     - -21.5
+     - 443.7
+     - 465.6
+     - -22.0
    * - tone
      - output
      - min clock to output
-     - 412.1
-     - 391.5
+     - 423.8
+     - 402.6
+     - +21.1
+   * - weight write
+     - input
+     - setup
+     - -61.9
+     - -61.9
+     - +0.0
+   * - weight write
+     - input
+     - hold
+     - 246.9
+     - 246.9
+     - +0.0
+   * - weight write
+     - output
+     - max clock to output
+     - 533.5
+     - 560.5
+     - -27.0
+   * - weight write
+     - output
+     - min clock to output
+     - 445.0
+     - 422.9
+     - +22.1
+   * - LLR
+     - input
+     - setup
+     - -35.1
+     - -35.1
+     - +0.0
+   * - LLR
+     - input
+     - hold
+     - 239.8
+     - 239.8
+     - +0.0
+   * - LLR
+     - output
+     - max clock to output
+     - 541.7
+     - 568.7
+     - -27.0
+   * - LLR
+     - output
+     - min clock to output
+     - 416.5
+     - 395.9
      - +20.6
-   * - weight write
-     - input
-     - setup
-     - -79.4
-     - -79.4
-     - +0.0
-   * - weight write
-     - input
-     - hold
-     - 234.1
-     - 234.1
-     - +0.0
-   * - weight write
-     - output
-     - max clock to output
-     - 479.5
-     - 503.2
-     - -23.7
-   * - weight write
-     - output
-     - min clock to output
-     - 436.3
-     - 414.6
-     - +21.8
-   * - LLR
-     - input
-     - setup
-     - -34.5
-     - -34.5
-     - +0.0
-   * - LLR
-     - input
-     - hold
-     - 237.3
-     - 237.3
-     - +0.0
-   * - LLR
-     - output
-     - max clock to output
-     - 488.3
-     - 512.7
-     - -24.4
-   * - LLR
-     - output
-     - min clock to output
-     - 422.2
-     - 401.3
-     - +20.9
    * - APB
      - input
      - setup
-     - 860.0
-     - 859.8
-     - +0.2
+     - 1108.5
+     - 1108.5
+     - +0.0
    * - APB
      - input
      - hold
-     - 73.8
-     - 73.8
+     - 158.3
+     - 158.3
      - +0.0
    * - APB
      - output
      - max clock to output
-     - 365.7
-     - 383.8
-     - -18.1
+     - 545.0
+     - 572.7
+     - -27.7
    * - APB
      - output
      - min clock to output
-     - 254.7
-     - 242.5
-     - +12.3
+     - 312.0
+     - 296.4
+     - +15.6
    * - clk
      - clock
      - min clock tree path
-     - 263.3
-     - 250.1
-     - +13.2
+     - 282.8
+     - 268.7
+     - +14.1
    * - clk
      - clock
      - max clock tree path
-     - 337.4
-     - 354.3
+     - 338.2
+     - 355.2
      - -16.9
    * - pclk
      - clock
      - min clock tree path
-     - 109.5
-     - 104.1
-     - +5.5
+     - 172.2
+     - 163.6
+     - +8.6
    * - pclk
      - clock
      - max clock tree path
-     - 117.4
-     - 123.3
-     - -5.9
+     - 187.6
+     - 197.0
+     - -9.4
 
 .. list-table:: fast corner
    :header-rows: 1
@@ -145,120 +145,120 @@ Times are in ps, and each difference is the model's figure less the flat one. Ev
    * - tone
      - input
      - setup
-     - -10.3
-     - -10.3
+     - -40.6
+     - -40.7
      - +0.0
    * - tone
      - input
      - hold
-     - 152.3
-     - 152.3
+     - 151.6
+     - 151.6
      - +0.0
    * - tone
      - output
      - max clock to output
-     - 244.4
-     - 256.4
-     - -12.0
+     - 253.1
+     - 265.6
+     - -12.5
    * - tone
      - output
      - min clock to output
-     - 234.2
-     - 222.6
-     - +11.6
+     - 243.8
+     - 231.7
+     - +12.1
    * - weight write
      - input
      - setup
-     - -55.6
-     - -55.6
+     - -48.5
+     - -48.5
      - +0.0
    * - weight write
      - input
      - hold
-     - 149.0
-     - 149.0
+     - 156.8
+     - 156.8
      - +0.0
    * - weight write
      - output
      - max clock to output
-     - 265.9
-     - 278.8
-     - -12.8
+     - 298.1
+     - 313.1
+     - -15.0
    * - weight write
      - output
      - min clock to output
-     - 247.0
-     - 234.6
-     - +12.3
+     - 253.8
+     - 241.2
+     - +12.7
    * - LLR
      - input
      - setup
-     - -29.3
-     - -29.3
+     - -31.9
+     - -31.8
      - +0.0
    * - LLR
      - input
      - hold
-     - 154.4
-     - 154.4
+     - 153.0
+     - 153.0
      - +0.0
    * - LLR
      - output
      - max clock to output
-     - 276.1
-     - 289.6
-     - -13.5
+     - 308.2
+     - 323.5
+     - -15.3
    * - LLR
      - output
      - min clock to output
-     - 239.4
-     - 227.6
+     - 239.9
+     - 228.1
      - +11.8
    * - APB
      - input
      - setup
-     - 393.0
-     - 392.9
-     - +0.1
+     - 511.2
+     - 511.2
+     - +0.0
    * - APB
      - input
      - hold
-     - 49.1
-     - 49.1
+     - 98.2
+     - 98.2
      - +0.0
    * - APB
      - output
      - max clock to output
-     - 190.6
-     - 199.9
-     - -9.3
+     - 313.3
+     - 328.9
+     - -15.6
    * - APB
      - output
      - min clock to output
-     - 143.0
-     - 136.0
-     - +7.0
+     - 178.8
+     - 169.9
+     - +8.9
    * - clk
      - clock
      - min clock tree path
-     - 157.2
-     - 149.4
-     - +7.9
+     - 164.2
+     - 156.0
+     - +8.2
    * - clk
      - clock
      - max clock tree path
-     - 200.8
-     - 210.8
-     - -10.0
+     - 203.7
+     - 213.9
+     - -10.2
    * - pclk
      - clock
      - min clock tree path
-     - 64.1
-     - 60.9
-     - +3.2
+     - 108.1
+     - 102.7
+     - +5.4
    * - pclk
      - clock
      - max clock tree path
-     - 71.3
-     - 74.8
-     - -3.6
+     - 114.5
+     - 120.2
+     - -5.7
