@@ -459,7 +459,9 @@ from ``scan_in[0]`` to ``scan_out[0]`` sees 454 on release 1.2 and 422 on releas
 
 The notch feed stays the top's obligation (see Power). Fed at the outer edges alone,
 release 2.0 drops 3.91% on VDD and 3.80% on VSS at full load, and with every strap end
-fed it leaves the top 0.08% of the supply on VDD and 0.10% on VSS.
+fed it leaves the top 0.08% of the supply on VDD and 0.10% on VSS. Release 2.1 drops
+3.42% and 3.34% fed at the outer edges alone (``make ir-outer`` on its layout), and
+leaves the top 0.25% on VDD and 0.23% on VSS with every strap end fed.
 
 Release 2.1
 -----------

@@ -9,13 +9,18 @@ axis. The block is one flat level, `aragats_sdm`, on ASAP7 with seven metal laye
 12 weight SRAMs and 4 prior-table SRAMs, in an L-shaped outline that leaves its
 north-east corner to the weight-compute engine.
 
-Release 2.0 is a new layout of the block with the function of release 1.2. Its RTL
-carries release 1.2's metal-only change (`STATUS.INCOMPLETE` and `ID` `0x5344_4D02`),
-the prior tables no longer register the macros' output, and synthesis and the layout
-flow were set to spend less power. At full load the block's own cells draw 80.27 mW,
-10.6% less than release 1.2's 89.75 mW, and a denser supply mesh brings the static
-IR drop under the 3% limit that release 1.2 missed at full load. The goal of 15% less
-own power was not met (see Targets and results).
+Release 2.1 is a new layout of the block with the function, ports, latency and outline
+of release 2.0. Each pair of lanes now holds the prior terms of its streams and makes
+them again only when a stream's rho or profile changes, instead of on every cycle, and
+each lane of a pair makes only half of them. At full load the block's own cells draw
+74.58 mW, 16.9% less than release 1.2's 89.75 mW and within the goal of 76.291 mW
+that release 2.0 missed (80.27 mW), and release 2.1 is signed off.
+
+Release 2.0 was a new layout with the function of release 1.2. Its RTL carried release
+1.2's metal-only change (`STATUS.INCOMPLETE` and `ID` `0x5344_4D02`), the prior tables
+no longer registered the macros' output, synthesis and the layout flow were set to
+spend less power, and a denser supply mesh brought the static IR drop under the 3%
+limit that release 1.2 missed at full load.
 
 Release 1.1 added 70 groups of spare cells and a revision byte in `ID` that a change of
 metal alone can set, with `make eco`, a scripted metal-only ECO stage that wires a
@@ -25,11 +30,11 @@ engine starts a record while another is still open, and the revision `0x02`.
 
 ![Routed layout](doc/layout_routed.png)
 
-*The routed block of release 2.0, its standard cells coloured by unit as the key shows and the SRAMs hatched over their unit's colour; the black marks are the spare cells, grey cells belong to no unit (clock trees, hold and repair buffers, top-level logic), and fill, decap and tap cells are left out.*
+*The routed block of release 2.1, its standard cells coloured by unit as the key shows and the SRAMs hatched over their unit's colour; the black marks are the spare cells, grey cells belong to no unit (clock trees, hold and repair buffers, top-level logic), and fill, decap and tap cells are left out.*
 
 ![M6 and M7 at the notch's inner corner](doc/layout_corner.png)
 
-*The M6 and M7 wires of release 2.0 in a 40 x 30 um window around the notch's inner corner at (184.0, 104.0) um, the power straps pale under the signal wires; on M7 the straps of the denser mesh leave one signal track between two of them.*
+*The M6 and M7 wires of release 2.1 in a 40 x 30 um window around the notch's inner corner at (184.0, 104.0) um, the power straps pale under the signal wires; on M7 the straps of the denser mesh leave one signal track between two of them.*
 
 ![The change of release 1.2](doc/layout_eco.png)
 
@@ -61,7 +66,8 @@ metal-only change on the release 1.1 base and signed it off with its own configu
 From release 2.0 on, that change is part of the RTL, and `make signoff` signs off the
 layout of `make final` alone.
 
-`signoff/pending` holds one open item, the own-power goal of release 2.0 (below).
+`signoff/pending` holds no item: release 2.1 meets the own-power goal that release 2.0 left open.
+
 Two points of the verdict rest on our modelling, and are stated here so that the chip
 team can weigh them. The SRAMs have typical timing views only, so paths through them
 and their power are estimates. The kit's SRAM views also carry placeholder power
@@ -71,8 +77,8 @@ those views without power tables (`scripts/sram_power_view`), so that each SRAM 
 the specification's 2.5 or 5 mW. With the placeholder power on top, the layout has not
 been analysed. The IR limit holds at full load only when the top level feeds the
 block's strap ends on the notch's edges as well as on the outer edges
-(`doc/integration.rst`, Power), and it leaves the top's own grid 0.08% of the supply
-on VDD and 0.10% on VSS.
+(`doc/integration.rst`, Power), and it leaves the top's own grid 0.25% of the supply
+on VDD and 0.23% on VSS.
 
 **RTL freeze** is at commit `35cba24`. Its synthesized netlist has 77,824 cells (16 of
 them SRAMs) and 25,743 um2 of cell area by Liberty (11,092 um2 of standard cells and
@@ -83,79 +89,74 @@ byte of `ID` from eight kit tie cells, one a bit, so that a change of metal alon
 set it (commit `54bbde8`). Release 1.2 changed no file of `rtl/`: its RTL change was a
 patch in `eco/incomplete`. Release 2.0 folds that patch into `rtl/`, the testbench and
 the model (commit `710020a`) and removes the prior tables' word register (commit
-`4c6b60f`), and synthesis gives 79,652 cells besides the SRAMs.
+`4c6b60f`), and synthesis gives 79,652 cells besides the SRAMs. Release 2.1 holds the
+lanes' prior terms in sets tagged in weight apply and shares them within each I/Q pair
+(commits `9f54319`, `c97f81c`, `19bc0ad`, `7b7139d` and `a6ecc28`), and synthesis gives 82,411 cells besides
+the SRAMs.
 
 ## Targets and results
 
-Runs are named as in `runs/README.rst`. Every release 2.0 figure below is from
-`signoff-6`, the closure run of the release candidate (`make signoff` with the project's
+Runs are named as in `runs/README.rst`. Every release 2.1 figure below is from
+`signoff-7`, the closure run of the release candidate (`make signoff` with the project's
 own checks, the views and the whole sign-off on the layout of `make final`), unless its
-row names another run. The release run `release-2.0` on a fresh clone of `9ad58c7` gave
-the same layout byte for byte and the same figures.
-Power and IR are taken over the workload's steady window (8,070 to 12,597 ns of the
-12,623 ns run), which is full load. Release 1.2's figures beside them are from its
-release run, or at full load from `power-1.2`.
+row names another run. Power and IR are taken over the workload's steady window (8,070 to
+12,597 ns of the 12,623 ns run), which is full load. Release 2.0's figures beside them
+are from `signoff-6` and `release-2.0`.
 
-| Target | Specification | Release 2.0 | Release 1.2 |
+| Target | Specification | Release 2.1 | Release 2.0 |
 |---|---|---|---|
-| Own power at full load | goal: at most 76.291 mW, 85% of release 1.2's | **missed**, 80.266 mW, 10.6% less (`signoff/pending`) | 89.754 mW (`power-1.2`) |
-| Leakage at full load | goal: at most 0.12873 mW, 70% of release 1.2's | 0.1009 mW, 55% of release 1.2's | 0.1839 mW (`power-1.2`) |
-| Power at full load | | 132.82 mW, of which 52.56 mW in the SRAMs (the specification's 50 mW and the nets they drive) | 140.95 mW, 51.20 mW in the SRAMs (`power-1.2`) |
-| Static IR drop | at most 3% a rail at full load | VDD 2.92% (20.4 mV), VSS 2.90% (20.3 mV), every strap end fed | **missed**, VDD 3.54%, VSS 3.63% (`power-1.2`) |
-| Static IR drop, outer edges fed alone | reported, no limit (the top feeds the notch's edges) | VDD 3.91%, VSS 3.80% at full load (`make ir-outer` on this layout) | VDD 3.28%, VSS 2.98%, whole run (`release-1.1`) |
-| Setup at SS, 740.7 ps | slack at least 0, and +10 ps in the slow model | `func` +13.1 ps, TNS 0; `shift` +4,793 ps; slow model's `clk` minimum period 726.36 ps (at most 730.7) | +20.9 ps; model 732.37 ps |
-| Hold at FF and SS | slack at least 0 | `func` +1.2 ps at FF, +1.6 ps at SS; `shift` the same | +4.8 ps at FF, +14.8 ps at SS |
-| Cells | about 84,000 placed | 88,278 placed after routing (no fill, tap or decap), 1,232 of them spare cells and revision ties; 79,652 synthesized besides SRAMs | 89,581; 78,018 |
+| Own power at full load | goal: at most 76.291 mW, 85% of release 1.2's 89.754 mW | 74.584 mW, 16.9% less than release 1.2's | **missed**, 80.266 mW |
+| Leakage at full load | goal: at most 0.12873 mW, 70% of release 1.2's | 0.1042 mW, 57% of release 1.2's | 0.1009 mW |
+| Power at full load | | 125.37 mW, of which 50.79 mW in the SRAMs (the specification's 50 mW and the nets they drive) | 132.82 mW, 52.56 mW in the SRAMs |
+| Own power by tone-group size | stated at `GROUP_M1` 0, 1 and 3 | saving against release 2.0: 5.68 mW at groups of four (the workload), 3.67 mW at groups of two (`groups-1`: 76.94 against 80.61 mW), about 1.0 mW at one-tone groups (estimate, `doc/plan.rst`, Release 2.1 at full load) | |
+| Static IR drop | at most 3% a rail at full load | VDD 2.75% (19.3 mV), VSS 2.77% (19.4 mV), every strap end fed | VDD 2.92%, VSS 2.90% |
+| Static IR drop, outer edges fed alone | reported, no limit (the top feeds the notch's edges) | VDD 3.42%, VSS 3.34% at full load (`make ir-outer` on this layout) | VDD 3.91%, VSS 3.80% |
+| Setup at SS, 740.7 ps | slack at least 0, and +10 ps in `func` and in the slow model | `func` +14.9 ps, TNS 0, from lane 3's prior macro into a held set; `shift` +4,510 ps; slow model's `clk` minimum period 727.00 ps (at most 730.7) | +13.1 ps; model 726.36 ps |
+| Hold at FF and SS | slack at least 0 | `func` +1.3 ps at FF, from lane 1's prior-table profile register into its macro's address; +20.4 ps at SS; `shift` the same | +1.2 ps at FF, +1.6 ps at SS |
+| Cells | about 84,000 placed | 91,211 placed after routing (no fill, tap or decap), 1,196 of them spare cells and revision ties; 82,411 synthesized besides SRAMs | 88,278; 79,652 |
 | Macros | 12 of 256x64, 4 of 64x256 | 12 and 4, R0 and MY only | the same |
 | Throughput | at most 2 cycles a tone | 2.000 (bench `workload`) | 2.000 |
-| Latency | at most 16 cycles | 13 at `LANES = 4`, 15 at `LANES = 2` (`make lanes2` on the release RTL, 4 cycles a tone) | 13, and 15 at `LANES = 2` |
+| Latency | at most 16 cycles | 13 at `LANES = 4`, 15 at `LANES = 2` (`make lanes2` on the release RTL, 4 cycles a tone) | 13, and 15 |
 | Die area (goal at RTL freeze) | at most 58,138 um2 | 58,137.6 um2 (304.992 x 190.620 um box) | the same |
-| SLVT share | at most 25% | 6.8% | 17.3% |
-| Start utilization | 56% | 56.7% of the L core; 60.6% after routing | 56.4%; 61.1% |
+| SLVT share | at most 25% | 6.5% | 6.8% |
+| Start utilization | 56% | 57.1% of the L core (56% plus or minus 2); 60.9% after routing | 56.7%; 60.6% |
 | Router DRC | none | 0 | 0 |
-| Global route overflow | none | 38 gcell edges over the layers' reserve in the first pass (40 tracks), 19 after repairs, none short of tracks | 23, then 17 (`release-1.1`) |
-| DRC and LVS of the GDS | clean | DRC 0 on 124 of 620 windows, LVS pass | DRC 0 on 124 of 620 windows, LVS pass |
+| Global route overflow | none; release 2.0's 19 edges after repairs the bar for release 2.1 | **missed**: 58 gcell edges over the layers' reserve in the first pass, 60 after repairs, none short of tracks, 47 of them at lane 2's prior macro | 38, then 19 |
+| DRC and LVS of the GDS | clean | DRC 0 on 124 of 620 windows, LVS pass | the same |
 | Routing layers | M1 to M7 only | 0 shapes above M7 in the final DEF and GDS | the same |
-| Port registers | within 37 ps of the mean clock arrival | 16.9 ps at most | 19.6 ps |
-| Clock skew | | 32.0 ps (`clk`) | 38.4 ps |
-| Equivalence | proved | the synthesized netlist proved equal to the RTL and the final netlist to it; sign-off's `equiv` passes; the views' netlist is the proved one | proved |
-| Coverage | 90% of lines and branches | 99.30% of lines, 98.68% of branches | 99.30%, 98.68% |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | 30 of 30, 20 of 20 |
-| Scan shift | every chain | 32 chains, 13,183 cells, no mismatch; the 136 spare flip-flops on no chain | 32 chains, 14,182 cells |
+| Port registers | within 37 ps of the mean clock arrival | 16.1 ps at most | 16.9 ps |
+| Clock skew | | 38.3 ps (`clk`) | 32.0 ps |
+| Equivalence | proved | the synthesized netlist proved equal to the RTL and the final netlist to it; sign-off's `equiv` and `rtl` pass; the views' netlist is the proved one | proved |
+| Coverage | 90% of lines and branches | 99.33% of lines, 98.73% of branches | 99.30%, 98.68% |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 19 of 20; the survivor, `PRIOR` writes no longer clearing the tags, is caught by the held-term test (`make reload-check`), which the locked testbench cannot be | 30 of 30, 20 of 20 |
+| Held-term test | the specification's review, PR-7 | 16 runs at both sizes pass; its three damaged copies each fail (`tests/reload/README.rst`) | |
+| Scan shift | every chain | 32 chains, 13,019 cells, no mismatch; the spare flip-flops on no chain | 32 chains, 13,183 cells |
 | Reset, four-state | no unknown control output | none, on the RTL and its netlist | none |
-| `STATUS.INCOMPLETE` and `ID` `0x5344_4D02` | interface specification | in the RTL; the testbench's twelve runs pass, `incomplete` and `apb` among them | wired from spares |
-| Abstract against release 1.2 | signal pins, outline and chip grid straps unchanged, own straps stated | unchanged; own straps on M6 and M7 added and moved for IR (`doc/integration.rst`, Release 2.0) | equal to release 1.0's |
-| Timing models against release 1.2 | each change stated | all 870 arcs of each corner kept, 864 at SS and 841 at FF moved, by up to 170 ps (`doc/integration/arcs_vs_1.2.rst`) | within 0.5 ps of release 1.1's |
-| Spare cells | about 1 to 2% of placed cells, every register within 30 um of a group | 68 groups, 1,232 cells (1.40%), 25.0 um at most | 70 groups, 1,268 cells (1.42%), 24.5 um |
+| Abstract against release 2.0 | signal pins, outline and chip grid straps unchanged, own straps stated | unchanged, own straps as well (`doc/integration/abstract_vs_2.0.rst`) | own straps added and moved for IR |
+| Timing models against release 2.0 | each change beyond 1% or 0.5 ps stated | all 870 arcs of each corner kept, 869 at SS and 848 at FF moved (`doc/integration/arcs_vs_2.0.rst`, `doc/integration.rst`, Release 2.1) | against release 1.2 |
+| Spare cells | about 1 to 2% of placed cells, every register within 30 um of a group | 66 groups, 1,196 cells (1.31%), 26.8 um at most | 68 groups, 1,232 cells (1.40%), 25.0 um |
+| Trial ECO | CI with its damaged copies | on the release 2.1 layout: twelve masks, V1 to M7 (`make eco-ci`) | ten masks, V1 to M6 |
 
-Closed in release 2.0: release 1.2's function in the RTL, with the locked testbench and
-its checks on it (the flag is now a scan register like the others); the prior tables
-without their word register (run `prior-1`); the IR limit at full load on both rails,
-with three M6 and eight M7 straps a net in each 12 um (`doc/plan.rst`, Power grid); the
-leakage goal; the 10 ps setup guard in the slow model, which release 1.2's model missed
-by 1.7 ps; the views compared with release 1.2's, each changed arc and strap listed;
-and the trial ECO moved to the new layout (revision `0x03`, `STATUS.WAITED`, a spare
-placed near a port), which CI runs in place of the retired `eco/incomplete`.
+Closed in release 2.1: the own-power goal, with the lanes' prior terms held between
+reloads and shared by each I/Q pair (design specification, Held prior terms; run
+`term-1` weighed four forms); the review's findings PR-6 to PR-10 with their tests and
+runs (`doc/design_review.rst`), among them the held-term test of the project's own
+(`tests/reload`) and power at tone groups of two (`make power-groups`); the lanes'
+LLR-shift copies, which release 2.0 clocked on every cycle, now load only when the
+shift changes; the scan-enable tree back in LVT after routing, as sign-off times its
+slew where the flow's timer cannot; and `signoff/pending` is empty.
 
-Open: own power at full load is 80.266 mW, 10.6% below release 1.2's and
-3.97 mW over the 76.291 mW goal (`signoff/pending`). Three attempts each gave 1 to
-8 mW (run `power-2`): the layout levers (a clock tree of smaller buffers, no buffers from
-setup repair on global routes, SLVT priced in synthesis, threshold voltages raised by
-slack after routing), the prior tables without their word register, and power-weighted
-synthesis. The lowest layout of the series drew 79.19 mW. What is left is mostly the
-lanes' registers and their clock, loaded on every cycle at full load; a term stage shared
-by each pair of lanes (about 4.2 mW) is the largest lever not yet tried
-(`doc/plan.rst`, Levers of release 2.0). Global routing ends with 38 gcell edges over
-the reserve that each layer keeps back in its first pass and 19 after repairs, against
-17 in release 1.1, none short of tracks, and detailed routing is clean. The tightest
-spot is at lane 1's prior macro's pin edge. A soft placement blockage before the prior
-macros' pin edges took a trial layout from 31 to 16 edges (`power-2/c5`), but
-power-weighted synthesis and the denser mesh brought it back up to 28 to 46 in the
-second series, apart from the layouts with a fourth M6 strap a net or twice the weight
-on power (55 to 108). The IR limit leaves the top's grid 0.08% of the supply on VDD
-and 0.10% on VSS at full load with every strap end fed, and fed at the outer edges alone the block is 0.91% over on VDD,
-so the top must feed the notch's edges. Hold at FF has +1.2 ps, into lane 0's prior
-macro, whose typical-only view makes the figure an estimate. From earlier
+Open: global routing ends with 58 gcell edges over the layers' reserve in the first
+pass and 60 after repairs, against release 2.0's 19, none short of tracks, and detailed
+routing is clean. 47 of them lie at lane 2's prior macro, along its pin edge and under
+its south-east corner, where lane 2's own held sets, its selects and lane 3's sets meet
+(run `term-1`: the held sets of every form raised it, and a trial with lanes 2 and 3
+in one region, `v2`, made it worse, 154 and 115). Sign-off's control mutant that drops
+the `PRIOR` write from the tags survives the locked testbench, which has no run that
+sends the same group after a `PRIOR` write; the project's held-term test catches that
+change, but it cannot count in sign-off's mutant check at a release. Hold at FF has
++1.3 ps, into lane 1's prior macro, whose typical-only view makes the figure an
+estimate. The top must still feed the notch's edges for the IR limit. From earlier
 releases: the DRC deck runs on the windows that the sign-off command draws, 124 of 620;
 the `rtl` check rests the lanes' metric and search registers on random runs, which our
 own proofs cover in full; the repair after the tree can swap about 21,000 cells to SLVT
@@ -197,6 +198,7 @@ Other targets of the `Makefile`:
 | `make ir-outer` | the static IR check with the block fed at the outer edges of the L only |
 | `make hold-report` | the hold buffers of the final layout by the path each one fixes |
 | `make power-breakdown` | power of a sign-off run (`POWER_RUN`) by unit, kind of cell, threshold flavour and clock gate, and the lanes' prior-term stage by part, as reStructuredText tables; `make power-breakdown-damage` and `make power-breakdown-renamed` show that it fails on a truncated power table and on a netlist whose shift copies it cannot find |
+| `make power-groups` | sign-off's power check over the testbench's backlog run at tone groups of two, on this checkout's build or another's (`POWER_GROUPS_ROOT`), for the held terms' saving by group size (run `groups-1`) |
 | `make reload-check` | the directed test of the held prior terms at both sizes (`tests/reload/README.rst`) and its damaged copies, each of which must fail it |
 | `make pictures` | the layout pictures of this README |
 | `make sim` | every testbench run in the simulator |
