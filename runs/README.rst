@@ -469,3 +469,27 @@ command writes them with ``--record``: release 2.1's under ``aragats_sdm``
      - as ``signoff-6`` and ``signoff-7``
      - not read
      - ``groups-1.rst``
+   * - release-2.1
+     - ``b594b64``
+     - fresh clone, alone: ``make signoff`` with the release bars in its sign-off, SIGNOFF
+       PASS, 29 passed, in 79 minutes; the layout of ``signoff-7`` byte for byte
+     - +14.9 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - as ``signoff-7``
+     - 0
+     - 91,211
+     - 13,541 (cells)
+     - ``release-2.1.rst``
+   * - ci-7
+     - ``b594b64``
+     - CI on a clean clone, alone: 13 passed, 0 failed, in 34.5 minutes (over the 30-minute
+       aim); the trial ECO on the new base with its damaged copies
+     - as ``signoff-7``
+     - 0
+     - as ``signoff-7``
+     - as ``signoff-7``
+     - 0
+     - as ``signoff-7``
+     - as ``signoff-7``
+     - ``ci-7.rst``

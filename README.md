@@ -48,6 +48,7 @@ engine starts a record while another is still open, and the revision `0x02`.
 | 1.1 | `08112ea` | `make final` (the base of release 1.2) | spare cells, the metal-programmable revision (`ID` still `0x5344_4D01`) and the metal-only ECO stage | SIGNOFF PASS, 29 passed | `release-1.1` |
 | 1.2 | `df9937c` | `make eco ECO=incomplete` on the release 1.1 base: the same cells and layers below V1, twelve routing masks remade | `STATUS.INCOMPLETE` and `ID` `0x5344_4D02` as a metal-only change | SIGNOFF PASS, 30 passed (the base: 29 passed) | `release-1.2` |
 | 2.0 | `9ad58c7` | `make final` at that commit | a new layout with release 1.2's function: 10.6% less own power and the IR limit met at full load, new timing models and supply straps | SIGNOFF OPEN, 28 passed, the own-power goal open; the release bars fail on that goal alone | `release-2.0` |
+| 2.1 | `b594b64` | `make final` at that commit | a new layout with release 2.0's function: the lanes hold their prior terms, shared in each I/Q pair; own power 16.9% below release 1.2's and within the goal, new timing models, release 2.0's abstract | SIGNOFF PASS, 28 passed (`signoff-7`); the release bars PASS, 29 passed, on a fresh clone | `release-2.1` |
 
 Releases 1.0 to 1.2 were signed off against the limits as they were locked at their
 release, which averaged power and IR over the whole workload run, and their testbench
@@ -56,7 +57,8 @@ take power and IR over the workload's steady window (full load), so the sign-off
 any of those commits, repeated today, reports the lock as changed (its `lock` check
 fails on the changed files). Release 1.2's layout was measured again over that window
 (run `power-1.2`) and misses the specification's 3% IR limit at full load. Releases 1.0
-and 1.1 were not measured again. Release 2.0 is signed off against the present lock.
+and 1.1 were not measured again. Releases 2.0 and 2.1 were judged against the present
+lock: release 2.0 stood open on its own-power goal, which release 2.1 meets.
 
 Each release builds from its own commit: `make signoff` on a fresh clone with an empty
 `build/` rebuilds everything from the technology set-up script to the GDS, runs the
@@ -64,7 +66,9 @@ project's own checks and the views, and ends in the whole sign-off; the release 
 then run on that build. For release 1.2, `make signoff` also built the released
 metal-only change on the release 1.1 base and signed it off with its own configuration.
 From release 2.0 on, that change is part of the RTL, and `make signoff` signs off the
-layout of `make final` alone.
+layout of `make final` alone. Release 2.1's release run gave the release bars to the
+sign-off of `make signoff` itself (`make signoff SIGNOFF_FLAGS="--release -j 8"`), one
+uninterrupted run of 79 minutes alone on the machine.
 
 `signoff/pending` holds no item: release 2.1 meets the own-power goal that release 2.0 left open.
 
@@ -135,6 +139,7 @@ are from `signoff-6` and `release-2.0`.
 | Abstract against release 2.0 | signal pins, outline and chip grid straps unchanged, own straps stated | unchanged, own straps as well (`doc/integration/abstract_vs_2.0.rst`) | own straps added and moved for IR |
 | Timing models against release 2.0 | each change beyond 1% or 0.5 ps stated | all 870 arcs of each corner kept, 869 at SS and 848 at FF moved (`doc/integration/arcs_vs_2.0.rst`, `doc/integration.rst`, Release 2.1) | against release 1.2 |
 | Spare cells | about 1 to 2% of placed cells, every register within 30 um of a group | 66 groups, 1,196 cells (1.31%), 26.8 um at most | 68 groups, 1,232 cells (1.40%), 25.0 um |
+| CI | alone within 30 minutes | **missed**: 13 passed, 0 failed, in 34.5 minutes alone (`ci-7`) | 35 minutes beside the release run (`ci-6`) |
 | Trial ECO | CI with its damaged copies | on the release 2.1 layout: twelve masks, V1 to M7 (`make eco-ci`) | ten masks, V1 to M6 |
 
 Closed in release 2.1: the own-power goal, with the lanes' prior terms held between
@@ -162,7 +167,9 @@ the `rtl` check rests the lanes' metric and search registers on random runs, whi
 own proofs cover in full; the repair after the tree can swap about 21,000 cells to SLVT
 when a placement leaves one or two setup misses (`doc/plan.rst`, Spare cells); and the
 single equivalence proof of an ECO netlist against its RTL (`make eco-equiv-rtl`) found
-no answer on the trial, so the stage proves it in two steps.
+no answer on the trial, so the stage proves it in two steps. CI took 34.5 minutes alone
+on the release commit (`ci-7`), over the 30-minute aim, as the trial ECO takes 22
+minutes after the layout.
 
 ## Building and testing
 
@@ -170,9 +177,10 @@ The test command, which CI runs on a clean checkout, is:
 
     bash .ci/run
 
-It passed on the release 2.0 commit in 35 minutes (run `ci-6`, `ci: 12 passed, 0
-failed`), beside the release run on the same machine; alone, release 1.2's took 22
-minutes (run `ci-5`), and release 2.0's has not been timed alone. It runs the model's tests and the sign-off command on the
+It passed on the release 2.1 commit alone in 34.5 minutes (run `ci-7`, `ci: 13 passed, 0
+failed`), over the 30-minute aim: the trial ECO takes 22 minutes after the final
+layout. Release 2.0's took 35 minutes beside its release run (`ci-6`), and release 1.2's
+22 minutes alone (`ci-5`). It runs the model's tests and the sign-off command on the
 lock, the design files, the testbench, coverage and mutants, the testbench of the
 trial ECO on its patched RTL (`make eco-sim ECO=trial`), and the directed test of the
 held prior terms with its damaged copies (`make reload-check`), beside the layout at full size
