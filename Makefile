@@ -25,7 +25,7 @@ RTL_FILES := $(filter %.sv %.v,$(shell cat rtl/files.f))
 
 .PHONY: all platform synth floorplan place cts route final vectors model-test sim lanes2 power-groups \
 	equiv equiv-layout equiv-mutant early check ci signoff clean check-route check-floorplan check-ports \
-	check-vt check-final check-spares check-spares-damage check-layers sram-power ir-outer pictures hold-report check-views-netlist check-reset-x check-damage check-scan check-scan-damage views \
+	check-vt check-final check-spares check-spares-damage check-layers sram-views sram-views-damage ir-outer pictures hold-report check-views-netlist check-reset-x check-damage check-scan check-scan-damage views \
 	views-only power-breakdown power-breakdown-damage power-breakdown-renamed reload-test reload-test-damage \
 	reload-check
 
@@ -47,15 +47,52 @@ $(PLATFORM_STAMP):
 	tail -1 $(BUILD)/platform/check.log
 	touch $@
 
+# SRAM views
+# The kit's SRAM views are typical only. scripts/sram_corner_views writes a
+# slow, a typical and a fast view of each, scaled by ratios that it takes from
+# the kit's own LVT flip-flops on every run (doc/plan.rst, Memories), and
+# leaves out their power tables. Every step that times the SRAMs reads these.
+SRAM_NAMES := fakeram_256x64 fakeram7_64x256
+SRAM_VIEWS_DIR := $(BUILD)/sram_views
+SRAM_VIEWS_HASH := $(call hash,scripts/sram_corner_views,$(PLATFORM_HASH))
+SRAM_VIEWS_STAMP := $(SRAM_VIEWS_DIR)/stamp-$(SRAM_VIEWS_HASH)
+sram_views = scripts/sram_corner_views --flops $(1) --out $(2) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+sram-views: $(SRAM_VIEWS_STAMP)
+
+$(SRAM_VIEWS_STAMP): | $(PLATFORM_STAMP)
+	rm -rf $(SRAM_VIEWS_DIR) && mkdir -p $(SRAM_VIEWS_DIR)
+	$(call sram_views,$(PLATFORM_DIR)/lib/NLDM,$(SRAM_VIEWS_DIR)) > $(SRAM_VIEWS_DIR)/figures.txt \
+	  || { cat $(SRAM_VIEWS_DIR)/figures.txt; exit 1; }
+	cat $(SRAM_VIEWS_DIR)/figures.txt
+	touch $@
+
+# The same from a copy of the flip-flops' views whose SS view has lost its
+# DFFHQNx1, where the script must fail and write nothing
+SRAM_VIEWS_DAMAGE_DIR := $(BUILD)/sram_views_damage
+
+sram-views-damage: | $(PLATFORM_STAMP)
+	rm -rf $(SRAM_VIEWS_DAMAGE_DIR) && mkdir -p $(SRAM_VIEWS_DAMAGE_DIR)/flops
+	cp $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_{TT,FF}_nldm_*.lib $(SRAM_VIEWS_DAMAGE_DIR)/flops/
+	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib; do \
+	  sed 's/cell (DFFHQNx1_ASAP7_75t_L)/cell (DFFHQNx9_ASAP7_75t_L)/' $$lib > $(SRAM_VIEWS_DAMAGE_DIR)/flops/$$(basename $$lib); \
+	done
+	! cmp -s $(SRAM_VIEWS_DAMAGE_DIR)/flops/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib
+	if $(call sram_views,$(SRAM_VIEWS_DAMAGE_DIR)/flops,$(SRAM_VIEWS_DAMAGE_DIR)/views) > $(SRAM_VIEWS_DAMAGE_DIR)/run.log 2>&1; then \
+	  echo "fail  sram_corner_views took an SS view without DFFHQNx1"; exit 1; fi
+	grep 'FAIL  sram_corner_views .*DFFHQNx1_ASAP7_75t_L found 0 times' $(SRAM_VIEWS_DAMAGE_DIR)/run.log
+	! test -e $(SRAM_VIEWS_DAMAGE_DIR)/views
+	@echo "pass  sram_corner_views fails on an SS view without DFFHQNx1"
+
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_HASH := $(call hash,rtl/files.f $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc,\
-	$(PLATFORM_HASH) $(SYNTH_VERSION) $(THREADS))
+	$(SRAM_VIEWS_HASH) $(SYNTH_VERSION) $(THREADS))
 SYNTH_STAMP := $(SYNTH_DIR)/stamp-$(SYNTH_HASH)
 
 synth: $(SYNTH_STAMP)
 
-$(SYNTH_STAMP): | $(PLATFORM_STAMP)
+$(SYNTH_STAMP): | $(SRAM_VIEWS_STAMP)
 	rm -rf $(SYNTH_DIR)
 	$(call synthesize,$(TOP),rtl/files.f,constraints/func.sdc,$(SYNTH_DIR),)
 	cat $(SYNTH_DIR)/units.txt
@@ -289,11 +326,11 @@ sim:
 # top has the same ports and no parameter left.
 LANES2_DIR := $(BUILD)/lanes2
 LANES2_HASH := $(call hash,rtl/files.f $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc,\
-	$(PLATFORM_HASH) $(SYNTH_VERSION) $(THREADS) LANES=2)
+	$(SRAM_VIEWS_HASH) $(SYNTH_VERSION) $(THREADS) LANES=2)
 LANES2_STAMP := $(LANES2_DIR)/stamp-$(LANES2_HASH)
 LANES2_RUN = +test=workload $(BENCH_PERIOD)
 
-$(LANES2_STAMP): | $(PLATFORM_STAMP)
+$(LANES2_STAMP): | $(SRAM_VIEWS_STAMP)
 	rm -rf $(LANES2_DIR)
 	$(call synthesize,$(TOP),rtl/files.f,constraints/func.sdc,$(LANES2_DIR)/synth,LANES=2)
 	$(call cell_models,$(LANES2_DIR)/cells.v) > $(LANES2_DIR)/models.log 2>&1
@@ -521,18 +558,9 @@ check-spares-damage: final
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_FLAGS ?=
 
-# SRAM views for sign-off, without the kit's placeholder power
-SRAM_POWER_DIR := $(BUILD)/sram_power
-SRAM_POWER_VIEWS := $(SRAM_POWER_DIR)/fakeram_256x64.lib $(SRAM_POWER_DIR)/fakeram7_64x256.lib
-
-$(SRAM_POWER_DIR)/%.lib: scripts/sram_power_view | $(PLATFORM_STAMP)
-	mkdir -p $(SRAM_POWER_DIR)
-	scripts/sram_power_view $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
-
-sram-power: $(SRAM_POWER_VIEWS)
 EARLY_DESIGN ?= $(RESULTS)/3_place.odb.def
 
-early: $(if $(filter %.def,$(EARLY_DESIGN)),place,synth) sram-power
+early: $(if $(filter %.def,$(EARLY_DESIGN)),place,synth) sram-views
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DESIGN)
 
 # Power of a sign-off run by unit, kind, threshold flavour and clock gate, and
@@ -559,7 +587,7 @@ power-breakdown:
 POWER_GROUPS_ROOT ?= $(CURDIR)
 POWER_GROUPS_RUN := test=backlog,seed=4
 
-power-groups: $(if $(filter $(CURDIR),$(POWER_GROUPS_ROOT)),final sram-power)
+power-groups: $(if $(filter $(CURDIR),$(POWER_GROUPS_ROOT)),final sram-views)
 	cd $(POWER_GROUPS_ROOT) && $(CURDIR)/scripts/power_groups --config signoff/$(TOP).toml \
 	  --workload "$(POWER_GROUPS_RUN)" --from-ns 4800 --to-ns 5650 --output build/power_groups \
 	  && signoff run build/power_groups/$(TOP).toml --only power -j $(THREADS) --out build/signoff/power_groups
@@ -596,14 +624,14 @@ power-breakdown-renamed:
 # unfed, for a top level that feeds the outer edges of the L only
 IR_OUTER_DIR := $(BUILD)/ir_outer
 
-ir-outer: final sram-power
+ir-outer: final sram-views
 	rm -rf $(IR_OUTER_DIR) && mkdir -p $(IR_OUTER_DIR)
 	scripts/power_sources --feed outer flow/outline.tcl $(IR_OUTER_DIR)/$(TOP).power.toml
 	sed 's|signoff/$(TOP).power.toml|$(IR_OUTER_DIR)/$(TOP).power.toml|' $(SIGNOFF_CONFIG) > $(IR_OUTER_DIR)/$(TOP).toml
 	grep -q '$(IR_OUTER_DIR)/$(TOP).power.toml' $(IR_OUTER_DIR)/$(TOP).toml
 	signoff run $(IR_OUTER_DIR)/$(TOP).toml --only ir --out $(IR_OUTER_DIR)/signoff
 
-check: model-test sram-power
+check: model-test sram-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/check
 
 ci: check route final check-route check-layers check-final check-scan equiv equiv-layout early
@@ -616,14 +644,14 @@ check-views-netlist: views equiv-layout
 
 # The whole sign-off, after the project's own checks of what it does not
 # measure
-signoff: final sram-power check-route check-layers check-final check-scan check-reset-x reload-check equiv equiv-layout views \
+signoff: final sram-views check-route check-layers check-final check-scan check-reset-x reload-check equiv equiv-layout views \
 	check-views-netlist
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # Whole sign-off of the ECO layout of eco/$(ECO) with its own configuration,
 # after its own checks and views, then the report of its nets with that
 # run's parasitics
-signoff-eco: final sram-power
+signoff-eco: final sram-views
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory eco-checks eco-check-final eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO) -D base=$(notdir $(BASE_RESULTS)) $(SIGNOFF_FLAGS)
@@ -832,7 +860,7 @@ eco-ci:
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 ECO_SIGNOFF_ONLY ?= slack,electrical,frozen
 
-eco-signoff: sram-power
+eco-signoff: sram-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -D eco=$(ECO) -D base=$(notdir $(BASE_RESULTS)) --only $(ECO_SIGNOFF_ONLY) -j $(THREADS) --out $(BUILD)/signoff/eco_$(ECO)
 
 # Every net of the change with its routed length and worst slew, and the worst

@@ -43,13 +43,8 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-
-# Both SRAMs have only a typical view, so their arcs take 10% either way and
-# their setup checks 10% more.
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_timing_derate -late 1.10 -cell_check $sram_cells
+# The SRAMs take these derates like every cell: their slow and fast views
+# carry the corners (doc/plan.rst, Memories).
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -15,12 +15,14 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 
+# The SRAMs are timed by the project's corner views (build/sram_views, written
+# by scripts/sram_corner_views), as the kit's own are typical only.
 SRAM_NAMES = fakeram_256x64 fakeram7_64x256
-SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+SRAM_VIEWS = $(PROJECT_ROOT)/build/sram_views
 export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
-export ADDITIONAL_LIBS = $(SRAM_LIBS)
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/slow/$(name).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/slow/$(name).lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/fast/$(name).lib)
 
 # The platform sets this list with "=", so only an override holds. Flops without
 # a scan twin (DFFHQx4, the falling-edge ones) are barred, and flops stay LVT.

@@ -24,19 +24,21 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The kit's SRAM views hold placeholder power, 3.8 mW a macro in the
-# workload. The specification sets each SRAM's power for the IR analysis,
-# which [power] macro_mw adds, so sign-off reads copies of the views without
-# power tables (scripts/sram_power_view); pins, arcs and checks are the kit's.
+# The SRAMs are timed by the project's slow, typical and fast views
+# (scripts/sram_corner_views, doc/plan.rst, Memories), scaled from the kit's
+# typical views by the kit's own flip-flops. They hold no power tables, since
+# the kit's placeholder power is 3.8 mW a macro in the workload and the
+# specification sets each SRAM's power for the IR analysis, which [power]
+# macro_mw adds.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
-lib = { slow = "build/sram_power/fakeram_256x64.lib", typical = "build/sram_power/fakeram_256x64.lib", fast = "build/sram_power/fakeram_256x64.lib" }
+lib = { slow = "build/sram_views/slow/fakeram_256x64.lib", typical = "build/sram_views/typical/fakeram_256x64.lib", fast = "build/sram_views/fast/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
-lib = { slow = "build/sram_power/fakeram7_64x256.lib", typical = "build/sram_power/fakeram7_64x256.lib", fast = "build/sram_power/fakeram7_64x256.lib" }
+lib = { slow = "build/sram_views/slow/fakeram7_64x256.lib", typical = "build/sram_views/typical/fakeram7_64x256.lib", fast = "build/sram_views/fast/fakeram7_64x256.lib" }
 
 [[crossing]]
 scheme = "reset"
