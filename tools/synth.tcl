@@ -1,7 +1,7 @@
 # gatesyn script of the block, run by tools/tools.mk as
 #   gatesyn tools/synth.tcl
 # with SYNTH_TOP, SYNTH_FILE_LIST, SYNTH_SDC, SYNTH_OUT, SYNTH_THREADS,
-# SYNTH_PARAMETERS, SIGNOFF_DIR and PLATFORM_DIR in the environment.
+# SYNTH_PARAMETERS, SIGNOFF_DIR, PLATFORM_DIR and SRAM_VIEWS in the environment.
 
 set platform $::env(PLATFORM_DIR)
 set out $::env(SYNTH_OUT)
@@ -12,15 +12,16 @@ set_thread_count $::env(SYNTH_THREADS)
 
 # Libraries at the slow corner
 # LVT comes first: it sets the units (ps, fF), and the flops and clock gates
-# are barred below in the other flavours. The macros' views come last.
+# are barred below in the other flavours. The macros' slow views, which the
+# build writes from the kit's typical ones (SRAM_VIEWS), come last.
 set lib_dir $platform/lib/NLDM
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
 }
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram7_64x256.lib
+read_liberty $::env(SRAM_VIEWS)/slow/fakeram_256x64.lib
+read_liberty $::env(SRAM_VIEWS)/slow/fakeram7_64x256.lib
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -113,6 +114,12 @@ report_checks -path_count 20 -format end > $out/endpoints.txt
 report_checks -path_count 5 > $out/paths.txt
 report_cell_usage -flat > $out/cell_usage.txt
 report_memories > $out/memories.txt
+
+# The SRAMs' clock to output as read, on the worst path out of each kind
+foreach macro {fakeram_256x64 fakeram7_64x256} {
+  set instance [lindex [get_cells -hierarchical -filter "ref_name == $macro" *] 0]
+  report_checks -from $instance > $out/sram_path_$macro.txt
+}
 
 # Cells by unit and by threshold flavour
 # A unit is the first module level of a cell's path (u_apply, g_lane[2].u_lane);

@@ -11,7 +11,7 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 
 # $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR,PARAMETERS)
 synthesize = mkdir -p $(4) && \
-	PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) SYNTH_THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEWS=$(SRAM_VIEWS_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) SYNTH_THREADS=$(THREADS) \
 	SYNTH_TOP=$(1) SYNTH_FILE_LIST=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_PARAMETERS='$(5)' \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
 
@@ -45,7 +45,7 @@ simulate = $(SIM) sim --threads 1 --build-threads $(THREADS) --timescale $(SIM_T
 # Equivalence
 EQUIV := eqcheck
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
-EQUIV_LIBS = $(SYNTH_MODEL_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+EQUIV_LIBS = $(SYNTH_MODEL_LIBS) $(SRAM_VIEWS_DIR)/typical/fakeram_256x64.lib $(SRAM_VIEWS_DIR)/typical/fakeram7_64x256.lib
 
 # A proof that runs out of this budget ends with no answer, which fails it.
 EQUIV_BUDGET_S ?= 600
