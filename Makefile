@@ -353,10 +353,11 @@ RELOAD_BENCH := tb/aragats_sdm_tb_pkg.sv tests/reload/aragats_sdm_reload_tb.sv t
 RELOAD_TOPS := aragats_sdm_reload_tb aragats_sdm_reload_tb_lanes2
 RELOAD_TESTS := prior_write prior_write_rst prior_write_presetn fields prior_read shift groups rst_fields
 RELOAD_SEED ?= 1
-RELOAD_DAMAGES := no_write_drop no_reset_drop shift_stuck
+RELOAD_DAMAGES := no_write_drop no_reset_drop shift_stuck address_late
 RELOAD_CATCH_no_write_drop := prior_write prior_write_presetn
 RELOAD_CATCH_no_reset_drop := rst_fields
 RELOAD_CATCH_shift_stuck := shift
+RELOAD_CATCH_address_late := fields
 
 # $(call reload_run,FILE_LIST,TOP,TEST,LOG)
 reload_run = $(call simulate,-f $(1) $(RTL_SIM_MODELS) $(RELOAD_BENCH),$(2),1,+test=$(3) +seed=$(RELOAD_SEED) $(BENCH_PERIOD),$(4))

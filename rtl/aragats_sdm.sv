@@ -189,7 +189,6 @@ module aragats_sdm #(
   );
 
   // Weight apply
-  logic                   prior_valid;
   logic [LANES-1:0]       prior_reload;
   logic [LANES-1:0][5:0]  lane_profile;
   logic                   z_valid;
@@ -209,7 +208,6 @@ module aragats_sdm #(
     .sample_in     (samples),
     .weights       (weights),
     .prior_write   (prior_write),
-    .prior_valid   (prior_valid),
     .prior_reload  (prior_reload),
     .prior_profile (lane_profile),
     .z_valid       (z_valid),
@@ -231,9 +229,7 @@ module aragats_sdm #(
 
     prior_table u_prior (
       .clk         (clk),
-      .rst_n       (clk_core_rst_n),
       .scan_en     (scan_en),
-      .rd_valid    (prior_valid),
       .rd_reload   (prior_reload[l]),
       .rd_profile  (lane_profile[l]),
       .lane_word   (prior_word),
@@ -259,7 +255,7 @@ module aragats_sdm #(
       .in_rho    (lane_rho[l]),
       .in_reload (lane_reload[l]),
       .in_set    (lane_set),
-      .in_prior  (prior_word),
+      .in_prior  (prior_word[128 * (l % 2) +: 128]),
       .partner_held (lane_held[l ^ 1]),
       .own_held  (lane_held[l]),
       .out_valid (lane_valid[l]),

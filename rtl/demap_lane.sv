@@ -17,7 +17,7 @@ module demap_lane #(
   input  logic [9:0]   in_rho,
   input  logic         in_reload,
   input  logic [1:0]   in_set,
-  input  logic [255:0] in_prior,
+  input  logic [127:0] in_prior,
   input  logic [SETS*184-1:0] partner_held,
   output logic [SETS*184-1:0] own_held,
   output logic         out_valid,
@@ -209,12 +209,20 @@ module demap_lane #(
     set_entry_q      <= in_set;
   end
 
+  // The prior table is read in the cycle before a reload enters, and its
+  // word is registered here with rho, so that the paths into the held sets
+  // start at flops and not at the macro. Only the eight terms of our own
+  // part are kept.
+  logic [15:0] prior_q [8];
+
   clock_gate u_term_rho_gate (.clk(clk), .enable(in_valid && in_reload), .test_enable(scan_en),
                               .gated_clk(term_rho_clk));
 
   always_ff @(posedge term_rho_clk) begin
     for (int k = 0; k < 4; k++)
       term_rho_q[k] <= in_rho;
+    for (int k = 0; k < 8; k++)
+      prior_q[k] <= in_prior[16 * k +: 16];
   end
 
   // |u|, 3|u| and prior terms
@@ -228,18 +236,19 @@ module demap_lane #(
   logic [18:0] u_magnitude_q [4];
   logic [20:0] u_triple_q [4];
   logic        negative_term_q;
-  logic signed [22:0] term_d [AMPLITUDES];
+  logic signed [22:0] term_d [8];
 
   assign u_magnitude_d = 19'(booth_product(22'(rho_q), 10, digits_q[0]));
   assign u_triple_d = 21'(booth_product(22'(rho_triple_q), 12, digits_q[1]));
 
-  for (genvar j = 0; j < AMPLITUDES; j++) begin : g_term
-    localparam int WEIGHT = 4 * (2 * j + 1) * (2 * j + 1);
+  for (genvar k = 0; k < 8; k++) begin : g_term
+    localparam int J = 8 * PART + k;
+    localparam int WEIGHT = 4 * (2 * J + 1) * (2 * J + 1);
 
     logic [23:0] scaled_rho;
 
-    assign scaled_rho = term_rho_q[j / 4] * 24'(WEIGHT);
-    assign term_d[j] = 23'($signed(scaled_rho) - 24'($signed(in_prior[16 * j +: 16])));
+    assign scaled_rho = term_rho_q[J / 4] * 24'(WEIGHT);
+    assign term_d[k] = 23'($signed(scaled_rho) - 24'($signed(prior_q[k])));
   end
 
   // Held sets of prior terms
@@ -272,7 +281,7 @@ module demap_lane #(
         logic signed [WIDTH-1:0] held_q;
 
         always_ff @(posedge set_clk[s]) begin
-          held_q <= term_d[j][WIDTH-1:0];
+          held_q <= term_d[j % 8][WIDTH-1:0];
         end
         assign held[s] = held_q;
       end

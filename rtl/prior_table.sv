@@ -1,16 +1,13 @@
-// One lane's prior table: a 64x256 macro read by the traffic every cycle of a
-// frame, and by the register block's read and read-merge-write while the block
-// is idle, so the two never meet. No register holds the macro's word: the
-// lane's term stage takes the output in the cycle after the read, a write
-// merges its 32 bits into it in that cycle and writes the word back at the
-// next edge, and a register read registers its pair at that edge. The traffic
-// address changes only when the lane makes a set of prior terms again, so the
-// output stays still between those reads.
+// One lane's prior table: a 64x256 macro read by the traffic in each cycle
+// whose tags call for a new set of prior terms, and by the register block's
+// read and read-merge-write while the block is idle, so the two never meet.
+// The lane registers its half of a traffic read in the next cycle. A write
+// merges its 32 bits into the word in the cycle after its read and writes the
+// word back at the next edge, and a register read registers its pair at that
+// edge.
 module prior_table (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         rd_valid,
   input  logic         rd_reload,
   input  logic [5:0]   rd_profile,
   output logic [255:0] lane_word,
@@ -24,33 +21,17 @@ module prior_table (
 );
 
   logic         access;
-  logic         rd_valid_q;
-  logic [5:0]   rd_profile_q;
   logic         macro_enable;
   logic [5:0]   macro_address;
   logic [255:0] merged;
   logic [255:0] macro_data;
 
-  // Traffic read
-  // The request is held one cycle, so that the macro's output reaches the
-  // lane's term stage in the cycle before that stage loads. The macro is read
-  // in every cycle of traffic, at the profile of the last set made.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      rd_valid_q <= 1'b0;
-    else
-      rd_valid_q <= rd_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rd_reload)
-      rd_profile_q <= rd_profile;
-  end
-
   // Macro port
+  // A traffic read takes the stream's profile straight from weight apply's
+  // sum stage, in the cycle whose tag comparison calls for a new set.
   assign access        = acc_read | acc_write;
-  assign macro_enable  = rd_valid_q | access;
-  assign macro_address = access ? acc_profile : rd_profile_q;
+  assign macro_enable  = rd_reload | access;
+  assign macro_address = access ? acc_profile : rd_profile;
 
   // Write merge
   // We decode the pair into constant slices. Yosys writes a variable slice

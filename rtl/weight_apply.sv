@@ -17,7 +17,6 @@ module weight_apply #(
   input  logic [95:0]           sample_in,
   input  logic [383:0]          weights,
   input  logic                  prior_write,
-  output logic                  prior_valid,
   output logic [LANES-1:0]      prior_reload,
   output logic [LANES-1:0][5:0] prior_profile,
   output logic                  z_valid,
@@ -434,8 +433,8 @@ module weight_apply #(
           tag_q[p][h] <= {sum_profile_q[p], sum_rho_q[p]};
   end
 
-  assign prior_valid = sum_valid;
-
+  // A lane's prior table is read in the cycle of its stream's reload, and the
+  // lane registers the word with the round stage's fields one edge later.
   for (genvar l = 0; l < LANES; l++) begin : g_profile
     assign prior_profile[l] = sum_profile_q[l / 2];
     assign prior_reload[l] = reload_d[l / 2];
