@@ -27,8 +27,8 @@ module prior_table (
   logic [255:0] macro_data;
 
   // Macro port
-  // A traffic read takes the stream's profile straight from weight apply's
-  // sum stage, in the cycle whose tag comparison calls for a new set.
+  // A traffic read takes its strobe and the stream's profile straight from
+  // registers of weight apply's sum stage.
   assign access        = acc_read | acc_write;
   assign macro_enable  = rd_reload | access;
   assign macro_address = access ? acc_profile : rd_profile;

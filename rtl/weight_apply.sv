@@ -400,19 +400,21 @@ module weight_apply #(
   // Each lane keeps one set of prior terms c_j for every half, made from that
   // half's rho and profile. A set is made again only when its stream's fields
   // differ from the tag. A PRIOR write can change the terms of any tag, so it
-  // drops them all, as does a reset.
-  logic [15:0]        tag_q [STREAMS][HALVES];
-  logic [HALVES-1:0]  tag_valid_q [STREAMS];
-  logic [STREAMS-1:0] reload_d;
-  logic               tag_clk;
+  // drops them all, as does a reset. The fields are compared as they leave
+  // the product stage, so that the prior tables' read strobe comes from a
+  // register of the sum stage.
+  logic [15:0]         tag_q [STREAMS][HALVES];
+  logic [HALVES-1:0]   tag_valid_q [STREAMS];
+  logic [STREAMS-1:0]  reload_d;
+  logic [STREAMS-1:0]  sum_reload_q;
+  logic                tag_clk;
+  logic [SET_BITS-1:0] product_half;
 
-  logic [SET_BITS-1:0] sum_half;
-
-  assign sum_half = sum_set_q[SET_BITS-1:0];
+  assign product_half = product_set_q[SET_BITS-1:0];
 
   for (genvar p = 0; p < STREAMS; p++) begin : g_tag
-    assign reload_d[p] = sum_valid && !(tag_valid_q[p][sum_half]
-                                        && tag_q[p][sum_half] == {sum_profile_q[p], sum_rho_q[p]});
+    assign reload_d[p] = product_valid && !(tag_valid_q[p][product_half]
+                                            && tag_q[p][product_half] == {product_profile_q[p], product_rho_q[p]});
   end
 
   always_ff @(posedge clk) begin
@@ -420,7 +422,7 @@ module weight_apply #(
       if (!rst_n || prior_write)
         tag_valid_q[p] <= '0;
       else if (reload_d[p])
-        tag_valid_q[p][sum_half] <= 1'b1;
+        tag_valid_q[p][product_half] <= 1'b1;
     end
   end
 
@@ -429,15 +431,23 @@ module weight_apply #(
   always_ff @(posedge tag_clk) begin
     for (int p = 0; p < STREAMS; p++)
       for (int h = 0; h < HALVES; h++)
-        if (reload_d[p] && sum_set_q == 2'(h))
-          tag_q[p][h] <= {sum_profile_q[p], sum_rho_q[p]};
+        if (reload_d[p] && product_set_q == 2'(h))
+          tag_q[p][h] <= {product_profile_q[p], product_rho_q[p]};
   end
 
-  // A lane's prior table is read in the cycle of its stream's reload, and the
-  // lane registers the word with the round stage's fields one edge later.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sum_reload_q <= '0;
+    else
+      sum_reload_q <= reload_d;
+  end
+
+  // A lane's prior table is read in the cycle after its stream's reload has
+  // been registered, and the lane registers the word with the round stage's
+  // fields one edge later.
   for (genvar l = 0; l < LANES; l++) begin : g_profile
     assign prior_profile[l] = sum_profile_q[l / 2];
-    assign prior_reload[l] = reload_d[l / 2];
+    assign prior_reload[l] = sum_reload_q[l / 2];
   end
 
   // Final add and saturation to z
@@ -463,7 +473,7 @@ module weight_apply #(
     for (int p = 0; p < STREAMS; p++)
       round_rho_q[p] <= sum_rho_q[p];
     round_first_q  <= sum_first_q;
-    round_reload_q <= reload_d;
+    round_reload_q <= sum_reload_q;
     round_set_q    <= sum_set_q;
   end
 
