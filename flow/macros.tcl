@@ -135,9 +135,14 @@ proc make_region {name pattern box direction} {
   utl::info FLW 813 [format "Region %s: %d cells, %.0f um2, at %.0f%% in %.2f %.2f %.2f %.2f." $name \
     [llength $members] $area [expr {100 * $area / [free_area $x0 $y0 $x1 $y1 $macro_boxes]}] $x0 $y0 $x1 $y1]
 }
+# A lane's region holds its prior table's logic too. Left free, the merge
+# and read-back multiplexers of lanes 2 and 3 went west towards the register
+# block, lane 2's behind its own macro and lane 3's in front of lane 2's pin
+# edge, and their 512 data nets a lane crossed lane 2's macro and pin edge,
+# where global routing overflowed most.
 foreach lane {2 3} {
   if {[info exists prior_macro($lane)]} {
-    make_region lane_$lane "^g_lane\\W*$lane\\W+u_lane\\W" $lane_region($lane) 1
+    make_region lane_$lane "^g_lane\\W*$lane\\W+u_(lane|prior)\\W" $lane_region($lane) 1
   }
 }
 make_region apply {^u_apply\W} $apply_region -1

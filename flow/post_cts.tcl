@@ -194,5 +194,8 @@ foreach {port sync budget} [list rst_n u_clk_reset $clk_budget presetn u_pclk_re
 }
 set_case_analysis 0 [get_ports test_mode]
 
+
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 detailed_placement
 check_placement -verbose

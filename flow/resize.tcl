@@ -9,3 +9,5 @@ foreach region [[ord::get_db_block] getRegions] {
   utl::info FLW 881 "Region [$region getName] released after global placement."
   odb::dbRegion_destroy $region
 }
+
+source [file join [file dirname [info script]] port_buffers.tcl]
