@@ -10,6 +10,15 @@ foreach corner {slow fast} {
 report_tns -max
 report_tns -min
 
+# SRAM clock to output as each corner's view gives it
+foreach corner {slow fast} {
+  foreach master {fakeram_256x64 fakeram7_64x256} {
+    set macro [get_full_name [lindex [get_cells -filter "ref_name == $master" *] 0]]
+    puts "\nSRAM $master clock to output at the $corner corner ($macro)"
+    report_dcalc -from [get_pins $macro/clk] -to [get_pins $macro/rd_out\[0\]] -scene $corner -digits 1
+  }
+}
+
 # Port registers against the mean clock arrival
 source [file join [file dirname [info script]] port_paths.tcl]
 set ::clock_tree_built 1
