@@ -174,15 +174,15 @@ VIEWS_DATABASE ?= $(RESULTS)/6_final.odb
 VIEWS_GDS ?= $(RESULTS)/6_final.gds
 VIEWS_CORNERS := slow fast
 # Pin and strap shapes of the abstract handed over with release 2.0, whose
-# signal pins, outline and chip grid's straps are release 1.0's. A later
-# abstract keeps those; the block's own straps that differ are written to a
-# table.
+# signal pins, outline and chip grid's straps are release 1.0's, and which
+# release 2.1 kept shape for shape. A later abstract keeps those; the block's
+# own straps that differ are written to a table.
 RELEASED_PINS := doc/integration/abstract_pins_2.0.txt
-# Arcs and pin capacitances of release 2.0's timing models, one summary a
+# Arcs and pin capacitances of release 2.1's timing models, one summary a
 # corner. A difference fails unless VIEWS_ARCS_OPTIONS lets it pass. The base
 # is a new layout whose arcs change on purpose, so make views writes the
 # changes down and passes; the release's table goes to the integration notes.
-RELEASED_ARCS := doc/integration/timing_arcs_2.0
+RELEASED_ARCS := doc/integration/timing_arcs_2.1
 VIEWS_ARCS_OPTIONS ?=
 # The slow model's clk minimum period keeps the specification's 10 ps setup
 # guard below the 740.7 ps period.
@@ -236,8 +236,8 @@ views-only:
 	  $(VIEWS_DIR)/timing_arcs_slow.txt > $(VIEWS_WORK)/period_damaged.txt
 	! $(call views_period,$(VIEWS_WORK)/period_damaged.txt,$(VIEWS_MAX_PERIOD))
 	scripts/liberty_arcs compare $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_DIR)/$(TOP)_$(corner).lib \
-	  $(RELEASED_ARCS)_$(corner).txt) --title "Timing arcs against release 2.0" \
-	  --output $(VIEWS_DIR)/integration/arcs_vs_2.0.rst $(VIEWS_ARCS_OPTIONS)
+	  $(RELEASED_ARCS)_$(corner).txt) --title "Timing arcs against release 2.1" \
+	  --output $(VIEWS_DIR)/integration/arcs_vs_2.1.rst $(VIEWS_ARCS_OPTIONS)
 	scripts/liberty_arcs compare $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_WORK)/arcs_damaged_$(corner).lib \
 	  $(VIEWS_DIR)/timing_arcs_$(corner).txt) --output $(VIEWS_WORK)/arcs_damaged.rst --expect-fail removed --expect-fail changed
 	scripts/check_abstract --lef $(VIEWS_DIR)/$(TOP).lef --netlist $(VIEWS_DIR)/$(TOP).v --outline flow/outline.tcl
@@ -251,7 +251,7 @@ views-only:
 	scripts/check_abstract --lef $(VIEWS_WORK)/strap_short.lef --netlist $(VIEWS_DIR)/$(TOP).v \
 	  --outline flow/outline.tcl --expect-fail
 	scripts/compare_abstract_pins --lef $(VIEWS_DIR)/$(TOP).lef --reference $(RELEASED_PINS) \
-	  --differences $(VIEWS_DIR)/integration/abstract_vs_2.0.rst --title "Abstract against release 2.0"
+	  --differences $(VIEWS_DIR)/integration/abstract_vs_2.1.rst --title "Abstract against release 2.1, whose pins and straps are those of release 2.0"
 	scripts/compare_abstract_pins --lef $(VIEWS_DIR)/$(TOP).lef --damage $(VIEWS_WORK)/pin_moved.lef
 	scripts/compare_abstract_pins --lef $(VIEWS_WORK)/pin_moved.lef --reference $(RELEASED_PINS) \
 	  --differences $(VIEWS_WORK)/pin_moved.rst --expect-fail
