@@ -632,7 +632,7 @@ ir-outer: final sram-views
 	grep -q '$(IR_OUTER_DIR)/$(TOP).power.toml' $(IR_OUTER_DIR)/$(TOP).toml
 	signoff run $(IR_OUTER_DIR)/$(TOP).toml --only ir --out $(IR_OUTER_DIR)/signoff
 
-check: model-test sram-views
+check: model-test sram-views sram-views-damage
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/check
 
 ci: check route final check-route check-layers check-final check-scan equiv equiv-layout early
@@ -645,8 +645,8 @@ check-views-netlist: views equiv-layout
 
 # The whole sign-off, after the project's own checks of what it does not
 # measure
-signoff: final sram-views check-route check-layers check-final check-scan check-reset-x reload-check equiv equiv-layout views \
-	check-views-netlist
+signoff: final sram-views sram-views-damage check-route check-layers check-final check-scan check-reset-x reload-check equiv \
+	equiv-layout views check-views-netlist hold-report
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # Whole sign-off of the ECO layout of eco/$(ECO) with its own configuration,
