@@ -416,12 +416,15 @@ by the same code.
 ``scripts/check_eco_layers`` reads both GDS files with KLayout's Python module, takes
 every layer and datatype that either holds, leaves out the routing layers by the names
 that the platform's KLayout layer properties give them, and compares each of the rest,
-flattened through the hierarchy, by XOR. It fails on any difference, on a layer map that
-lacks a routing layer, or on a file that it cannot read. Why M1 is held with the cell
-layers is explained in the design specification (Metal-only ECO). With ``--masks`` it
-then compares the routing layers the same way, writes those that differ (``--masks-out``)
-and fails unless they are exactly the stated list, so a change that redraws a mask
-that its folder does not name, or names one that it leaves alone, is refused.
+flattened through the hierarchy, by XOR. Both files are read once, and each layer is
+then compared in a worker process of its own, ``--threads`` of them at a time, the
+layers with the most wires in the top cell first. It fails on any difference, on a layer
+map that lacks a routing layer, on a file that it cannot read, or when a worker stops.
+Why M1 is held with the cell layers is explained in the design specification (Metal-only
+ECO). With ``--masks`` it compares the routing layers in the same pass, writes those that
+differ (``--masks-out``) and fails unless they are exactly the stated list, so a change
+that redraws a mask that its folder does not name, or names one that it leaves alone, is
+refused.
 
 ``make eco-report`` is no check but the record of the change's wiring. It reads the
 ECO database in one session a corner, SS and FF, with the parasitics of the ECO's
