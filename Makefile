@@ -679,8 +679,9 @@ BASE_SOURCE := $(if $(ECO_BASE),$(BUILD)/eco/$(ECO_BASE)/source,.)
 # $(call eco_run,SCRIPT,LOG,SETTINGS)
 eco_run = $(3) $(PNR_RUN) flow/eco/$(1) > $(ECO_DIR)/$(2) 2>&1 || { tail -5 $(ECO_DIR)/$(2); exit 1; }
 
-.PHONY: eco eco-source eco-sim eco-report eco-test eco-checks eco-check-def eco-check-layers eco-drc eco-equiv eco-equiv-damage eco-equiv-rtl eco-damage eco-signoff \
-	eco-views eco-check-views-netlist eco-check-final eco-ci signoff-eco eco-pictures
+.PHONY: eco eco-source eco-sim eco-report eco-test eco-checks eco-check-def eco-check-layers eco-drc eco-equiv eco-equiv-damage eco-equiv-rtl eco-damage \
+	eco-damage-layout eco-damage-masks eco-signoff eco-views eco-check-views-netlist eco-check-final eco-final-layers eco-final-floorplan \
+	eco-final-scan eco-final-reset-x eco-ci signoff-eco eco-pictures
 
 # Every patch in eco/NAME applies to a copy of the RTL, testbench, model, reset
 # check bench and design description, and the copy's design.json names the
@@ -735,10 +736,13 @@ eco-check-def:
 	scripts/check_eco_def --base $(BASE_RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def --touched $(ECO_DIR)/touched_nets.txt
 
 # The routing layers that differ from the base are the masks to remake, which
-# eco/NAME/masks.txt states.
+# eco/NAME/masks.txt states. The check compares ECO_LAYER_THREADS layers at a
+# time, one process each.
+ECO_LAYER_THREADS ?= $(THREADS)
+
 eco-check-layers:
 	scripts/check_eco_layers --platform $(PLATFORM_DIR) --base $(BASE_RESULTS)/6_final.gds --eco $(ECO_RESULTS)/6_final.gds \
-	  --threads $(THREADS) --masks $(ECO_INPUT)/masks.txt --masks-out $(ECO_DIR)/masks.txt
+	  --threads $(ECO_LAYER_THREADS) --masks $(ECO_INPUT)/masks.txt --masks-out $(ECO_DIR)/masks.txt
 
 eco-drc:
 	$(call eco_run,drc.tcl,drc.log,ECO_DATABASE=$(ECO_RESULTS)/6_final.odb ECO_DRC_REPORT=$(ECO_DIR)/drc.rpt)
@@ -784,11 +788,14 @@ eco-equiv-rtl:
 # A copy of the ECO layout with one cell moved 1 um, streamed as the flow
 # streams the layout, which both layout checks must refuse. The cell is the
 # first spare that the ECO took, or else the first cell on a touched net. The
-# mask list, stated without its last mask, must be refused as well.
+# mask list, stated without its last mask, must be refused as well, against the
+# masks that eco-check-layers found.
 ECO_DAMAGE_VARIANT := eco_$(ECO)_damaged
 ECO_DAMAGE_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO_DAMAGE_VARIANT)
 
-eco-damage:
+eco-damage: eco-damage-layout eco-damage-masks
+
+eco-damage-layout:
 	rm -rf $(ECO_DAMAGE_RESULTS) && mkdir -p $(ECO_DAMAGE_RESULTS) $(FLOW_WORK)/logs/asap7/$(TOP)/$(ECO_DAMAGE_VARIANT)
 	instance=$$(awk -F'\t' 'NR == 2 {print $$3}' $(ECO_DIR)/spares.tsv); \
 	[ -n "$$instance" ] || instance=$$(awk -F'\t' 'NR == 1 {split($$2, pins, " "); sub(/\/[^\/]*$$/, "", pins[1]); print pins[1]}' \
@@ -799,7 +806,9 @@ eco-damage:
 	scripts/check_eco_def --base $(BASE_RESULTS)/6_final.def --eco $(ECO_DAMAGE_RESULTS)/6_final.def \
 	  --touched $(ECO_DIR)/touched_nets.txt --expect-fail
 	scripts/check_eco_layers --platform $(PLATFORM_DIR) --base $(BASE_RESULTS)/6_final.gds \
-	  --eco $(ECO_DAMAGE_RESULTS)/6_final.gds --threads $(THREADS) --expect-fail
+	  --eco $(ECO_DAMAGE_RESULTS)/6_final.gds --threads $(ECO_LAYER_THREADS) --expect-fail
+
+eco-damage-masks: eco-check-layers
 	sed '$$d' $(ECO_INPUT)/masks.txt > $(ECO_DIR)/masks_short.txt
 	scripts/check_eco_layers --masks $(ECO_DIR)/masks_short.txt --redrawn $(ECO_DIR)/masks.txt --expect-fail
 
@@ -811,14 +820,22 @@ eco-checks: eco-check-def eco-check-layers eco-drc eco-equiv
 # and its synthesized netlist
 ECO_FINAL_DEF := $(ECO_RESULTS)/6_final.def
 
-eco-check-final:
+eco-check-final: eco-final-layers eco-final-floorplan eco-final-scan eco-final-reset-x
+
+eco-final-layers:
 	scripts/check_layers $(ECO_FINAL_DEF)
 	scripts/check_layers $(ECO_RESULTS)/6_final.gds
+
+eco-final-floorplan:
 	scripts/check_floorplan --platform $(PLATFORM_DIR) --netlist $(SYNTH_DIR)/$(TOP).v --layout $(ECO_FINAL_DEF)
 	scripts/check_vt_mix $(ECO_FINAL_DEF)
 	scripts/check_port_registers --platform $(PLATFORM_DIR) $(ECO_FINAL_DEF)
+
+eco-final-scan:
 	$(MAKE) --no-print-directory check-scan LAYOUT_DATABASE=$(ECO_RESULTS)/6_final.odb LAYOUT_STAGE=$(ECO_VARIANT) \
 	  SCAN_DIR=$(ECO_DIR)/scan
+
+eco-final-reset-x:
 	$(MAKE) --no-print-directory check-reset-x SIM_FILES=$(ECO_SOURCE)/files.f XCHECK_NETLIST=$(ECO_DIR)/synth/$(TOP).v \
 	  XCHECK_BENCH=$(ECO_SOURCE)/tests/xcheck/aragats_sdm_xcheck_tb.sv XCHECK_DIR=$(ECO_DIR)/xcheck
 
