@@ -737,8 +737,8 @@ eco-check-def:
 
 # The routing layers that differ from the base are the masks to remake, which
 # eco/NAME/masks.txt states. The check compares ECO_LAYER_THREADS layers at a
-# time, one process each.
-ECO_LAYER_THREADS ?= $(THREADS)
+# time, one process each, and eco-test runs two of them beside the proofs.
+ECO_LAYER_THREADS ?= 3
 
 eco-check-layers:
 	scripts/check_eco_layers --platform $(PLATFORM_DIR) --base $(BASE_RESULTS)/6_final.gds --eco $(ECO_RESULTS)/6_final.gds \
@@ -839,9 +839,15 @@ eco-final-reset-x:
 	$(MAKE) --no-print-directory check-reset-x SIM_FILES=$(ECO_SOURCE)/files.f XCHECK_NETLIST=$(ECO_DIR)/synth/$(TOP).v \
 	  XCHECK_BENCH=$(ECO_SOURCE)/tests/xcheck/aragats_sdm_xcheck_tb.sv XCHECK_DIR=$(ECO_DIR)/xcheck
 
-# The stage on eco/$(ECO) with its checks and their damaged copies, as CI runs it
+# The stage on eco/$(ECO) with its checks and their damaged copies, as CI runs it.
+# The checks share no output, so they run side by side, ECO_JOBS at a time, the
+# longest first, and every one runs even when another has failed.
+ECO_JOBS ?= 4
+ECO_TESTS := eco-damage eco-checks eco-equiv-damage
+eco_tests = $(MAKE) --no-print-directory --jobs=$(ECO_JOBS) --keep-going --output-sync=target
+
 eco-test: eco
-	$(MAKE) --no-print-directory eco-checks eco-equiv-damage eco-damage
+	$(eco_tests) $(ECO_TESTS)
 
 # Hand-off views of the ECO layout, made and checked as those of the base, from
 # the ECO's final database and GDS. The arcs against release 2.0's are written
@@ -869,8 +875,8 @@ eco-check-views-netlist:
 CI_ECO := trial
 
 eco-ci:
-	$(MAKE) --no-print-directory eco-test ECO=$(CI_ECO)
-	$(MAKE) --no-print-directory eco-check-final ECO=$(CI_ECO)
+	$(MAKE) --no-print-directory eco ECO=$(CI_ECO)
+	$(eco_tests) $(ECO_TESTS) eco-check-final ECO=$(CI_ECO)
 
 # Sign-off of the ECO layout with its own configuration; ECO_SIGNOFF_ONLY
 # picks the checks.

@@ -217,7 +217,7 @@ Other targets of the `Makefile`:
 | `make eco`, `make eco-checks`, `make eco-damage`, `make eco-equiv-damage`, `make eco-signoff` | the metal-only ECO of `eco/NAME` (`ECO=NAME`, `trial` by default) on the final layout, its checks (placement and untouched nets, layers below V1 and the masks to remake, router DRC, the proof in two steps), the damaged copies that they must refuse, and its own sign-off (`doc/plan.rst`, Metal-only ECO) |
 | `make eco-source`, `make eco-sim` | the patched copy of the RTL, testbench, model and design description, and the patched testbench on the patched RTL |
 | `make eco-check-final`, `make eco-report`, `make eco-views`, `make eco-pictures` | the final-layout targets on the ECO layout, the report of its nets, its hand-off views compared with release 2.0's, and its pictures |
-| `make eco-test`, `make eco-ci` | `make eco` with its checks and damaged copies, and with the final-layout targets as well, as CI runs it on the trial |
+| `make eco-test`, `make eco-ci` | `make eco` with its checks and damaged copies, and with the final-layout targets as well, as CI runs it on the trial; after the stage the checks run side by side, `ECO_JOBS` (4) at a time |
 | `make signoff-eco` | a change's stage, checks, final-layout targets and views, then its whole sign-off with its own configuration and the report of its nets, as release 1.2 was signed off |
 | `make eco-equiv-rtl` | the single proof of the ECO netlist against the patched RTL, which found no answer on the trial |
 | `make signoff` | every stage from a clean checkout to GDS, the project's own checks and the views, and the whole sign-off (`SIGNOFF_FLAGS` passes options such as `--record`) |
