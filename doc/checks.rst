@@ -22,6 +22,13 @@ crash) also fails, so a check is never passed by default.
      - no unknown value
      - simulation of ``tests/xcheck/aragats_sdm_xcheck_tb.sv``, then
        ``scripts/check_reset_x judge LOG --status STATUS --run NAME``
+   * - SRAM corner views
+     - the slow, typical and fast views of both SRAMs, scaled from the kit's typical view
+       by ratios of the kit's LVT ``DFFHQNx1`` and ``SDFHx1`` (design specification, SRAM
+       timing views), every table of the rule found and rewritten, the power tables
+       removed
+     - every view, cell, table and ratio found and read
+     - ``make sram-views`` (``scripts/sram_corner_views``)
    * - held prior terms
      - directed runs on the RTL at ``LANES = 4`` and 2: ``PRIOR`` writes between traffic
        phases, also after an ``rst_n``-aborted write and after ``presetn`` alone, group
@@ -486,11 +493,17 @@ made at run time and never committed.
      - ``llr_valid`` unknown from the first judged cycle
    * - held prior terms
      - copies of the RTL whose tags ignore ``PRIOR`` writes, whose tags ignore the ``clk``
-       domain's reset, and whose ``LLR_SHIFT`` copies load in reset only
+       domain's reset, whose ``LLR_SHIFT`` copies load in reset only, and whose prior
+       macros take the profile of the cycle before the read strobe
        (``tests/reload/damage``)
      - ``make reload-test-damage``
      - each copy fails by an LLR mismatch at both sizes, in ``prior_write`` and
-       ``prior_write_presetn``, in ``rst_fields`` and in ``shift`` respectively
+       ``prior_write_presetn``, in ``rst_fields``, in ``shift`` and in ``fields``
+       respectively
+   * - SRAM corner views
+     - a copy of the kit's SS flip-flop view whose ``DFFHQNx1`` is renamed
+     - ``make sram-views-damage``
+     - ``scripts/sram_corner_views`` fails on the missing cell and writes no view
    * - SLVT share and Vt mix
      - the synthesized netlist with every RVT logic cell made SLVT and every
        flip-flop RVT

@@ -8,7 +8,8 @@ added R2-1 to R2-3, and the specification's own changes were read again by a fre
 reader (R3 rows). The plan of release 2.0, which folds release 1.2's change into the
 RTL, locks the testbench and recovers power, was read the same way against the released
 design and its sign-off configuration (PR-1 to PR-5), and so was the plan of release
-2.1, which holds the lanes' prior terms (PR-6 to PR-10). Where its covering run is still
+2.1, which holds the lanes' prior terms (PR-6 to PR-10), and the plan of release 2.2,
+which times the SRAMs by corner views (PR-11 to PR-15). Where its covering run is still
 to come, the row names that run.
 
 .. list-table::
@@ -354,4 +355,51 @@ to come, the row names that run.
      - runs ``signoff-6``, ``signoff-7`` and ``groups-1`` (5.7 mW saved at groups of four,
        3.7 mW at groups of two, about 1.0 mW estimated at one-tone groups; design
        specification, Release 2.1 at full load)
-
+   * - PR-11
+     - The slow view and the constraints' 10% SRAM derate count the corner twice: lane
+       3's prior read would be timed at 363 ps clock to output and 83 ps setup, not
+       347 ps and 76 ps, and a fix sized to the smaller loss falls short.
+     - high
+     - Both SDCs drop the SRAMs' three derate lines, so the macros take the 5% derates
+       of every cell. Sign-off asks its 10% only of an instance with a typical view
+       alone, and its ``sdc`` check passed without them.
+     - run ``sram-1`` (sign-off's ``sdc`` check with the lines removed; 346.8 ps clock
+       to output in its SS report), closure run ``signoff-8``
+   * - PR-12
+     - A hold guard band in the constraints would stack on the slow view's scaled hold,
+       and tens of picoseconds of new hold bring hundreds of buffers to the macros' pin
+       edges.
+     - high
+     - No guard band in the constraints. The fast view's hold is the typical hold plus
+       the largest TT-to-FF rise of the two flip-flops' hold tables, 11.42 ps from
+       ``SDFHx1``'s scan enable, computed by the same script. The macro clock lead
+       stays at 35 ps, and the hold report counts the buffers at each macro.
+     - ``make hold-report`` in run ``sram-1`` (34 buffers into SRAMs, 18 of them at bank
+       1's word 5) and in ``signoff-8``
+   * - PR-13
+     - Reading the weight word a cycle earlier would make a read and a write meet on one
+       single-port macro at frame start.
+     - high
+     - Dropped. The weight read class kept +117 ps or more at SS in every trial, so no
+       stage follows the weight read and the latency stays 13.
+     - runs ``sram-1`` and ``sram-2`` (weight read class), the locked bench's frame-start
+       runs
+   * - PR-14
+     - A reload spread over two cycles cannot serve halves that alternate every cycle
+       from one single-port macro.
+     - high
+     - Dropped. Each lane registers its own 128 bits of the word in a prior word
+       register that loads only on a reload, and the macro is read one cycle earlier,
+       at edge 5 + h, from a strobe registered in weight apply.
+     - ``make reload-check`` at both sizes with the damaged copy ``address_late``,
+       which reads the macro at the previous cycle's profile and fails it
+   * - PR-15
+     - Synthesis and the ECO configuration kept the typical views, so the first trial
+       would map the prior read against 218 ps, and a metal-only change on release
+       2.2 would be judged by another model.
+     - medium
+     - Every consumer reads the views: synthesis (its SRAM path report), the layout's
+       slow and fast lists with the hold report and the hand-off views, the final
+       report's SRAM arcs at each corner, and both sign-off configurations.
+     - the logged clock to output in run ``sram-1`` (346.8 ps in synthesis and sign-off
+       at SS) and the ECO configuration read at the release

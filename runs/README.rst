@@ -493,3 +493,28 @@ command writes them with ``--record``: release 2.1's under ``aragats_sdm``
      - as ``signoff-7``
      - as ``signoff-7``
      - ``ci-7.rst``
+   * - sram-1
+     - ``5322fce``
+     - release 2.1's RTL and floorplan timed by the SRAM corner views: sign-off's timing
+       group passes, the prior read at +10.0 ps; hold buffers by macro, 34 into SRAMs
+     - +10.0 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 202 (91 after repairs)
+     - 0
+     - 92,311
+     - not read
+     - ``sram-1.rst``
+   * - sram-2
+     - ``e8b6e6c``, ``467fc74``, ``5236a0c``
+     - prior word register, registered read strobe, prior tables' logic in the lane
+       regions: three whole layouts with sign-off's slack, electrical and power checks;
+       the last (``c``) meets every one, own power 75.308 mW
+     - -10.1 to +21.0 (sign-off)
+     - 0 in ``c``
+     - -2.7 to +3.4 (sign-off)
+     - 14 (8 after repairs) in ``c``; 204 and 190 before
+     - 0
+     - 91,734 in ``c``
+     - not read
+     - ``sram-2.rst``
