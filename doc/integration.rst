@@ -55,17 +55,19 @@ written again whenever the layout changes. ``make views`` and ``make eco-views``
 them into the ``integration`` folder of their views: ``scripts/integration_tables``
 writes ``pins.rst``, ``clocks.rst``, ``chains.rst`` and ``supply.rst`` from the views
 and the scan chain table of the same layout, ``scripts/compare_views`` writes
-``model_vs_flat.rst``, ``scripts/liberty_arcs`` writes ``arcs_vs_2.0.rst`` and
-``scripts/compare_abstract_pins`` writes ``abstract_vs_2.0.rst``. Copies of all seven
-for release 2.1 are kept in ``doc/integration/``::
+``model_vs_flat.rst``, ``scripts/liberty_arcs`` writes ``arcs_vs_2.1.rst`` and
+``scripts/compare_abstract_pins`` writes ``abstract_vs_2.1.rst``. Copies of all seven
+for release 2.2 are kept in ``doc/integration/``::
 
    cp build/views/integration/*.rst doc/integration/
 
 The script fails, and writes nothing, when an input is missing, a pin or strap end lies
 on no edge of the L, a log line that it reads is absent, or the chain table does not
 match the netlist link by link. The chain table also fails when a spare flip-flop is on
-a chain. The present tables come from the views of run ``signoff-7``, the layout of
-release 2.1. ``arcs_vs_1.2.rst`` and ``abstract_vs_1.2.rst`` are release 2.0's
+a chain. The present tables come from the views of run ``signoff-8``, the layout of
+release 2.2. ``arcs_vs_2.0.rst`` and ``abstract_vs_2.0.rst`` are release 2.1's
+comparisons with release 2.0 (see Release 2.1), ``arcs_vs_1.2.rst`` and
+``abstract_vs_1.2.rst`` are release 2.0's
 comparisons with release 1.2 (see Release 2.0), and ``arcs_vs_1.1.rst`` is release
 1.2's with release 1.1 (see Release 1.2). No top level has been placed or routed on the
 views yet.
@@ -589,11 +591,110 @@ registers became held sets of each lane's own eight terms, so a flush test that 
 the shift cycles from ``scan_in[0]`` to ``scan_out[0]`` sees 422 on release 2.0 and 417
 on release 2.1 (the chain table under Test pins and scan chains gives every chain).
 
+Release 2.2
+-----------
+
+Release 2.2 is a new layout of the block with release 2.1's function, ports, registers,
+latency, ``ID``, outline and abstract, closed against timing views of the SRAMs at each
+corner. The kit gives its SRAMs a typical view alone, and up to release 2.1 sign-off took
+that view at SS and FF with a 10% derate, 240 ps clock to output at SS. From release 2.2
+every step reads slow and fast views that the build scales from the typical one by the
+kit's own LVT flip-flops (design specification, SRAM timing views). At SS the macros give
+330.3 ps from ``clk`` to ``rd_out`` and need 75.8 ps of setup and of hold; at FF they give
+153.2 ps, with 50 ps of setup and 61.4 ps of hold. Both SDCs dropped the SRAMs' 10%
+derates, and the SRAMs now take the 5% of every cell. The views are the project's
+modelling, not the memory vendor's, so every figure of a path through an SRAM is an
+estimate, and a chip team that has the vendor's corner views should time the block with
+those.
+
+With the slower read, each lane now registers its half of a prior table's word in the
+cycle after the read, and the macro is read one cycle earlier, so no cycle moves at the
+ports and the latency stays 13 cycles (15 at ``LANES = 2``). The top sees these
+differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - SRAM timing in the views and sign-off
+     - typical view, 10% derate
+     - the project's slow and fast views, 5% derate
+   * - power at full load
+     - 125.37 mW, 74.58 mW of it in the block's own cells
+     - 126.16 mW, 75.31 mW of it in the block's own cells
+   * - static IR drop at full load, every strap end fed
+     - VDD 2.75%, VSS 2.77%
+     - VDD 2.83%, VSS 2.87%
+   * - static IR drop at full load, outer edges fed alone
+     - VDD 3.42%, VSS 3.34%
+     - VDD 3.63%, VSS 3.44% (``make ir-outer``)
+   * - slow timing model
+     - ``clk`` minimum period 727.00 ps
+     - ``clk`` minimum period 726.25 ps, and most arcs moved (below)
+   * - fast timing model
+     - ``clk`` minimum period 573.87 ps
+     - ``clk`` minimum period 444.75 ps, as the fast SRAM view reads in 153 ps
+   * - abstract
+     - release 2.0's pins, outline and straps
+     - the same (``doc/integration/abstract_vs_2.1.rst``)
+   * - scan chains
+     - 31 ``clk`` chains of 417 and the ``pclk`` chain of 92, 13,019 in all
+     - 31 ``clk`` chains of 432 or 433 and the ``pclk`` chain of 92, 13,505 in all
+   * - ``ID``
+     - ``0x5344_4D02``
+     - ``0x5344_4D02``
+
+Power at full load, over the workload's steady window with the same SRAM figures, in
+runs ``signoff-7`` and ``signoff-8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (mW)
+     - Release 2.2 (mW)
+   * - whole block
+     - 125.37
+     - 126.16
+   * - the block's own cells
+     - 74.58
+     - 75.31
+   * - SRAMs, the specification's 50 mW and the nets that they drive
+     - 50.79
+     - 50.85
+   * - leakage
+     - 0.104
+     - 0.100
+
+The lanes' 512 prior word flip-flops take 0.40 mW of the difference, and the repair
+buffers 0.50 mW. A prior macro is now read only in the cycle of a reload, not in every
+traffic cycle, which the specification's fixed 5 mW a macro does not show.
+
+The models have the same 870 arcs a corner as release 2.1's, none added or removed.
+The layout is new, so most figures moved: at SS 853 arcs and 401 pin capacitances
+changed, at FF 857 and 401, each listed in ``doc/integration/arcs_vs_2.1.rst``
+(generated by ``make views``). At SS the setup and hold checks of the tone inputs moved
+by -61 to +48 ps and those of the weight inputs by -27 to +31 ps, the LLR outputs'
+clock to output by -59 to +22 ps, and ``wgt_ready``'s by -122 to -65 ps. The ``clk``
+tree paths moved by -19 to +3 ps and the ``pclk`` tree by up to -478 ps on its minimum
+period. The APB ports moved by up to 370 ps and the ``scan`` ports by up to 296 ps, both
+on 10 ns clocks. A top that was closed on release 2.1's views is therefore not closed
+on these, and must be timed again with the release 2.2 models.
+
+The function is release 2.1's, and a 2.2 die reads the same ``ID``. Test can tell it
+from a 2.1 die: a flush test that counts the shift cycles from ``scan_in[0]`` to
+``scan_out[0]`` sees 417 on release 2.1 and 432 on release 2.2 (the chain table under
+Test pins and scan chains gives every chain).
+
 Timing models
 -------------
 
 Each model is written by ``write_timing_model`` in a session that loads one corner
-only, SS for ``slow`` and FF for ``fast`` (the SRAMs have their typical view in both).
+only, SS for ``slow`` and FF for ``fast``, each with the SRAMs' view of its corner
+(design specification, SRAM timing views).
 With both corners loaded, the fast model took the slow clock-to-output times. The
 session reads the SPEF of its corner and sources ``func.sdc`` without its
 ``set_driving_cell`` line, with the clock tree marked as built, so the clocks are
@@ -624,8 +725,8 @@ derate to the block's delay arcs, which gives back the flat figures, and no
 If the top derates checks, it sets 1.0 for the block, for example
 ``set_timing_derate -cell_check -late 1.0 [get_lib_cells aragats_sdm_*/aragats_sdm]``.
 The block's own wires are inside its arcs, and ``func.sdc`` derates wires and cells by the
-same 5%, so the cell derate covers them. No port arc passes through an SRAM, so the 10%
-on the SRAMs plays no part at the ports.
+same 5%, so the cell derate covers them, and from release 2.2 the SRAMs take the same
+5%. No port arc passes through an SRAM.
 
 ``write_timing_model`` leaves out exceptions given with ``-to`` or ``-through``. In
 ``func.sdc`` those are the setup false path to ``scan_out``, whose arcs therefore stay in
@@ -705,6 +806,16 @@ ends as ``steady_from_ns`` and ``steady_to_ns``).
      - 3.91% (27.3 mV)
      - 3.80% (26.6 mV)
      - ``make ir-outer`` on the layout of ``signoff-6``
+   * - outer edges and the notch's two inner edges
+     - full load, 126.16 mW
+     - 2.83% (19.8 mV)
+     - 2.87% (20.1 mV)
+     - sign-off, run ``signoff-8`` on the layout of release 2.2
+   * - outer edges only
+     - full load
+     - 3.63% (25.4 mV)
+     - 3.44% (24.1 mV)
+     - ``make ir-outer`` on the layout of ``signoff-8``
 
 The block is signed off with the notch's edges fed, where the chip grid continues past
 the weight-compute engine. The top level must join its straps to the block's strap ends
@@ -714,7 +825,8 @@ full load, worst at lane 2's prior macro and the leaf clock buffers beside it, a
 (218, 102) um, just under the notch's lower edge. The drop of the top's own grid comes on
 top of these figures, so the top's share of the limit is what the block leaves. At full
 load with every strap end fed that is 0.08% of the supply on VDD and 0.10% on
-VSS in release 2.0. Release 1.2 left none at full load and was itself 0.54% over the
+VSS in release 2.0, and 0.17% and 0.13% in release 2.2, whose worst drop with the outer
+edges alone fed lies at the same place, (218, 102) um. Release 1.2 left none at full load and was itself 0.54% over the
 limit on VDD and 0.63% on VSS, and over the whole run it left 0.6%.
 
 Parasitics, netlist and constraints
@@ -781,11 +893,16 @@ side of its clock.
 Estimates
 ---------
 
-Both SRAMs have typical-only timing views, which the SDC derates by 10% either way on
-their arcs and by 10% on their setup checks. Every path into or out of an SRAM is
-therefore an estimate, at every corner and in both modes, and so is the SRAM power that
-the IR analysis uses (the specification's 2.5 and 5 mW a macro, since the kit's views
-carry placeholder power). The port arcs of the models pass through no SRAM.
+The kit gives both SRAMs a typical timing view only. From release 2.2 every step times
+them by slow and fast views that the build scales from it by the kit's own LVT
+flip-flops (design specification, SRAM timing views): 330.3 ps clock to output and
+75.8 ps setup and hold at SS, 153.2 ps clock to output, 50 ps setup and 61.4 ps hold
+at FF. These views are the project's own modelling, not the memory vendor's, so every
+path into or out of an SRAM is an estimate, at every corner and in both modes. Up to
+release 2.1 the typical view served every corner with 10% derates. The SRAM power that
+the IR analysis uses is the specification's 2.5 and 5 mW a macro, since the kit's views
+carry placeholder power, and is an estimate too. The port arcs of the models pass
+through no SRAM.
 
 Checks and their coverage
 -------------------------

@@ -87,16 +87,18 @@ that accepts it (edge 0):
      - partial products of each stream of the first half, reduced to three carry-save
        rows an antenna
    * - 4
-     - the four antennas and the rounding half step reduced to a carry-save pair
+     - the four antennas and the rounding half step reduced to a carry-save pair;
+       each stream's reload strobe, from its fields against the tags
    * - 5
-     - z of the first half, shifted and saturated; each lane's profile index in its
-       prior table's request register
+     - z of the first half, shifted and saturated; on a reload, the stream's prior
+       macros sample its profile index
    * - 6
      - the Booth digits of ``|z|``, its sign, rho and ``3 rho`` in each lane's entrance
-       register; prior macros sample the profile index
+       register; on a reload, the lane's half of the prior word and rho in its prior
+       word register
    * - 7
-     - ``|u|`` and ``3 |u|``, and the sixteen prior terms c_j, made from the prior
-       macro's output
+     - ``|u|`` and ``3 |u|``; on a reload, the lane's eight prior terms c_j in the
+       half's held set
    * - 8
      - 32 candidate metrics a lane
    * - 9, 10
@@ -118,13 +120,15 @@ Every stage advances on its valid bit and nothing inside the pipeline stalls. Th
 and sample registers load together at edge 2 and hold for the cycles that the product
 trees read them. Each half carries its own rho fields and profile indices down the
 pipeline beside its data, because the weight register already holds the next tone's
-word when the prior macros are read and u and c_j are made. The prior table registers
-the profile index of half h at edge 5 + h and its macro samples it at edge 6 + h, with
-the entrance register. No register holds the macro's 256-bit output. The term stage
-takes it directly and subtracts each stored log-prior from its scaled rho. From release
-2.1 it loads the result into a held set of c_j at edge 7 + h only when the half's rho or
-profile has changed, and the metric stage chooses the set of its half (see Held prior
-terms). The registered ``tone_ready`` is low for one cycle after
+word when the prior macros are read and u and c_j are made. Weight apply compares each
+stream's rho and profile with its tags as they leave the product stage and registers
+the result, the reload strobe, at edge 4 + h (see Held prior terms). Only on a reload
+do the stream's two prior macros sample its profile index, at edge 5 + h. At edge
+6 + h each lane registers its half of the word, 128 bits that hold its eight terms, in
+its prior word register beside the entrance register, with the half's rho. The term
+stage subtracts each stored log-prior from its scaled rho and loads the result into
+the half's held set at edge 7 + h, and the metric stage chooses the set of its half.
+The registered ``tone_ready`` is low for one cycle after
 each acceptance at ``LANES = 4`` (three cycles at ``LANES = 2``), so a tone is never
 accepted while the product trees still need the one before. That gives the planned
 throughput of one tone every two cycles (every four at ``LANES = 2``).
@@ -133,11 +137,11 @@ Up to release 1.2 a 256-bit word register in each prior table took the macro's o
 one edge after the read, and the term stage read that register. At full load it loaded
 on every cycle, and its 1,024 flip-flops drew 2.68 mW, with another 0.86 mW in their four
 clock gates and trees, out of the 89.8 mW of the block's own cells (run ``power-1.2``).
-Release 2.0 removes it, and each lane gains seven request flip-flops in its place. The
-price is on the term stage's prior input, which now starts at the macro's clock to
-output instead of a flip-flop's (218 ps in the macro's typical-only view, taken as
-240 ps at SS with the sign-off derate). The 24-bit subtraction of c_j and the wire from the macro to the lane must
-fit in the SRAM read stage's budget (see Timing budgets).
+Release 2.0 removed it, and the term stage's prior input started at the macro's clock
+to output (240 ps at SS with the typical view's derate). Release 2.2 times the macros by
+their corner views, 346.8 ps at SS, and brings a narrower register back: each lane
+keeps only its own 128 bits and loads them only on a reload, in 512 flip-flops that
+stay still at full load between reloads (see Release 2.2 SRAM read stages).
 
 Arithmetic
 ----------
@@ -525,17 +529,71 @@ Memories
      - prior tables, one a lane, word = profile
      - 33.25 x 46.8
 
-Each macro stands behind its own wrapper (``sram_256x64``, ``sram_64x256``). Both have
-typical-only timing views, which sign-off derates by 10%, so clock to output is taken as
-240 ps and setup as 55 ps. A macro's output is used only in the cycle after its read,
-because the output is unknown in any cycle without a read. The weight register, the
-lanes' term stages and the prior read-back registers load from it at the next edge, and
-a prior write merges into it in that cycle. The kit's model of ``fakeram_256x64`` ORs a
+Each macro stands behind its own wrapper (``sram_256x64``, ``sram_64x256``). A macro's
+output is used only in the cycle after its read, because the output is unknown in any
+cycle without a read. The weight register, the lanes' prior word registers and the
+prior read-back registers load from it at the next edge, and a prior write merges into
+it in that cycle. The kit's model of ``fakeram_256x64`` ORs a
 write into the old word and ``fakeram7_64x256`` ships no model, so the project writes
 its own behavioural model of both.
 
 A prior table word holds one profile: ``lambda_j`` of amplitude ``2j + 1`` is in bits
 ``[16j+15:16j]``.
+
+SRAM timing views
+~~~~~~~~~~~~~~~~~
+
+The kit gives both macros one timing view, at the typical corner (0.7 V, 25 C): 218 ps
+clock to output and 50 ps of setup and of hold. Every step that times the macros
+(synthesis, the layout's slow and fast corners, the hold report, the hand-off timing
+models and both sign-off configurations) reads three views of each that the build
+writes from the kit's own (``scripts/sram_corner_views``, ``make sram-views``):
+
+- slow: the typical view with every delay, output transition, setup and hold value
+  multiplied by k_SS, the largest SS-to-TT ratio over every entry of the
+  clock-to-output tables (rise and fall) of the kit's LVT ``DFFHQNx1`` and ``SDFHx1``;
+- fast: the typical view with every delay and output transition multiplied by k_FF,
+  the smallest FF-to-TT ratio over the same tables, its setup values as typical, and
+  each hold value raised by the largest TT-to-FF rise over the hold tables of the same
+  two flip-flops, because a faster corner is not taken to shorten a hold time;
+- typical: the kit's view.
+
+Pin capacitances and the minimum clock period (157 ps) stay as typical. The script
+takes the ratios from the installed Liberty on each run, writes them into the views'
+first line and stops when it cannot find or read a view, a cell, a table or a ratio.
+Every view leaves out the kit's placeholder power tables, because sign-off adds the
+SRAM power of the specification to each macro. The installed kit gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Set by
+   * - k_SS
+     - 1.5150
+     - ``DFFHQNx1`` clock to ``QN``, rise
+   * - k_FF
+     - 0.7028
+     - the same entry
+   * - hold rise TT to FF
+     - 11.42 ps
+     - ``SDFHx1`` scan enable, rise
+   * - clock to output, SS / FF
+     - 330.3 / 153.2 ps
+     -
+   * - setup, SS / FF
+     - 75.8 / 50.0 ps
+     -
+   * - hold, SS / FF
+     - 75.8 / 61.4 ps
+     -
+
+The macros take the design's 5% derates like every cell, so sign-off times a read at
+346.8 ps late at SS and 145.6 ps early at FF. These views are the project's own
+modelling, not the memory vendor's, so every figure of a path through an SRAM is an
+estimate. Up to release 2.1 the typical view served every corner with a 10% derate,
+240 ps clock to output and 55 ps setup.
 
 A ``PRIOR`` access is served by the ``clk`` domain's sequencer, which steps through
 CHECK, READ, WORD and MERGE, and then REPLY for a read. Every copy's macro samples the
@@ -1034,7 +1092,10 @@ the profile and rho that the half's terms were made from, and a valid bit. When 
 reaches the sum stage with fields that differ from its tag, or with no valid tag, the
 tag takes the new fields and the half is marked for a reload, which travels with it to
 the lanes. A reload sets the prior table's traffic address, loads the lane's copies of
-rho for the terms, and loads the half's set of terms at the term edge. The metric stage
+rho for the terms, and loads the half's set of terms at the term edge. From release 2.2
+the tags are compared as the half leaves the product stage, the reload is a registered
+read strobe, and the lane's prior word register takes the word with rho (see
+Pipeline). The metric stage
 chooses the set of its half. Every PRIOR write drops all tags, because it can change
 the terms of any of them, and so does a reset of the ``clk`` domain, which can cut a
 reload between its tag and its set. A reset of the ``pclk`` domain alone leaves them,
@@ -1044,8 +1105,10 @@ A lane pair shares its terms. Lane 2p makes and holds c_0 to c_7 from its own pr
 table, lane 2p + 1 makes and holds c_8 to c_15 from its own, and each chooses the other
 eight from its partner's sets. The sets change only at a reload, so the wires between
 the lanes stay still at full load, and each prior macro still serves its lane in
-traffic. Each macro is read in every cycle of traffic as before, at the address of the
-last reload, so its output stays still between reloads and the term logic with it.
+traffic. In release 2.1 each macro was read in every cycle of traffic, at the address of
+the last reload, so its output stayed still between reloads and the term logic with it.
+From release 2.2 a macro is read only on a reload, and the prior word register holds
+the term logic's input still in between.
 
 A lane holds one set a half: two at ``LANES = 4`` and four at ``LANES = 2``, where a
 lane serves one stream a cycle. A term lies between -2^15 and 4 (2j + 1)^2 1023 + 2^15,
@@ -1465,13 +1528,15 @@ Timing budgets
 At SS (0.63 V, 100 C) a stage has 740.7 ps, less 22 ps of setup uncertainty, about
 110 ps for a scan flip-flop's clock to output and setup, about 10 ps of clock OCV past
 the common point, and 5% OCV on the rest, so about 570 ps of logic and wire. An SRAM
-read stage has about 390 ps for the route after the macro (740.7 - 22 - 240 - 10 of
-clock OCV - about 55 for the capturing flop's setup, less 5%), and the stage into a
-macro gives up the macro's 55 ps setup in place of a flop's. In the prior tables those
-390 ps also hold the term stage's subtraction of the stored log-priors, since no
-register sits after the macro. From release 2.1 the subtraction ends at the D pins of
-two held sets instead of one term register, which the layout must place together with
-the bits they share (see Held prior terms).
+read stage has about 290 ps for the route after the macro (740.7 - 22 - 346.8 - 10 of
+clock OCV - about 55 for the capturing flop's setup, less 5%). The clock tree clocks the
+SRAMs about 35 ps ahead of the flip-flops' mean, which adds to it. A stage into a macro gives up the macro's 75.8 ps
+setup in place of a flop's, and the lead. Every read stage ends at a register beside its
+macro: the weight register, the lanes' prior word registers and the prior read-back
+registers. A prior write's merge runs from the macro's output to its own write data in
+one cycle, through one multiplexer (see Memories). Hold into a macro at FF is 61.4 ps
+against a clock to output of 145.6 ps out of it, so the lead moves hold margin from the
+macros' outputs to their inputs.
 
 Every port budget holds for all the signals of its prefix in both directions, so
 ``tone_ready`` has 330 ps, ``wgt_ready`` and ``wgt_swap`` 260 ps and ``llr_ready``
@@ -1485,6 +1550,69 @@ within about 30 um of their pins.
 Flip-flops and clock buffers are LVT. SLVT goes only where a path needs it, at most 25%
 of cells, and RVT may take non-critical logic. Hold is met at FF and SS with 8 ps of
 uncertainty.
+
+Release 2.2 SRAM read stages
+----------------------------
+
+With the corner views, a read out of an SRAM at SS costs 107 ps more than release 2.1
+allowed (346.8 against 240 ps), a stage into one 21 ps more (75.8 against 55 ps of
+setup), and hold into one at FF needs 61.4 ps. The first trial (run ``sram-1``) put
+release 2.1's RTL and floorplan through the views. Its worst paths at sign-off, by
+class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup at SS
+     - Hold at FF
+   * - out of the weight macros, into the weight register
+     - +121.8 ps
+     - +104.9 ps
+   * - out of the prior macros, into the held sets
+     - +10.0 ps
+     - +99.4 ps
+   * - into any macro
+     - +31.5 ps
+     - +3.5 ps
+   * - a ``PRIOR`` write's read, merge and write into the same macro
+     - +53.2 ps
+     - +103.1 ps
+
+Only the prior read class was short. The layout's repair had closed it, but with the
+10 ps guard and nothing more, by packing the held sets' subtracters at the macros' pin
+edges, and global routing overflowed 91 gcell edges, most of them at lane 2's prior
+macro. Hold needed 34 buffers at the SRAMs' inputs, all at the macros nearest the
+notch.
+
+Release 2.2 therefore changes the prior read alone:
+
+- Each lane registers its own 128 bits of the prior word, with rho, in a prior word
+  register that loads only on a reload (edge 6 + h), and the macro is read one cycle
+  earlier (edge 5 + h), so that the latency stays 13 cycles at ``LANES = 4`` and 15
+  at ``LANES = 2``, at every group size. Between reloads the register and the macro
+  stay still, and the macro is now read only on a reload. The 512 flip-flops and their
+  share of the existing rho clock gates draw 0.40 mW at full load.
+- Weight apply compares the tags with the product stage's fields and registers the
+  result as the read strobe at edge 4 + h. With the comparison driving the four macros'
+  enables directly, placement had pulled it to the notch corner (run ``sram-2``).
+- Lanes 2 and 3 hold their prior table's multiplexers in their placement regions.
+  Left free, they went towards the register block, 25 to 50 um from their macros' pins,
+  and their read and write data crossed lane 2's macro.
+
+The weight read (+117 ps or more in every trial), the stages into the macros and the
+merge kept their margins, so the SRAMs' clock lead stays at 35 ps, no stage follows the
+weight read and the write-back stays in one cycle. A read of the weight word one cycle
+earlier and a reload over two cycles were ruled out by the review (PR-13, PR-14).
+
+On the closure run (``signoff-8``) every class keeps its margin: +206.8 ps out of the
+prior macros, +141.7 ps out of the weight macros, +34.5 ps into a macro and +139.3 ps
+for the merge at SS, and +12.5 ps of hold into a macro at FF. The block's worst setup
+path, +21.0 ps, lies in a lane's LLR scaling, and the slow model's ``clk`` minimum period
+is 726.25 ps. Global routing ends with 8 gcell edges over the reserve. Own power at full
+load is 75.308 mW, 0.72 mW above release 2.1's and within the goal of 76.291 mW.
+These figures rest on the project's SRAM views and are estimates wherever a path
+touches an SRAM.
 
 Spare cells
 -----------

@@ -5,8 +5,8 @@ One row for each run that decided something, failed ones too. Slack is in ps at 
 slow corner (setup) and the fast corner (hold), as the flow's own report gives it,
 unless the row says otherwise. The record of each run is beside this file.
 ``signoff.csv`` holds the main figures of the last whole sign-off runs, as the sign-off
-command writes them with ``--record``: release 2.1's under ``aragats_sdm``
-(``signoff-7``) and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete``
+command writes them with ``--record``: release 2.2's under ``aragats_sdm``
+(``signoff-8``) and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete``
 (``signoff-5``).
 
 .. list-table::
@@ -518,3 +518,15 @@ command writes them with ``--record``: release 2.1's under ``aragats_sdm``
      - 91,734 in ``c``
      - not read
      - ``sram-2.rst``
+   * - signoff-8
+     - ``72e31e9``
+     - closure run of release 2.2: SIGNOFF PASS, 28 passed; own power 75.308 mW,
+       leakage 0.1001 mW, IR 2.83% VDD and 2.87% VSS, the SRAMs timed by the corner views
+     - +21.0 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 14 (8 after repairs, none short of tracks)
+     - 0
+     - 91,734
+     - 13,725 (cells)
+     - ``signoff-8.rst``

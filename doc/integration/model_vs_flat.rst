@@ -15,123 +15,123 @@ Times are in ps, and each difference is the model's figure less the flat one. Ev
    * - tone
      - input
      - setup
-     - -9.2
-     - -9.2
+     - 23.9
+     - 23.9
      - +0.0
    * - tone
-     - input
-     - hold
-     - 227.4
-     - 227.4
-     - +0.0
-   * - tone
-     - output
-     - max clock to output
-     - 443.7
-     - 465.6
-     - -22.0
-   * - tone
-     - output
-     - min clock to output
-     - 423.8
-     - 402.6
-     - +21.1
-   * - weight write
-     - input
-     - setup
-     - -61.9
-     - -61.9
-     - +0.0
-   * - weight write
-     - input
-     - hold
-     - 246.9
-     - 246.9
-     - +0.0
-   * - weight write
-     - output
-     - max clock to output
-     - 533.5
-     - 560.5
-     - -27.0
-   * - weight write
-     - output
-     - min clock to output
-     - 445.0
-     - 422.9
-     - +22.1
-   * - LLR
-     - input
-     - setup
-     - -35.1
-     - -35.1
-     - +0.0
-   * - LLR
      - input
      - hold
      - 239.8
      - 239.8
      - +0.0
+   * - tone
+     - output
+     - max clock to output
+     - 429.6
+     - 450.9
+     - -21.3
+   * - tone
+     - output
+     - min clock to output
+     - 411.9
+     - 391.4
+     - +20.5
+   * - weight write
+     - input
+     - setup
+     - -88.4
+     - -88.4
+     - +0.0
+   * - weight write
+     - input
+     - hold
+     - 235.2
+     - 235.2
+     - +0.0
+   * - weight write
+     - output
+     - max clock to output
+     - 459.9
+     - 482.6
+     - -22.7
+   * - weight write
+     - output
+     - min clock to output
+     - 430.8
+     - 409.3
+     - +21.4
+   * - LLR
+     - input
+     - setup
+     - -41.5
+     - -41.5
+     - +0.0
+   * - LLR
+     - input
+     - hold
+     - 232.8
+     - 232.7
+     - +0.0
    * - LLR
      - output
      - max clock to output
-     - 541.7
-     - 568.7
-     - -27.0
+     - 539.3
+     - 566.4
+     - -27.1
    * - LLR
      - output
      - min clock to output
-     - 416.5
-     - 395.9
-     - +20.6
+     - 415.3
+     - 394.9
+     - +20.5
    * - APB
      - input
      - setup
-     - 1108.5
-     - 1108.5
+     - 782.5
+     - 782.5
      - +0.0
    * - APB
      - input
      - hold
-     - 158.3
-     - 158.3
+     - 66.8
+     - 66.8
      - +0.0
    * - APB
      - output
      - max clock to output
-     - 545.0
-     - 572.7
-     - -27.7
+     - 283.1
+     - 297.2
+     - -14.1
    * - APB
      - output
      - min clock to output
-     - 312.0
-     - 296.4
-     - +15.6
+     - 236.2
+     - 224.6
+     - +11.6
    * - clk
      - clock
      - min clock tree path
-     - 282.8
-     - 268.7
-     - +14.1
+     - 263.4
+     - 250.2
+     - +13.2
    * - clk
      - clock
      - max clock tree path
-     - 338.2
-     - 355.2
-     - -16.9
+     - 330.0
+     - 346.5
+     - -16.5
    * - pclk
      - clock
      - min clock tree path
-     - 172.2
-     - 163.6
-     - +8.6
+     - 98.6
+     - 93.7
+     - +4.9
    * - pclk
      - clock
      - max clock tree path
-     - 187.6
-     - 197.0
-     - -9.4
+     - 106.1
+     - 111.4
+     - -5.3
 
 .. list-table:: fast corner
    :header-rows: 1
@@ -145,120 +145,120 @@ Times are in ps, and each difference is the model's figure less the flat one. Ev
    * - tone
      - input
      - setup
-     - -40.6
-     - -40.7
+     - -24.5
+     - -24.5
      - +0.0
    * - tone
      - input
      - hold
-     - 151.6
-     - 151.6
+     - 156.8
+     - 156.8
      - +0.0
    * - tone
      - output
      - max clock to output
-     - 253.1
-     - 265.6
-     - -12.5
+     - 243.4
+     - 255.4
+     - -12.0
    * - tone
      - output
      - min clock to output
-     - 243.8
-     - 231.7
+     - 235.2
+     - 223.5
+     - +11.7
+   * - weight write
+     - input
+     - setup
+     - -65.1
+     - -65.1
+     - +0.0
+   * - weight write
+     - input
+     - hold
+     - 153.0
+     - 153.0
+     - +0.0
+   * - weight write
+     - output
+     - max clock to output
+     - 255.4
+     - 268.0
+     - -12.6
+   * - weight write
+     - output
+     - min clock to output
+     - 242.5
+     - 230.4
      - +12.1
-   * - weight write
+   * - LLR
      - input
      - setup
-     - -48.5
-     - -48.5
+     - -40.0
+     - -40.0
      - +0.0
-   * - weight write
+   * - LLR
      - input
      - hold
-     - 156.8
-     - 156.8
+     - 147.6
+     - 147.6
      - +0.0
-   * - weight write
+   * - LLR
      - output
      - max clock to output
-     - 298.1
-     - 313.1
-     - -15.0
-   * - weight write
+     - 303.6
+     - 318.9
+     - -15.2
+   * - LLR
      - output
      - min clock to output
-     - 253.8
-     - 241.2
-     - +12.7
-   * - LLR
+     - 234.3
+     - 222.7
+     - +11.5
+   * - APB
      - input
      - setup
-     - -31.9
-     - -31.8
+     - 353.0
+     - 353.0
      - +0.0
-   * - LLR
+   * - APB
      - input
      - hold
+     - 44.9
+     - 44.9
+     - +0.0
+   * - APB
+     - output
+     - max clock to output
+     - 145.6
      - 153.0
-     - 153.0
-     - +0.0
-   * - LLR
-     - output
-     - max clock to output
-     - 308.2
-     - 323.5
-     - -15.3
-   * - LLR
-     - output
-     - min clock to output
-     - 239.9
-     - 228.1
-     - +11.8
-   * - APB
-     - input
-     - setup
-     - 511.2
-     - 511.2
-     - +0.0
-   * - APB
-     - input
-     - hold
-     - 98.2
-     - 98.2
-     - +0.0
-   * - APB
-     - output
-     - max clock to output
-     - 313.3
-     - 328.9
-     - -15.6
+     - -7.4
    * - APB
      - output
      - min clock to output
-     - 178.8
-     - 169.9
-     - +8.9
+     - 127.5
+     - 121.2
+     - +6.3
    * - clk
      - clock
      - min clock tree path
-     - 164.2
-     - 156.0
-     - +8.2
+     - 155.9
+     - 148.1
+     - +7.8
    * - clk
      - clock
      - max clock tree path
-     - 203.7
-     - 213.9
+     - 205.0
+     - 215.2
      - -10.2
    * - pclk
      - clock
      - min clock tree path
-     - 108.1
-     - 102.7
-     - +5.4
+     - 57.3
+     - 54.5
+     - +2.9
    * - pclk
      - clock
      - max clock tree path
-     - 114.5
-     - 120.2
-     - -5.7
+     - 62.4
+     - 65.6
+     - -3.1

@@ -9,12 +9,22 @@ axis. The block is one flat level, `aragats_sdm`, on ASAP7 with seven metal laye
 12 weight SRAMs and 4 prior-table SRAMs, in an L-shaped outline that leaves its
 north-east corner to the weight-compute engine.
 
-Release 2.1 is a new layout of the block with the function, ports, latency and outline
+Release 2.2 is a new layout with release 2.1's function, ports, latency, outline and
+abstract, closed against timing views of the SRAMs at SS and FF. The kit's SRAM views
+are typical only; the build now scales them to each corner by the kit's own LVT
+flip-flops (`scripts/sram_corner_views`, `doc/plan.rst`, SRAM timing views), which
+makes a read 346.8 ps at SS against the 240 ps that release 2.1 was timed with. These
+corner views are the project's own modelling, not the memory vendor's. To keep the
+slower read off the lanes' term stage, each lane now registers its half of the prior
+word in the cycle after the read, and the macro is read a cycle earlier, so no cycle
+moves at the ports.
+
+Release 2.1 was a new layout of the block with the function, ports, latency and outline
 of release 2.0. Each pair of lanes now holds the prior terms of its streams and makes
 them again only when a stream's rho or profile changes, instead of on every cycle, and
 each lane of a pair makes only half of them. At full load the block's own cells draw
 74.58 mW, 16.9% less than release 1.2's 89.75 mW and within the goal of 76.291 mW
-that release 2.0 missed (80.27 mW), and release 2.1 is signed off.
+that release 2.0 missed (80.27 mW).
 
 Release 2.0 was a new layout with the function of release 1.2. Its RTL carried release
 1.2's metal-only change (`STATUS.INCOMPLETE` and `ID` `0x5344_4D02`), the prior tables
@@ -30,11 +40,11 @@ engine starts a record while another is still open, and the revision `0x02`.
 
 ![Routed layout](doc/layout_routed.png)
 
-*The routed block of release 2.1, its standard cells coloured by unit as the key shows and the SRAMs hatched over their unit's colour; the black marks are the spare cells, grey cells belong to no unit (clock trees, hold and repair buffers, top-level logic), and fill, decap and tap cells are left out.*
+*The routed block of release 2.2, its standard cells coloured by unit as the key shows and the SRAMs hatched over their unit's colour; the black marks are the spare cells, grey cells belong to no unit (clock trees, hold and repair buffers, top-level logic), and fill, decap and tap cells are left out.*
 
 ![M6 and M7 at the notch's inner corner](doc/layout_corner.png)
 
-*The M6 and M7 wires of release 2.1 in a 40 x 30 um window around the notch's inner corner at (184.0, 104.0) um, the power straps pale under the signal wires; on M7 the straps of the denser mesh leave one signal track between two of them.*
+*The M6 and M7 wires of release 2.2 in a 40 x 30 um window around the notch's inner corner at (184.0, 104.0) um, the power straps pale under the signal wires; on M7 the straps of the denser mesh leave one signal track between two of them.*
 
 ![The change of release 1.2](doc/layout_eco.png)
 
@@ -57,8 +67,10 @@ take power and IR over the workload's steady window (full load), so the sign-off
 any of those commits, repeated today, reports the lock as changed (its `lock` check
 fails on the changed files). Release 1.2's layout was measured again over that window
 (run `power-1.2`) and misses the specification's 3% IR limit at full load. Releases 1.0
-and 1.1 were not measured again. Releases 2.0 and 2.1 were judged against the present
-lock: release 2.0 stood open on its own-power goal, which release 2.1 meets.
+and 1.1 were not measured again. Releases 2.0 to 2.2 were judged against the present
+lock: release 2.0 stood open on its own-power goal, which releases 2.1 and 2.2 meet.
+Releases 1.0 to 2.1 were timed with the SRAMs' typical view and a 10% derate, release
+2.2 with the project's corner views.
 
 Each release builds from its own commit: `make signoff` on a fresh clone with an empty
 `build/` rebuilds everything from the technology set-up script to the GDS, runs the
@@ -66,23 +78,24 @@ project's own checks and the views, and ends in the whole sign-off; the release 
 then run on that build. For release 1.2, `make signoff` also built the released
 metal-only change on the release 1.1 base and signed it off with its own configuration.
 From release 2.0 on, that change is part of the RTL, and `make signoff` signs off the
-layout of `make final` alone. Release 2.1's release run gave the release bars to the
-sign-off of `make signoff` itself (`make signoff SIGNOFF_FLAGS="--release -j 8"`), one
-uninterrupted run of 79 minutes alone on the machine.
+layout of `make final` alone. From release 2.1 the release run gives the release bars
+to the sign-off of `make signoff` itself (`make signoff SIGNOFF_FLAGS="--release -j 8"`),
+one uninterrupted run alone on the machine, 79 minutes for release 2.1.
 
-`signoff/pending` holds no item: release 2.1 meets the own-power goal that release 2.0 left open.
+`signoff/pending` holds no item.
 
 Two points of the verdict rest on our modelling, and are stated here so that the chip
-team can weigh them. The SRAMs have typical timing views only, so paths through them
-and their power are estimates. The kit's SRAM views also carry placeholder power
-(3.8 mW a macro in the workload), which the sign-off command would add to the
-specification's SRAM power for the IR analysis; sign-off therefore reads copies of
-those views without power tables (`scripts/sram_power_view`), so that each SRAM counts
-the specification's 2.5 or 5 mW. With the placeholder power on top, the layout has not
-been analysed. The IR limit holds at full load only when the top level feeds the
-block's strap ends on the notch's edges as well as on the outer edges
-(`doc/integration.rst`, Power), and it leaves the top's own grid 0.25% of the supply
-on VDD and 0.23% on VSS.
+team can weigh them. The kit's SRAMs have a typical timing view only, and the slow and
+fast views that every step reads are our own, scaled from it by the kit's LVT
+flip-flops (`scripts/sram_corner_views`), not the memory vendor's; paths through the
+SRAMs and their power are therefore estimates. The kit's SRAM views also carry
+placeholder power (3.8 mW a macro in the workload), which the sign-off command would add
+to the specification's SRAM power for the IR analysis; our views leave those tables
+out, so that each SRAM counts the specification's 2.5 or 5 mW. With the placeholder
+power on top, the layout has not been analysed. The IR limit holds at full load only
+when the top level feeds the block's strap ends on the notch's edges as well as on the
+outer edges (`doc/integration.rst`, Power), and it leaves the top's own grid 0.17% of
+the supply on VDD and 0.13% on VSS.
 
 **RTL freeze** is at commit `35cba24`. Its synthesized netlist has 77,824 cells (16 of
 them SRAMs) and 25,743 um2 of cell area by Liberty (11,092 um2 of standard cells and
@@ -96,80 +109,81 @@ the model (commit `710020a`) and removes the prior tables' word register (commit
 `4c6b60f`), and synthesis gives 79,652 cells besides the SRAMs. Release 2.1 holds the
 lanes' prior terms in sets tagged in weight apply and shares them within each I/Q pair
 (commits `9f54319`, `c97f81c`, `19bc0ad`, `7b7139d` and `a6ecc28`), and synthesis gives 82,411 cells besides
-the SRAMs.
+the SRAMs. Release 2.2 adds each lane's prior word register and weight apply's
+registered read strobe (commits `e8b6e6c` and `96f1813`), and synthesis gives 83,402
+cells besides the SRAMs.
 
 ## Targets and results
 
-Runs are named as in `runs/README.rst`. Every release 2.1 figure below is from
-`signoff-7`, the closure run of the release candidate (`make signoff` with the project's
+Runs are named as in `runs/README.rst`. Every release 2.2 figure below is from
+`signoff-8`, the closure run of the release candidate (`make signoff` with the project's
 own checks, the views and the whole sign-off on the layout of `make final`), unless its
 row names another run. Power and IR are taken over the workload's steady window (8,070 to
-12,597 ns of the 12,623 ns run), which is full load. Release 2.0's figures beside them
-are from `signoff-6` and `release-2.0`.
+12,597 ns of the 12,623 ns run), which is full load. Release 2.1's figures beside them
+are from `signoff-7` and `release-2.1`, timed with the SRAMs' typical view and its 10%
+derate. Every figure of a path into or out of an SRAM rests on the project's own SRAM
+corner views and is an estimate.
 
-| Target | Specification | Release 2.1 | Release 2.0 |
+| Target | Specification | Release 2.2 | Release 2.1 |
 |---|---|---|---|
-| Own power at full load | goal: at most 76.291 mW, 85% of release 1.2's 89.754 mW | 74.584 mW, 16.9% less than release 1.2's | **missed**, 80.266 mW |
-| Leakage at full load | goal: at most 0.12873 mW, 70% of release 1.2's | 0.1042 mW, 57% of release 1.2's | 0.1009 mW |
-| Power at full load | | 125.37 mW, of which 50.79 mW in the SRAMs (the specification's 50 mW and the nets they drive) | 132.82 mW, 52.56 mW in the SRAMs |
-| Own power by tone-group size | stated at `GROUP_M1` 0, 1 and 3 | saving against release 2.0: 5.68 mW at groups of four (the workload), 3.67 mW at groups of two (`groups-1`: 76.94 against 80.61 mW), about 1.0 mW at one-tone groups (estimate, `doc/plan.rst`, Release 2.1 at full load) | |
-| Static IR drop | at most 3% a rail at full load | VDD 2.75% (19.3 mV), VSS 2.77% (19.4 mV), every strap end fed | VDD 2.92%, VSS 2.90% |
-| Static IR drop, outer edges fed alone | reported, no limit (the top feeds the notch's edges) | VDD 3.42%, VSS 3.34% at full load (`make ir-outer` on this layout) | VDD 3.91%, VSS 3.80% |
-| Setup at SS, 740.7 ps | slack at least 0, and +10 ps in `func` and in the slow model | `func` +14.9 ps, TNS 0, from lane 3's prior macro into a held set; `shift` +4,510 ps; slow model's `clk` minimum period 727.00 ps (at most 730.7) | +13.1 ps; model 726.36 ps |
-| Hold at FF and SS | slack at least 0 | `func` +1.3 ps at FF, from lane 1's prior-table profile register into its macro's address; +20.4 ps at SS; `shift` the same | +1.2 ps at FF, +1.6 ps at SS |
-| Cells | about 84,000 placed | 91,211 placed after routing (no fill, tap or decap), 1,196 of them spare cells and revision ties; 82,411 synthesized besides SRAMs | 88,278; 79,652 |
+| SRAM timing | views at SS and FF, derived from the kit's own cells | slow and fast views scaled by the kit's LVT flip-flops: k_SS 1.515, k_FF 0.703, hold rise 11.42 ps; 346.8 ps clock to output at SS in synthesis, layout and sign-off (`sram-1`) | typical view with a 10% derate, 240 ps |
+| Own power at full load | goal: at most 76.291 mW | 75.308 mW | 74.584 mW |
+| Leakage at full load | goal: at most 0.12873 mW | 0.1001 mW | 0.1042 mW |
+| Power at full load | | 126.16 mW, of which 50.85 mW in the SRAMs (the specification's 50 mW and the nets they drive) | 125.37 mW, 50.79 mW |
+| Static IR drop | at most 3% a rail at full load | VDD 2.83% (19.8 mV), VSS 2.87% (20.1 mV), every strap end fed | VDD 2.75%, VSS 2.77% |
+| Static IR drop, outer edges fed alone | reported, no limit (the top feeds the notch's edges) | VDD 3.63%, VSS 3.44% at full load (`make ir-outer` on this layout) | VDD 3.42%, VSS 3.34% |
+| Setup at SS, 740.7 ps | slack at least 0, and +10 ps in `func` and in the slow model | `func` +21.0 ps, TNS 0, in lane 1's LLR scaling; worst out of an SRAM +139.3 ps (a `PRIOR` write's merge), into one +34.5 ps (estimates); `shift` +4,881 ps; slow model's `clk` minimum period 726.25 ps (at most 730.7) | +14.9 ps, from lane 3's prior macro; model 727.00 ps |
+| Hold at FF and SS | slack at least 0 | `func` and `shift` +3.4 ps at FF on a scan hop in lane 3, +17.1 ps at SS; into an SRAM +12.5 ps at FF and +66.2 ps at SS, both into bank 0's word 5 (estimates) | +1.3 ps at FF into lane 1's prior macro, +20.4 ps at SS |
+| Hold buffers | counted at each SRAM | 848, 42 of them into SRAMs: 31 at bank 1's word 5, 11 at bank 0's, none at a prior macro (`make hold-report`) | |
+| Cells | about 84,000 placed | 91,734 placed after routing (no fill, tap or decap), 1,214 of them spare cells and revision ties; 83,402 synthesized besides SRAMs | 91,211; 82,411 |
 | Macros | 12 of 256x64, 4 of 64x256 | 12 and 4, R0 and MY only | the same |
 | Throughput | at most 2 cycles a tone | 2.000 (bench `workload`) | 2.000 |
 | Latency | at most 16 cycles | 13 at `LANES = 4`, 15 at `LANES = 2` (`make lanes2` on the release RTL, 4 cycles a tone) | 13, and 15 |
 | Die area (goal at RTL freeze) | at most 58,138 um2 | 58,137.6 um2 (304.992 x 190.620 um box) | the same |
-| SLVT share | at most 25% | 6.5% | 6.8% |
-| Start utilization | 56% | 57.1% of the L core (56% plus or minus 2); 60.9% after routing | 56.7%; 60.6% |
+| SLVT share | at most 25% | 5.3% | 6.5% |
+| Start utilization | 56% | 57.5% of the L core (56% plus or minus 2); 61.3% after routing | 57.1%; 60.9% |
 | Router DRC | none | 0 | 0 |
-| Global route overflow | none; release 2.0's 19 edges after repairs the bar for release 2.1 | **missed**: 58 gcell edges over the layers' reserve in the first pass, 60 after repairs, none short of tracks, 47 of them at lane 2's prior macro | 38, then 19 |
+| Global route overflow | none; release 2.0's 19 edges after repairs the bar for this release | 14 gcell edges over the layers' reserve in the first pass, 8 after repairs, none short of tracks | **missed**: 58, then 60 |
 | DRC and LVS of the GDS | clean | DRC 0 on 124 of 620 windows, LVS pass | the same |
 | Routing layers | M1 to M7 only | 0 shapes above M7 in the final DEF and GDS | the same |
-| Port registers | within 37 ps of the mean clock arrival | 16.1 ps at most | 16.9 ps |
-| Clock skew | | 38.3 ps (`clk`) | 32.0 ps |
+| Port registers | within 37 ps of the mean clock arrival | 16.8 ps at most | 16.1 ps |
+| Clock skew | | 33.4 ps (`clk`) | 38.3 ps |
 | Equivalence | proved | the synthesized netlist proved equal to the RTL and the final netlist to it; sign-off's `equiv` and `rtl` pass; the views' netlist is the proved one | proved |
-| Coverage | 90% of lines and branches | 99.33% of lines, 98.73% of branches | 99.30%, 98.68% |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 19 of 20; the survivor, `PRIOR` writes no longer clearing the tags, is caught by the held-term test (`make reload-check`), which the locked testbench cannot be | 30 of 30, 20 of 20 |
-| Held-term test | the specification's review, PR-7 | 16 runs at both sizes pass; its three damaged copies each fail (`tests/reload/README.rst`) | |
-| Scan shift | every chain | 32 chains, 13,019 cells, no mismatch; the spare flip-flops on no chain | 32 chains, 13,183 cells |
+| Coverage | 90% of lines and branches | 99.33% of lines, 98.72% of branches | 99.33%, 98.73% |
+| Mutants | at least release 2.1's: 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20; the survivor, `PRIOR` writes no longer clearing the tags, is caught by the held-term test, which the locked testbench cannot be | 30 of 30, 19 of 20 |
+| Held-term test | the specification's review, PR-7 and PR-14 | 16 runs at both sizes pass at seeds 1 to 10; its four damaged copies, the late profile of the new read among them, each fail (`tests/reload/README.rst`) | three damaged copies |
+| Scan shift | every chain | 32 chains, 13,505 cells, no mismatch; the spare flip-flops on no chain | 32 chains, 13,019 cells |
 | Reset, four-state | no unknown control output | none, on the RTL and its netlist | none |
-| Abstract against release 2.0 | signal pins, outline and chip grid straps unchanged, own straps stated | unchanged, own straps as well (`doc/integration/abstract_vs_2.0.rst`) | own straps added and moved for IR |
-| Timing models against release 2.0 | each change beyond 1% or 0.5 ps stated | all 870 arcs of each corner kept, 869 at SS and 848 at FF moved (`doc/integration/arcs_vs_2.0.rst`, `doc/integration.rst`, Release 2.1) | against release 1.2 |
-| Spare cells | about 1 to 2% of placed cells, every register within 30 um of a group | 66 groups, 1,196 cells (1.31%), 26.8 um at most | 68 groups, 1,232 cells (1.40%), 25.0 um |
-| CI | alone within 30 minutes | **missed**: 13 passed, 0 failed, in 34.5 minutes alone (`ci-7`) | 35 minutes beside the release run (`ci-6`) |
-| Trial ECO | CI with its damaged copies | on the release 2.1 layout: twelve masks, V1 to M7 (`make eco-ci`) | ten masks, V1 to M6 |
+| Abstract against release 2.1 | signal pins, outline, chip grid and own straps unchanged | unchanged, own straps as well (`doc/integration/abstract_vs_2.1.rst`) | the same as release 2.0's |
+| Timing models against release 2.1 | each change beyond 1% or 0.5 ps stated | all 870 arcs of each corner kept, 853 at SS and 857 at FF moved (`doc/integration/arcs_vs_2.1.rst`, `doc/integration.rst`, Release 2.2) | against release 2.0 |
+| Spare cells | about 1 to 2% of placed cells, every register within 30 um of a group | 67 groups, 1,214 cells (1.32%), 26.2 um at most | 66 groups, 1,196 cells, 26.8 um |
+| CI | alone within 30 minutes | to be run alone on the release commit; the trial ECO's checks now run side by side after its stage (`make eco-ci`) | **missed**: 34.5 minutes alone (`ci-7`) |
+| Trial ECO | CI with its damaged copies | on the release 2.2 layout: twelve masks, V1 to M7 (`make eco-ci`) | twelve masks, V1 to M7 |
 
-Closed in release 2.1: the own-power goal, with the lanes' prior terms held between
-reloads and shared by each I/Q pair (design specification, Held prior terms; run
-`term-1` weighed four forms); the review's findings PR-6 to PR-10 with their tests and
-runs (`doc/design_review.rst`), among them the held-term test of the project's own
-(`tests/reload`) and power at tone groups of two (`make power-groups`); the lanes'
-LLR-shift copies, which release 2.0 clocked on every cycle, now load only when the
-shift changes; the scan-enable tree back in LVT after routing, as sign-off times its
-slew where the flow's timer cannot; and `signoff/pending` is empty.
+Closed in release 2.2: the SRAMs are timed at SS and FF by corner views that the build
+derives from the kit's own flip-flops, in every step from synthesis to the hand-off
+models and both sign-off configurations, and the SDCs no longer derate them by 10%
+(`doc/plan.rst`, SRAM timing views); the prior read ends at a register in each lane
+that loads only on a reload, with no change of latency at either size (`doc/plan.rst`,
+Release 2.2 SRAM read stages; runs `sram-1` and `sram-2`); the review's findings PR-11
+to PR-15 with their tests and runs (`doc/design_review.rst`); the global-route overflow
+that release 2.1 missed, down to 8 edges once the prior tables' logic stays in its lane's
+region; and `signoff/pending` is empty.
 
-Open: global routing ends with 58 gcell edges over the layers' reserve in the first
-pass and 60 after repairs, against release 2.0's 19, none short of tracks, and detailed
-routing is clean. 47 of them lie at lane 2's prior macro, along its pin edge and under
-its south-east corner, where lane 2's own held sets, its selects and lane 3's sets meet
-(run `term-1`: the held sets of every form raised it, and a trial with lanes 2 and 3
-in one region, `v2`, made it worse, 154 and 115). Sign-off's control mutant that drops
-the `PRIOR` write from the tags survives the locked testbench, which has no run that
-sends the same group after a `PRIOR` write; the project's held-term test catches that
-change, but it cannot count in sign-off's mutant check at a release. Hold at FF has
-+1.3 ps, into lane 1's prior macro, whose typical-only view makes the figure an
-estimate. The top must still feed the notch's edges for the IR limit. From earlier
-releases: the DRC deck runs on the windows that the sign-off command draws, 124 of 620;
-the `rtl` check rests the lanes' metric and search registers on random runs, which our
-own proofs cover in full; the repair after the tree can swap about 21,000 cells to SLVT
-when a placement leaves one or two setup misses (`doc/plan.rst`, Spare cells); and the
-single equivalence proof of an ECO netlist against its RTL (`make eco-equiv-rtl`) found
-no answer on the trial, so the stage proves it in two steps. CI took 34.5 minutes alone
-on the release commit (`ci-7`), over the 30-minute aim, as the trial ECO takes 22
-minutes after the layout.
+Open: the SRAM corner views are our own modelling, not the memory vendor's, so every
+path into or out of an SRAM, among them the worst hold into an SRAM (+12.5 ps at FF),
+is an estimate; a chip team with the vendor's views should time the block with those.
+Sign-off's control mutant that drops the `PRIOR` write from the tags survives the
+locked testbench, which has no run that sends the same group after a `PRIOR` write;
+the project's held-term test catches that change, but it cannot count in sign-off's
+mutant check. Sign-off's `rtl` check rests 1,092 of its 42,736 compare points, bits of
+the held sets, on random runs, which our own proofs cover in full. The top must still
+feed the notch's edges for the IR limit. From earlier releases: the DRC deck runs on
+the windows that the sign-off command draws, 124 of 620; the repair after the tree
+swaps some 30,000 cells to a lower threshold voltage, which the threshold passes after
+routing take back where slack allows (`doc/plan.rst`, Spare cells); and the single equivalence
+proof of an ECO netlist against its RTL (`make eco-equiv-rtl`) found no answer on the
+trial, so the stage proves it in two steps.
 
 ## Building and testing
 
@@ -177,13 +191,14 @@ The test command, which CI runs on a clean checkout, is:
 
     bash .ci/run
 
-It passed on the release 2.1 commit alone in 34.5 minutes (run `ci-7`, `ci: 13 passed, 0
-failed`), over the 30-minute aim: the trial ECO takes 22 minutes after the final
-layout. Release 2.0's took 35 minutes beside its release run (`ci-6`), and release 1.2's
+Release 2.1's took 34.5 minutes alone (`ci-7`), over the 30-minute aim, as the
+trial ECO's checks ran one after another for 22 minutes after the final layout; they
+now run side by side. Release 2.0's took 35 minutes beside its release run (`ci-6`), and release 1.2's
 22 minutes alone (`ci-5`). It runs the model's tests and the sign-off command on the
 lock, the design files, the testbench, coverage and mutants, the testbench of the
 trial ECO on its patched RTL (`make eco-sim ECO=trial`), and the directed test of the
-held prior terms with its damaged copies (`make reload-check`), beside the layout at full size
+held prior terms with its damaged copies (`make reload-check`), with the SRAM views and
+their damaged-input test (`make sram-views-damage`), beside the layout at full size
 through detailed routing and the final stage with its GDS. On the layout it then runs,
 side by side, the gate script of the routed layout (`make check-route`: unplaced cells,
 illegal macros, unconnected supplies, unrouted nets, router violations and negative
@@ -193,18 +208,19 @@ check also on a copy without one group, where it must fail), the scan shift simu
 the equivalence proofs of the synthesized and final netlists, the early sign-off run on
 the placed design, and the trial ECO on the final layout with its proof, every check of
 its own and their damaged copies, and the final-layout targets on its layout (`make
-eco-ci`).
+eco-ci`, whose checks run side by side after the stage).
 
 Other targets of the `Makefile`:
 
 | Target | What it does |
 |---|---|
 | `make platform` | seven-layer copy of the ASAP7 platform in `build/platform` and its check |
+| `make sram-views`, `make sram-views-damage` | the SRAMs' slow, typical and fast views in `build/sram_views`, scaled from the kit's typical view by its LVT flip-flops (`doc/plan.rst`, SRAM timing views), and the script's run on a damaged copy of the flip-flops' SS view, where it must fail |
 | `make synth` | synthesis at the slow corner into `build/synth` |
 | `make floorplan place cts route final` | the layout flow, one database for each stage |
-| `make views` | hand-off views in `build/views`: GDS, LEF abstract of the L, Liberty and SPEF at SS and FF, netlist, SDC, the models beside flat timing, the slow model's `clk` minimum period against the 10 ps guard, the arcs and the abstract compared with release 2.0's, and the integration notes' tables (`doc/integration.rst`) |
+| `make views` | hand-off views in `build/views`: GDS, LEF abstract of the L, Liberty and SPEF at SS and FF, netlist, SDC, the models beside flat timing, the slow model's `clk` minimum period against the 10 ps guard, the arcs and the abstract compared with release 2.1's, and the integration notes' tables (`doc/integration.rst`) |
 | `make ir-outer` | the static IR check with the block fed at the outer edges of the L only |
-| `make hold-report` | the hold buffers of the final layout by the path each one fixes |
+| `make hold-report` | the hold buffers of the final layout by the path each one fixes, and the count at each SRAM |
 | `make power-breakdown` | power of a sign-off run (`POWER_RUN`) by unit, kind of cell, threshold flavour and clock gate, and the lanes' prior-term stage by part, as reStructuredText tables; `make power-breakdown-damage` and `make power-breakdown-renamed` show that it fails on a truncated power table and on a netlist whose shift copies it cannot find |
 | `make power-groups` | sign-off's power check over the testbench's backlog run at tone groups of two, on this checkout's build or another's (`POWER_GROUPS_ROOT`), for the held terms' saving by group size (run `groups-1`) |
 | `make reload-check` | the directed test of the held prior terms at both sizes (`tests/reload/README.rst`) and its damaged copies, each of which must fail it |
@@ -216,11 +232,11 @@ Other targets of the `Makefile`:
 | `make check-*` | the project's own checks (`doc/checks.rst`), `make check-spares` and `make check-spares-damage` among them |
 | `make eco`, `make eco-checks`, `make eco-damage`, `make eco-equiv-damage`, `make eco-signoff` | the metal-only ECO of `eco/NAME` (`ECO=NAME`, `trial` by default) on the final layout, its checks (placement and untouched nets, layers below V1 and the masks to remake, router DRC, the proof in two steps), the damaged copies that they must refuse, and its own sign-off (`doc/plan.rst`, Metal-only ECO) |
 | `make eco-source`, `make eco-sim` | the patched copy of the RTL, testbench, model and design description, and the patched testbench on the patched RTL |
-| `make eco-check-final`, `make eco-report`, `make eco-views`, `make eco-pictures` | the final-layout targets on the ECO layout, the report of its nets, its hand-off views compared with release 2.0's, and its pictures |
+| `make eco-check-final`, `make eco-report`, `make eco-views`, `make eco-pictures` | the final-layout targets on the ECO layout, the report of its nets, its hand-off views compared with release 2.1's, and its pictures |
 | `make eco-test`, `make eco-ci` | `make eco` with its checks and damaged copies, and with the final-layout targets as well, as CI runs it on the trial; after the stage the checks run side by side, `ECO_JOBS` (4) at a time |
 | `make signoff-eco` | a change's stage, checks, final-layout targets and views, then its whole sign-off with its own configuration and the report of its nets, as release 1.2 was signed off |
 | `make eco-equiv-rtl` | the single proof of the ECO netlist against the patched RTL, which found no answer on the trial |
-| `make signoff` | every stage from a clean checkout to GDS, the project's own checks and the views, and the whole sign-off (`SIGNOFF_FLAGS` passes options such as `--record`) |
+| `make signoff` | every stage from a clean checkout to GDS, the project's own checks, the views and the hold report, and the whole sign-off (`SIGNOFF_FLAGS` passes options such as `--record`) |
 
 A stage is rebuilt when the content of its inputs changes, not their dates. `build/`
 may be a link to a larger disk.
