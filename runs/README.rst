@@ -530,3 +530,27 @@ command writes them with ``--record``: release 2.2's under ``aragats_sdm``
      - 91,734
      - 13,725 (cells)
      - ``signoff-8.rst``
+   * - release-2.2
+     - ``946adfe``
+     - fresh clone, alone: ``make signoff`` with the release bars in its sign-off,
+       SIGNOFF PASS, 29 passed, in 35 minutes; every recorded figure as ``signoff-8``
+     - +21.0 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - as ``signoff-8``
+     - 0
+     - 91,734
+     - 13,725 (cells)
+     - ``release-2.2.rst``
+   * - ci-8
+     - ``946adfe``
+     - CI on a clean clone, alone: 13 passed, 0 failed, in 11.8 minutes (within the
+       30-minute aim); the trial ECO on the new base with its damaged copies
+     - as ``signoff-8``
+     - 0
+     - as ``signoff-8``
+     - as ``signoff-8``
+     - 0
+     - as ``signoff-8``
+     - as ``signoff-8``
+     - ``ci-8.rst``

@@ -59,6 +59,7 @@ engine starts a record while another is still open, and the revision `0x02`.
 | 1.2 | `df9937c` | `make eco ECO=incomplete` on the release 1.1 base: the same cells and layers below V1, twelve routing masks remade | `STATUS.INCOMPLETE` and `ID` `0x5344_4D02` as a metal-only change | SIGNOFF PASS, 30 passed (the base: 29 passed) | `release-1.2` |
 | 2.0 | `9ad58c7` | `make final` at that commit | a new layout with release 1.2's function: 10.6% less own power and the IR limit met at full load, new timing models and supply straps | SIGNOFF OPEN, 28 passed, the own-power goal open; the release bars fail on that goal alone | `release-2.0` |
 | 2.1 | `b594b64` | `make final` at that commit | a new layout with release 2.0's function: the lanes hold their prior terms, shared in each I/Q pair; own power 16.9% below release 1.2's and within the goal, new timing models, release 2.0's abstract | SIGNOFF PASS, 28 passed (`signoff-7`); the release bars PASS, 29 passed, on a fresh clone | `release-2.1` |
+| 2.2 | `946adfe` | `make final` at that commit | a new layout with release 2.1's function, timed by SRAM corner views derived from the kit's own cells: a prior word register in each lane, global-route overflow within the bar, new timing models, release 2.1's abstract | SIGNOFF PASS, 28 passed (`signoff-8`); the release bars PASS, 29 passed, on a fresh clone | `release-2.2` |
 
 Releases 1.0 to 1.2 were signed off against the limits as they were locked at their
 release, which averaged power and IR over the whole workload run, and their testbench
@@ -80,7 +81,8 @@ metal-only change on the release 1.1 base and signed it off with its own configu
 From release 2.0 on, that change is part of the RTL, and `make signoff` signs off the
 layout of `make final` alone. From release 2.1 the release run gives the release bars
 to the sign-off of `make signoff` itself (`make signoff SIGNOFF_FLAGS="--release -j 8"`),
-one uninterrupted run alone on the machine, 79 minutes for release 2.1.
+one uninterrupted run alone on the machine, 79 minutes for release 2.1 and 35 for
+release 2.2.
 
 `signoff/pending` holds no item.
 
@@ -118,7 +120,8 @@ cells besides the SRAMs.
 Runs are named as in `runs/README.rst`. Every release 2.2 figure below is from
 `signoff-8`, the closure run of the release candidate (`make signoff` with the project's
 own checks, the views and the whole sign-off on the layout of `make final`), unless its
-row names another run. Power and IR are taken over the workload's steady window (8,070 to
+row names another run. The release run `release-2.2` rebuilt that layout from a fresh clone
+and gave the same figures (SIGNOFF PASS, 29 passed, with the release bars). Power and IR are taken over the workload's steady window (8,070 to
 12,597 ns of the 12,623 ns run), which is full load. Release 2.1's figures beside them
 are from `signoff-7` and `release-2.1`, timed with the SRAMs' typical view and its 10%
 derate. Every figure of a path into or out of an SRAM rests on the project's own SRAM
@@ -157,7 +160,7 @@ corner views and is an estimate.
 | Abstract against release 2.1 | signal pins, outline, chip grid and own straps unchanged | unchanged, own straps as well (`doc/integration/abstract_vs_2.1.rst`) | the same as release 2.0's |
 | Timing models against release 2.1 | each change beyond 1% or 0.5 ps stated | all 870 arcs of each corner kept, 853 at SS and 857 at FF moved (`doc/integration/arcs_vs_2.1.rst`, `doc/integration.rst`, Release 2.2) | against release 2.0 |
 | Spare cells | about 1 to 2% of placed cells, every register within 30 um of a group | 67 groups, 1,214 cells (1.32%), 26.2 um at most | 66 groups, 1,196 cells, 26.8 um |
-| CI | alone within 30 minutes | to be run alone on the release commit; the trial ECO's checks now run side by side after its stage (`make eco-ci`) | **missed**: 34.5 minutes alone (`ci-7`) |
+| CI | alone within 30 minutes | 11.8 minutes alone on the release commit, 13 steps passed (`ci-8`); the trial ECO's checks run side by side after its stage (`make eco-ci`, 251 s) | **missed**: 34.5 minutes alone (`ci-7`) |
 | Trial ECO | CI with its damaged copies | on the release 2.2 layout: twelve masks, V1 to M7 (`make eco-ci`) | twelve masks, V1 to M7 |
 
 Closed in release 2.2: the SRAMs are timed at SS and FF by corner views that the build
@@ -168,7 +171,8 @@ that loads only on a reload, with no change of latency at either size (`doc/plan
 Release 2.2 SRAM read stages; runs `sram-1` and `sram-2`); the review's findings PR-11
 to PR-15 with their tests and runs (`doc/design_review.rst`); the global-route overflow
 that release 2.1 missed, down to 8 edges once the prior tables' logic stays in its lane's
-region; and `signoff/pending` is empty.
+region; CI alone within 30 minutes again (11.8 minutes, `ci-8`); and `signoff/pending`
+is empty.
 
 Open: the SRAM corner views are our own modelling, not the memory vendor's, so every
 path into or out of an SRAM, among them the worst hold into an SRAM (+12.5 ps at FF),
@@ -191,9 +195,10 @@ The test command, which CI runs on a clean checkout, is:
 
     bash .ci/run
 
-Release 2.1's took 34.5 minutes alone (`ci-7`), over the 30-minute aim, as the
-trial ECO's checks ran one after another for 22 minutes after the final layout; they
-now run side by side. Release 2.0's took 35 minutes beside its release run (`ci-6`), and release 1.2's
+Release 2.2's took 11.8 minutes alone (`ci-8`), within the 30-minute aim. Release
+2.1's took 34.5 minutes alone (`ci-7`), over that aim, as the trial ECO's checks ran
+one after another for 22 minutes after the final layout; they now run side by side,
+and the ECO step took 251 s in `ci-8`. Release 2.0's took 35 minutes beside its release run (`ci-6`), and release 1.2's
 22 minutes alone (`ci-5`). It runs the model's tests and the sign-off command on the
 lock, the design files, the testbench, coverage and mutants, the testbench of the
 trial ECO on its patched RTL (`make eco-sim ECO=trial`), and the directed test of the
