@@ -486,6 +486,18 @@ A reset of the ``pclk`` domain alone clears ``CTRL.ENABLE`` one edge after D3 fa
 datapath stops accepting tones two to three ``clk`` edges after that (a tone is taken
 whole in one cycle, so it stops at a tone boundary) and finishes the tones in flight. ``pready`` is low while the ``pclk`` domain is in reset.
 
+A master that is reset by ``presetn``, as the bridge that masters an APB bus normally
+is, drops its access when the pin falls and starts the next one at the first edge after
+the pin rises, while D2 and D3 take the reset only from the third and fourth edges after
+the fall, and a pulse between two edges can end before any edge samples it. So the APB
+sequencer notes whether the master has left the access that it serves: ``psel`` or
+``penable`` low at any edge while it waits in ``WAIT_LOW`` or ``WAIT_ACK``. The response of
+an access so left never reaches the bus. In ``WAIT_LOW`` it raises no request and returns
+to ``IDLE``; in ``WAIT_ACK`` it completes the handshake that it began, with the
+acknowledge or the abort, without raising ``pready``. The next access then starts from
+``IDLE`` as a new access, and a master that holds its access phase through the reset is
+served as before.
+
 Each side sees the other's reset through a synchronizer and treats it as an abort.
 After its own reset a side ignores a request until it has seen it low once. The
 request and acknowledge synchronizers and the held data are not reset, so a

@@ -2,7 +2,10 @@
 // phase. ID, PARAM and CTRL live in the pclk domain and answer with one wait
 // state. CFG, STATUS and the prior tables go to the clk domain (cfg_sync) by a
 // four-phase request and acknowledge over held registers, and an abort from the
-// clk side ends such an access with pslverr.
+// clk side ends such an access with pslverr. An access that the master leaves
+// before its response (psel or penable low while it waits, as at presetn) gets no
+// response: the handshake completes without pready, and the next access starts
+// afresh.
 module apb_regs #(
   parameter int LANES = 4
 ) (
@@ -53,6 +56,8 @@ module apb_regs #(
 
   state_t      state_q;
   state_t      state_d;
+  logic        left_q;
+  logic        gone;
   logic        start;
   logic        sel_id;
   logic        sel_param;
@@ -159,6 +164,11 @@ module apb_regs #(
     hold_wdata_q <= pwdata;
   end
 
+  // The master has left the access that the sequencer serves: psel or penable
+  // was low at an edge since the access started, or is low now. Its response
+  // then reaches no bus, so that of a later access cannot be taken for it.
+  assign gone = left_q | !(psel & penable);
+
   // Access sequencer
   always_comb begin
     state_d      = state_q;
@@ -187,26 +197,28 @@ module apb_regs #(
         end
       end
       WAIT_LOW: begin
-        if (abort_sync) begin
+        // No request is raised for an access that the master has left.
+        if (abort_sync || gone) begin
           state_d    = IDLE;
-          finish     = 1'b1;
+          finish     = !gone;
           finish_err = 1'b1;
         end else if (!ack_sync) begin
           state_d = WAIT_ACK;
           req_d   = 1'b1;
         end
       end
+      // A request once raised completes its handshake, left or not.
       WAIT_ACK: begin
         if (ack_sync) begin
           state_d      = IDLE;
           req_d        = 1'b0;
-          finish       = 1'b1;
+          finish       = !gone;
           finish_err   = resp_err;
           finish_rdata = (resp_err | hold_write_q) ? 32'b0 : resp_rdata;
         end else if (abort_seen) begin
           state_d    = IDLE;
           req_d      = 1'b0;
-          finish     = 1'b1;
+          finish     = !gone;
           finish_err = 1'b1;
         end
       end
@@ -220,10 +232,12 @@ module apb_regs #(
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       state_q    <= IDLE;
+      left_q     <= 1'b0;
       req_q      <= 1'b0;
       req_held_q <= 2'b0;
     end else begin
       state_q    <= state_d;
+      left_q     <= (state_d != IDLE) & gone;
       req_q      <= req_d;
       req_held_q <= {req_held_q[0], req_q};
     end
