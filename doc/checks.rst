@@ -227,8 +227,9 @@ Floorplan
 ---------
 
 ``scripts/check_floorplan`` holds the placed design and the flow's settings to the
-floorplan and scan targets: the L outline (1.6:1 box, notch of 40% of the width and
-45% of the height), a starting utilization of 56% within 2 points, an empty notch,
+floorplan and scan targets: the L outline (1.6:1 box, a notch of at least the
+weight-compute engine's corner, 40% of the width and 45% of the height, and less than
+one point more of either), a starting utilization of 56% within 2 points, an empty notch,
 macro keep-outs and channels (9 to 11 um between facing pin edges, an 11 to 13 um
 write-port column), macros R0 or MY on the grid, pin sides, no routing layer or
 supply shape above M7, M6 and M7 straps at a 12 um pitch with VDD at 12k + 3 um and
@@ -522,7 +523,8 @@ made at run time and never committed.
      - one shape above M7
    * - floorplan
      - copies of a placed DEF with a weight macro moved into its channel, ``scan_en``
-       moved to the north edge and a cell moved into the notch
+       moved to the north edge, the notch's west edge moved 2.052 um east (a notch of
+       39.66% of the width) and a cell moved into the notch
      - ``tests/cases/floorplan_damage.sh PLATFORM_DIR NETLIST DEF``
      - the check that each damage breaks
    * - scan shift

@@ -38,6 +38,23 @@ damage("north_pin",
        lambda m: m.group(1) + "        + LAYER M5 ( -12 -42 ) ( 12 42 )\n        + FIXED ( 100044 %d ) N ;"
        % (int(re.search(r"DIEAREA .*\( 0 (\d+) \)", text).group(1)) - 42))
 
+# The notch's west edge moved 2.052 um east, to x = 184.032 um: a notch of
+# 39.66% of the width, 1.037 um short of the weight-compute engine's corner
+def narrow(m):
+    scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    points = [(int(x), int(y)) for x, y in re.findall(r"\( (\d+) (\d+) \)", m.group(0))]
+    if len(points) != 6:
+        sys.exit("floorplan_damage: the DIEAREA is not an L")
+    inner = {x for x, _ in points if 0 < x < max(x for x, _ in points)}
+    if len(inner) != 1:
+        sys.exit("floorplan_damage: no notch edge in the DIEAREA")
+    west = inner.pop()
+    points = [(x + 2052 * scale // 1000 if x == west else x, y) for x, y in points]
+    return "DIEAREA " + " ".join("( %d %d )" % point for point in points) + " ;"
+
+
+damage("narrow_notch", r"^DIEAREA .*;", narrow)
+
 # A placed cell moved into the notch
 damage("cell_in_notch",
        r"^(\s*- g_lane\\\[3\\\]\.u_lane\.\S+ \S+ \+ PLACED \( )\d+ \d+",
@@ -47,7 +64,7 @@ EOF
 
 # Each copy must fail, and on the check its damage breaks
 status=0
-for case in moved_macro:store_channels north_pin:pin_sides cell_in_notch:notch_empty; do
+for case in moved_macro:store_channels north_pin:pin_sides narrow_notch:outline cell_in_notch:notch_empty; do
   name=${case%%:*}
   check=${case##*:}
   "$root/scripts/check_floorplan" --platform "$platform" --netlist "$netlist" \
