@@ -175,14 +175,20 @@ VIEWS_GDS ?= $(RESULTS)/6_final.gds
 VIEWS_CORNERS := slow fast
 # Pin and strap shapes of the abstract handed over with release 2.0, whose
 # signal pins, outline and chip grid's straps are release 1.0's, and which
-# release 2.1 kept shape for shape. A later abstract keeps those; the block's
-# own straps that differ are written to a table.
+# releases 2.1 and 2.2 kept shape for shape. A difference fails unless
+# VIEWS_PINS_OPTIONS lets it pass. This layout restores the notch to the
+# weight-compute engine's whole corner, so its west edge, the pins on the
+# notch's edges and the straps that end there move on purpose: make views
+# writes the changes down and passes, and the release's table goes to the
+# integration notes. The damaged copies are compared with the pin table of the
+# abstract just built, where one change alone must fail.
 RELEASED_PINS := doc/integration/abstract_pins_2.0.txt
-# Arcs and pin capacitances of release 2.1's timing models, one summary a
+VIEWS_PINS_OPTIONS ?=
+# Arcs and pin capacitances of release 2.2's timing models, one summary a
 # corner. A difference fails unless VIEWS_ARCS_OPTIONS lets it pass. The base
 # is a new layout whose arcs change on purpose, so make views writes the
 # changes down and passes; the release's table goes to the integration notes.
-RELEASED_ARCS := doc/integration/timing_arcs_2.1
+RELEASED_ARCS := doc/integration/timing_arcs_2.2
 VIEWS_ARCS_OPTIONS ?=
 # The slow model's clk minimum period keeps the specification's 10 ps setup
 # guard below the 740.7 ps period.
@@ -196,7 +202,7 @@ views_run = $(3) VIEWS_DATABASE=$(VIEWS_DATABASE) $(PNR_RUN) flow/views/$(1) > $
 	|| { tail -5 $(VIEWS_WORK)/$(2); exit 1; }
 
 views: final
-	$(MAKE) --no-print-directory views-only VIEWS_ARCS_OPTIONS=--allow-difference
+	$(MAKE) --no-print-directory views-only VIEWS_ARCS_OPTIONS=--allow-difference VIEWS_PINS_OPTIONS=--allow-difference
 
 # The views of VIEWS_DATABASE and VIEWS_GDS, with no stage run before
 views-only:
@@ -236,8 +242,8 @@ views-only:
 	  $(VIEWS_DIR)/timing_arcs_slow.txt > $(VIEWS_WORK)/period_damaged.txt
 	! $(call views_period,$(VIEWS_WORK)/period_damaged.txt,$(VIEWS_MAX_PERIOD))
 	scripts/liberty_arcs compare $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_DIR)/$(TOP)_$(corner).lib \
-	  $(RELEASED_ARCS)_$(corner).txt) --title "Timing arcs against release 2.1" \
-	  --output $(VIEWS_DIR)/integration/arcs_vs_2.1.rst $(VIEWS_ARCS_OPTIONS)
+	  $(RELEASED_ARCS)_$(corner).txt) --title "Timing arcs against release 2.2" \
+	  --output $(VIEWS_DIR)/integration/arcs_vs_2.2.rst $(VIEWS_ARCS_OPTIONS)
 	scripts/liberty_arcs compare $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_WORK)/arcs_damaged_$(corner).lib \
 	  $(VIEWS_DIR)/timing_arcs_$(corner).txt) --output $(VIEWS_WORK)/arcs_damaged.rst --expect-fail removed --expect-fail changed
 	scripts/check_abstract --lef $(VIEWS_DIR)/$(TOP).lef --netlist $(VIEWS_DIR)/$(TOP).v --outline flow/outline.tcl
@@ -251,12 +257,15 @@ views-only:
 	scripts/check_abstract --lef $(VIEWS_WORK)/strap_short.lef --netlist $(VIEWS_DIR)/$(TOP).v \
 	  --outline flow/outline.tcl --expect-fail
 	scripts/compare_abstract_pins --lef $(VIEWS_DIR)/$(TOP).lef --reference $(RELEASED_PINS) \
-	  --differences $(VIEWS_DIR)/integration/abstract_vs_2.1.rst --title "Abstract against release 2.1, whose pins and straps are those of release 2.0"
+	  --differences $(VIEWS_DIR)/integration/abstract_vs_2.2.rst \
+	  --title "Abstract against release 2.2, whose pins and chip grid's straps are those of release 2.0" $(VIEWS_PINS_OPTIONS)
+	scripts/compare_abstract_pins --lef $(VIEWS_DIR)/$(TOP).lef --write $(VIEWS_DIR)/abstract_pins.txt \
+	  --source "the LEF abstract of $(VIEWS_DATABASE:$(CURDIR)/%=%) (make views)"
 	scripts/compare_abstract_pins --lef $(VIEWS_DIR)/$(TOP).lef --damage $(VIEWS_WORK)/pin_moved.lef
-	scripts/compare_abstract_pins --lef $(VIEWS_WORK)/pin_moved.lef --reference $(RELEASED_PINS) \
+	scripts/compare_abstract_pins --lef $(VIEWS_WORK)/pin_moved.lef --reference $(VIEWS_DIR)/abstract_pins.txt \
 	  --differences $(VIEWS_WORK)/pin_moved.rst --expect-fail
 	scripts/compare_abstract_pins --lef $(VIEWS_DIR)/$(TOP).lef --damage-grid $(VIEWS_WORK)/grid_strap.lef
-	scripts/compare_abstract_pins --lef $(VIEWS_WORK)/grid_strap.lef --reference $(RELEASED_PINS) \
+	scripts/compare_abstract_pins --lef $(VIEWS_WORK)/grid_strap.lef --reference $(VIEWS_DIR)/abstract_pins.txt \
 	  --differences $(VIEWS_WORK)/grid_strap.rst --expect-fail
 	$(call views_run,read_back.tcl,read_back.log,VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  VIEWS_LEF=$(VIEWS_DIR)/$(TOP).lef VIEWS_TIMING_MODELS="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)")
