@@ -31,10 +31,3 @@ set outline_width 304.992
 set outline_height 190.620
 set notch_width 123.012
 set notch_height 86.670
-
-# The LLR pins on the south edge keep the places that the outline of RTL
-# freeze gave them, whose notch was 120.960 um wide: the lanes' stretches of
-# the edge and the handshake pins are laid out from that notch's west edge,
-# x = 184.032 um, so that restoring the engine's corner moves only the pins
-# on the notch's edges.
-set llr_plan_notch_width 120.960

@@ -102,7 +102,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   place_pin_row $bits north 0 $from $to
 }
 place_pin_row [ports llr_valid llr_ready llr_sof] north 0 \
-  [expr {$llr_split_x - $handshake_span / 2}] [expr {$llr_split_x + $handshake_span / 2}]
+  [expr {$notch_x - $handshake_span / 2}] [expr {$notch_x + $handshake_span / 2}]
 
 # Notch edges: write data on the west one, the rest of the weight port on
 # the south one next to the inner corner. The router takes the notch as an

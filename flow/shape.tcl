@@ -85,16 +85,8 @@ set store_bottom [expr {$core_top - 2 * $weight_height - $macro_gap}]
 set apply_region [list $store_west [snap [expr {$store_bottom - 28.0}] $row_height $core_bottom round] \
   $core_notch_x $store_bottom]
 
-# Stretch of the south edge under each lane that its LLR pins take, and the
-# x about which the handshake pins stand, from the LLR pin plan's notch
-# (flow/outline.tcl)
-if {![info exists llr_plan_notch_width]} {
-  set llr_plan_notch_width $notch_width
-}
-set llr_split_x [expr {$outline_width - $llr_plan_notch_width}]
-set llr_west_middle [snap [expr {($core_left + $llr_split_x) / 2}] $site_width $core_left round]
-set llr_east_middle [snap [expr {($llr_split_x + $core_right) / 2}] $site_width $core_left round]
-set lane_span(0) [list $core_left [expr {$llr_west_middle - $prior_pitch - $macro_gap / 2}]]
-set lane_span(1) [list [expr {$llr_west_middle + $prior_pitch + $macro_gap / 2}] $llr_split_x]
-set lane_span(2) [list $llr_split_x $llr_east_middle]
-set lane_span(3) [list $llr_east_middle $core_right]
+# Stretch of the south edge under each lane that its LLR pins take
+set lane_span(0) [list $core_left [expr {$west_lane_middle - $prior_pitch - $macro_gap / 2}]]
+set lane_span(1) [list [expr {$west_lane_middle + $prior_pitch + $macro_gap / 2}] $notch_x]
+set lane_span(2) [list $notch_x $east_lane_middle]
+set lane_span(3) [list $east_lane_middle $core_right]
