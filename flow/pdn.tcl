@@ -19,15 +19,21 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_connect -grid core -layers {M1 M2}
 
 # M5 straps that carry the rails up to M6
+# The rails are 18 nm wide, so a stretch of rail between two straps of its
+# net drops most where strong cells crowd it. With a pair every 5.4 um, the
+# clock and repair buffers at the south mouth of the weight store's middle
+# channel took 3.16% of VDD at full load (run signoff-11), and four clock
+# buffers side by side on one rail of weight apply 3.01% of VSS once the
+# channel straps reached the mouth (run ir-3). With a pair every 2.7 um, the
+# old places and one between each two, the deepest drop was 2.52% (run ir-3).
 # The macros' halo keeps the rails' vias 1.08 um from them, so a row in a
 # weight store pin channel reaches only the M5 straps in the channel's middle.
-# At this offset the middle and east channels hold two pairs each. At 0.3 um
-# a VSS strap of the middle channel reached 12 nm into the halo and got no
-# vias, which left its rows 5 um of rail and the block's deepest drop. At
-# 0.05 um a strap stood in the halo beside lane 2's pin edge, and global
+# At 0.3 um a VSS strap of the middle channel reached 12 nm into the halo and
+# got no vias, which left its rows 5 um of rail and the block's deepest drop.
+# At 0.05 um a strap stood in the halo beside lane 2's pin edge, and global
 # route overflowed along that edge.
 set m5_width 0.12
-set m5_pitch 5.4
+set m5_pitch 2.7
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.27
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
