@@ -75,17 +75,20 @@ crash) also fails, so a check is never passed by default.
    * - abstract pins
      - every pin and supply strap shape of the hand-off LEF against the pin table of the
        abstract of release 2.0 (``doc/integration/abstract_pins_2.0.txt``), whose signal
-       pins, outline and chip grid straps are release 1.0's
-     - signal pins, outline and chip grid straps identical; each strap of the block's
-       own that was added, removed or moved listed by layer and net
+       pins, outline and chip grid straps are those of releases 1.0 to 2.2
+     - signal pins, outline and chip grid straps identical, or, with
+       ``--allow-difference`` (``make views`` of a layout that moves the notch on
+       purpose), each change of them listed; each strap of the block's own that was
+       added, removed, moved or resized listed by layer and net
      - ``scripts/compare_abstract_pins --lef LEF --reference TABLE --differences RST``
-       (run by ``make views``, and on a copy with ``wgt_valid`` moved 0.144 um and on a
-       copy without one chip grid strap, where it must fail)
+       (run by ``make views``, and, against the pin table of the abstract just built, on a
+       copy with ``wgt_valid`` moved 0.144 um and on a copy without one chip grid strap,
+       where it must fail)
    * - timing arcs
      - every timing arc of the hand-off timing models (pin, related pin, type, sense, early
        or late) with its delays, transitions or constraint values, and every pin
-       capacitance, against the summaries of release 2.0's models
-       (``doc/integration/timing_arcs_2.0_slow.txt`` and ``_fast.txt``)
+       capacitance, against the summaries of release 2.2's models
+       (``doc/integration/timing_arcs_2.2_slow.txt`` and ``_fast.txt``)
      - no arc added or removed, no time moved by more than 0.5 ps or 1%, no capacitance
        by more than 0.01 fF, or each such change listed (``make views`` of the new base)
      - ``scripts/liberty_arcs compare --corner NAME LIBERTY SUMMARY ... --output RST``

@@ -305,7 +305,7 @@ to come, the row names that run.
        release 2.0's 9.20 mW, the select 1.37 mW of it)
    * - PR-7
      - No run of the locked testbench sends a group with the same rho and profile after
-       a PRIOR write to that profile, so a set left valid passes all twelve runs.
+       a PRIOR write to that profile, so a set left valid passes every one of its runs.
      - high
      - A directed test of the project's own (``tests/reload``): traffic, ENABLE low
        until idle, a write of one pair of the profile in use, ENABLE high with no CFG

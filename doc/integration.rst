@@ -11,7 +11,9 @@ registers and access rules, and the design specification the floorplan and power
 
 The block is laid out on the seven-layer stack (M1 to M7). Its outline is an L in a box
 of 304.992 x 190.620 um, and the weight-compute engine sits in the north-east notch of
-120.960 x 86.670 um. The top level reads the block through the views below, which
+123.012 x 86.670 um (40.33% x 45.47% of the box), whose inner corner is at (181.980,
+103.950) um. The notch holds the whole of the engine's corner, 40% of the width and 45%
+of the height, which begins at (182.995, 104.841) um. The top level reads the block through the views below, which
 ``make views`` writes into ``build/views`` from the final database (``6_final.odb`` and
 ``6_final.gds``). Release 1.2's views were written by ``make eco-views ECO=incomplete``
 from the database of its metal-only change, with the same scripts.
@@ -55,17 +57,19 @@ written again whenever the layout changes. ``make views`` and ``make eco-views``
 them into the ``integration`` folder of their views: ``scripts/integration_tables``
 writes ``pins.rst``, ``clocks.rst``, ``chains.rst`` and ``supply.rst`` from the views
 and the scan chain table of the same layout, ``scripts/compare_views`` writes
-``model_vs_flat.rst``, ``scripts/liberty_arcs`` writes ``arcs_vs_2.1.rst`` and
-``scripts/compare_abstract_pins`` writes ``abstract_vs_2.1.rst``. Copies of all seven
-for release 2.2 are kept in ``doc/integration/``::
+``model_vs_flat.rst``, ``scripts/liberty_arcs`` writes ``arcs_vs_2.2.rst`` and
+``scripts/compare_abstract_pins`` writes ``abstract_vs_2.2.rst``. Copies of all seven
+for release 2.3 are kept in ``doc/integration/``::
 
    cp build/views/integration/*.rst doc/integration/
 
 The script fails, and writes nothing, when an input is missing, a pin or strap end lies
 on no edge of the L, a log line that it reads is absent, or the chain table does not
 match the netlist link by link. The chain table also fails when a spare flip-flop is on
-a chain. The present tables come from the views of run ``signoff-8``, the layout of
-release 2.2. ``arcs_vs_2.0.rst`` and ``abstract_vs_2.0.rst`` are release 2.1's
+a chain. The present tables come from the views of run ``signoff-12``, the layout of
+release 2.3. ``arcs_vs_2.1.rst`` and ``abstract_vs_2.1.rst`` are release 2.2's
+comparisons with release 2.1 (see Release 2.2), ``arcs_vs_2.0.rst`` and
+``abstract_vs_2.0.rst`` are release 2.1's
 comparisons with release 2.0 (see Release 2.1), ``arcs_vs_1.2.rst`` and
 ``abstract_vs_1.2.rst`` are release 2.0's
 comparisons with release 1.2 (see Release 2.0), and ``arcs_vs_1.1.rst`` is release
@@ -689,6 +693,85 @@ from a 2.1 die: a flush test that counts the shift cycles from ``scan_in[0]`` to
 ``scan_out[0]`` sees 417 on release 2.1 and 432 on release 2.2 (the chain table under
 Test pins and scan chains gives every chain).
 
+Release 2.3
+-----------
+
+Release 2.3 is a new layout of the block with two repairs and no new feature. The APB
+slave gives no response to an access that the master leaves while it waits for the
+``clk`` domain, as a master that is reset by ``presetn`` does when the pin falls, so the
+next access is served as itself (interface specification, Where requests meet). And the
+notch holds the whole of the weight-compute engine's corner: its west edge is at x =
+181.980 um, where release 2.2 had it at 184.032 um, 1.037 um inside the corner.
+Inside the block the grid's M5 straps, which the abstract does not show, stand every
+2.7 um instead of 5.4 um, for the IR limit (design specification, Power grid). The
+ports, registers, latency and ``ID`` are release 2.2's. The top sees these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 2.2
+     - Release 2.3
+   * - notch
+     - 120.960 x 86.670 um, inner corner at (184.032, 103.950) um
+     - 123.012 x 86.670 um, inner corner at (181.980, 103.950) um
+   * - signal pins
+     - release 2.0's
+     - 200 moved west along their edge, none to another edge or layer: the 78 weight
+       port pins on the notch's west edge by 2.016 to 2.064 um, 119 of the 120
+       ``llr_data`` pins by 0.048 to 2.064 um, and ``llr_valid``, ``llr_sof`` and
+       ``llr_ready`` by 2.016 to 2.064 um (``doc/integration/abstract_vs_2.2.rst``)
+   * - chip grid straps in the abstract
+     - release 2.0's
+     - the 15 M6 straps that end at the notch's west edge end 2.052 um further west,
+       at x = 181.908 um, and the M7 VDD strap at x = 183 um, which the notch no longer
+       leaves to the block, stops at its south edge (y = 103.878 um); no strap added,
+       removed or moved
+   * - the block's own straps
+     - 
+     - 29 M6 straps end at x = 181.908 um as well, and the M7 VDD strap centred at
+       x = 182.25 um stops at the notch's south edge; none added, removed or moved
+   * - power at full load
+     - 126.16 mW, 75.31 mW of it in the block's own cells
+     - 126.78 mW, 75.86 mW of it in the block's own cells
+   * - static IR drop at full load, every strap end fed
+     - VDD 2.83%, VSS 2.87%
+     - VDD 2.52%, VSS 2.51%
+   * - static IR drop at full load, outer edges fed alone
+     - VDD 3.63%, VSS 3.44%
+     - VDD 3.14%, VSS 3.32% (``make ir-outer``)
+   * - slow timing model
+     - ``clk`` minimum period 726.25 ps
+     - ``clk`` minimum period 727.45 ps
+   * - fast timing model
+     - ``clk`` minimum period 444.75 ps
+     - ``clk`` minimum period 466.34 ps
+   * - scan chains
+     - 31 ``clk`` chains of 432 or 433 and the ``pclk`` chain of 92, 13,505 in all
+     - 31 ``clk`` chains of 432 or 433 and the ``pclk`` chain of 93, 13,506 in all
+   * - ``ID``
+     - ``0x5344_4D02``
+     - ``0x5344_4D02``
+
+North of the notch's south edge the chip grid's M7 VDD strap at x = 183 um now lies
+over the engine's corner, outside the block, and meets the block's strap end on the
+notch's south edge; the top's M6 straps that meet the notch's west edge end at x =
+181.980 um, 2.052 um further west than for release 2.2. The ``pclk`` chain gained the
+sequencer's new flip-flop, so a flush test of chain 31 counts 93 shift cycles where
+release 2.2 counted 92.
+
+The models have the same 870 arcs a corner as release 2.2's, none added or removed.
+The layout is new, so most figures moved: at SS 866 arcs and 405 pin capacitances
+changed, at FF 862 and 404, each listed in ``doc/integration/arcs_vs_2.2.rst``
+(generated by ``make views``). At SS the setup and hold checks of the tone inputs moved
+by -72 to +43 ps and those of the weight inputs by -16 to +17 ps, the LLR outputs'
+clock to output by -23 to +93 ps, ``tone_ready``'s by +19 to +21 ps and ``wgt_ready``'s
+by +22 to +24 ps. The ``clk`` tree paths moved by +8 to +28 ps. The APB ports moved by
+up to 76 ps and the ``scan`` ports by up to 195 ps (the transition of a ``scan_out``
+pin), both on 10 ns clocks. A top that was closed on release 2.2's views is therefore
+not closed on these, and must be timed again with the release 2.3 models.
+
 Timing models
 -------------
 
@@ -816,6 +899,16 @@ ends as ``steady_from_ns`` and ``steady_to_ns``).
      - 3.63% (25.4 mV)
      - 3.44% (24.1 mV)
      - ``make ir-outer`` on the layout of ``signoff-8``
+   * - outer edges and the notch's two inner edges
+     - full load, 126.78 mW
+     - 2.52% (17.6 mV)
+     - 2.51% (17.6 mV)
+     - sign-off, run ``signoff-12`` on the layout of release 2.3
+   * - outer edges only
+     - full load
+     - 3.14% (22.0 mV)
+     - 3.32% (23.2 mV)
+     - ``make ir-outer`` on the layout of ``signoff-12``
 
 The block is signed off with the notch's edges fed, where the chip grid continues past
 the weight-compute engine. The top level must join its straps to the block's strap ends
@@ -825,8 +918,8 @@ full load, worst at lane 2's prior macro and the leaf clock buffers beside it, a
 (218, 102) um, just under the notch's lower edge. The drop of the top's own grid comes on
 top of these figures, so the top's share of the limit is what the block leaves. At full
 load with every strap end fed that is 0.08% of the supply on VDD and 0.10% on
-VSS in release 2.0, and 0.17% and 0.13% in release 2.2, whose worst drop with the outer
-edges alone fed lies at the same place, (218, 102) um. Release 1.2 left none at full load and was itself 0.54% over the
+VSS in release 2.0, 0.17% and 0.13% in release 2.2, and 0.48% and 0.49% in release 2.3,
+whose worst drop with the outer edges alone fed lies at the same place, (216, 102) um. Release 1.2 left none at full load and was itself 0.54% over the
 limit on VDD and 0.63% on VSS, and over the whole run it left 0.6%.
 
 Parasitics, netlist and constraints

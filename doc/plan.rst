@@ -630,11 +630,18 @@ cells and 14,651 um2 of SRAMs. The outline comes from that netlist: 11,239 um2
 of cells (LEF sizes), 14,651 um2 of macros and about 205 um2 of taps, so 26,096 um2 in
 all, need a core L of 46,600 um2 at 56%. With the core 1.08 um inside the die, a box of
 1.6:1 and the notch at 40% x 45%, that is a box of 304.992 x 190.620 um (5,648 sites by
-706 rows). The notch is 120.960 x 86.670 um (39.7% x 45.5%), because its inner edges
-are kept at least 1 um from the centres of the chip grid's M6 and M7 straps, so the
-grid does not lose one of them at the notch. ``flow/outline.tcl`` holds these figures.
-On the placed design of the frozen netlist the floorplan check reads 56.4% of the L core
-at the start and 61.1% after routing (runs ``signoff-3`` and ``signoff-4``).
+706 rows). The weight-compute engine's corner then begins at x = 0.60 W = 182.995 um
+and y = 0.55 H = 104.841 um, and the notch holds all of it. Its inner edges go on the
+site and row grid at least 1 um from the centres of the chip grid's M6 and M7 straps,
+so the grid does not lose one of them at the notch: the west edge at x = 181.980 um,
+1.02 um west of the VDD strap at x = 183 um, and the south edge at y = 103.950 um,
+1.05 um south of the VSS strap at y = 105 um. The notch is 123.012 x 86.670 um (40.33%
+x 45.47%), the core's L 46,410 um2. ``flow/outline.tcl`` holds these figures, and the
+floorplan check fails a notch smaller than 40% x 45% of the box.
+On the placed design of the frozen netlist the floorplan check read 56.4% of the L core
+at the start and 61.1% after routing (runs ``signoff-3`` and ``signoff-4``), and on
+release 2.3's layout, with the notch of 123.012 um, it reads 57.7% and 61.6% (run
+``signoff-12``).
 
 .. list-table::
    :header-rows: 1
@@ -1485,6 +1492,16 @@ the deepest drop of the block, with 5 um of rail to their via (run ``ir-2``). A 
 after the grid (``flow/post_pdn.tcl``) adds VDD and VSS straps to each channel, with
 vias to every rail and M6 strap of their net, until no point of a row is more than
 3 um from a via of its net.
+
+The rails are 18 nm wide, so between two M5 straps of its net a rail drops most where
+strong cells crowd it. With a pair of M5 straps every 5.4 um, release 2.3's first layout
+dropped 3.16% of VDD on the rows at the south mouth of the lower bank's middle channel,
+which lie in the macros' halo and below the channel's own straps (run ``signoff-11``),
+and, with those straps reaching the mouth, 3.01% of VSS under four clock buffers side by
+side on one rail of weight apply (run ``ir-3``). From release 2.3 the M5 pairs stand
+every 2.7 um, at the old places and one between each two; the deepest drop was then
+2.52% on both rails, and the hook finds every channel row within 3 um of a via and adds
+no strap.
 
 .. list-table::
    :header-rows: 1

@@ -5,8 +5,8 @@ One row for each run that decided something, failed ones too. Slack is in ps at 
 slow corner (setup) and the fast corner (hold), as the flow's own report gives it,
 unless the row says otherwise. The record of each run is beside this file.
 ``signoff.csv`` holds the main figures of the last whole sign-off runs, as the sign-off
-command writes them with ``--record``: release 2.2's under ``aragats_sdm``
-(``signoff-8``) and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete``
+command writes them with ``--record``: release 2.3's under ``aragats_sdm``
+(``signoff-12``) and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete``
 (``signoff-5``).
 
 .. list-table::
@@ -554,3 +554,77 @@ command writes them with ``--record``: release 2.2's under ``aragats_sdm``
      - as ``signoff-8``
      - as ``signoff-8``
      - ``ci-8.rst``
+   * - notch-1
+     - ``463e6c5``, ``e66abd5``, ``e1eeace``
+     - the notch at x = 181.980 um with the APB sequencer's repair: four whole layouts,
+       ``a`` and ``b`` timed by sign-off's slack and electrical checks; ``a`` meets both,
+       ``b`` misses hold by 0.008 ps, ``c`` (LLR pins of release 2.2) see ``signoff-10``
+     - +20.7 in ``a`` (sign-off)
+     - 0 in ``a``
+     - +1.8 in ``a``, -0.008 in ``b`` (sign-off)
+     - 8, 21, 16, 24 (24, 14, 24, 30 after repairs)
+     - 0
+     - 92,013 in ``a``
+     - not read
+     - ``notch-1.rst``
+   * - signoff-9
+     - ``5799af2``
+     - closure run of layout ``a``: SIGNOFF FAIL, 26 passed; ``design`` failed on the
+       count of bench runs (13, at most 12), ``ir`` on two feed points that lay on no wire
+     - +20.7 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 8 (24 after repairs)
+     - 0
+     - 92,013
+     - not read
+     - ``notch-1.rst``
+   * - signoff-10
+     - ``e1eeace``
+     - closure run of layout ``c``, stopped after its ``slack`` check failed hold: -5.3 ps
+       at SS from ``scan_in[12]``, -1.2 ps at FF on a scan hop in the output buffer
+     - passed (sign-off)
+     - 0
+     - -5.3 at SS, -1.2 at FF (sign-off)
+     - 16 (24 after repairs)
+     - 0
+     - not read
+     - not read
+     - ``notch-1.rst``
+   * - signoff-11
+     - ``fa97ac1``
+     - closure run of layout ``a``: SIGNOFF FAIL, 26 passed; ``ir`` failed, 3.16% of VDD
+       and 3.08% of VSS at the mouth of the weight store's middle channel; ``design``
+       open on the count of bench runs
+     - +20.7 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 8 (24 after repairs)
+     - 0
+     - 92,013
+     - 13,758 (cells)
+     - ``signoff-11.rst``
+   * - ir-3
+     - ``fa97ac1`` with one change each
+     - three layouts for the rails' drop: channel straps to the mouths (``m1``), M5
+       pairs every 2.7 um (``m2``), clock buffers padded (``m3``); ``m2`` reads 2.52%
+     - +20.6 to +22.9 (sign-off)
+     - 0
+     - +3.0 to +6.5 (sign-off)
+     - 9 to 13 (21 to 59 after repairs)
+     - 0
+     - not read
+     - not read
+     - ``ir-3.rst``
+   * - signoff-12
+     - ``ce89390``
+     - closure run of release 2.3: SIGNOFF OPEN, 27 passed, ``design`` open on its
+       ``tool:`` row; IR 2.52% VDD and 2.51% VSS, own power 75.855 mW
+     - +20.6 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 13 (46 after repairs, none short of tracks)
+     - 0
+     - 91,589
+     - 13,769 (cells)
+     - ``signoff-12.rst``

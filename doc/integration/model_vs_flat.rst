@@ -15,123 +15,123 @@ Times are in ps, and each difference is the model's figure less the flat one. Ev
    * - tone
      - input
      - setup
-     - 23.9
-     - 23.9
+     - -48.0
+     - -48.0
      - +0.0
    * - tone
      - input
      - hold
-     - 239.8
-     - 239.8
+     - 254.9
+     - 254.9
      - +0.0
    * - tone
      - output
      - max clock to output
-     - 429.6
-     - 450.9
-     - -21.3
+     - 448.9
+     - 471.2
+     - -22.2
    * - tone
      - output
      - min clock to output
-     - 411.9
-     - 391.4
-     - +20.5
+     - 432.4
+     - 410.9
+     - +21.5
    * - weight write
      - input
      - setup
-     - -88.4
-     - -88.4
+     - -94.7
+     - -94.7
      - +0.0
    * - weight write
      - input
      - hold
-     - 235.2
-     - 235.2
+     - 249.6
+     - 249.6
      - +0.0
    * - weight write
      - output
      - max clock to output
-     - 459.9
-     - 482.6
-     - -22.7
+     - 481.9
+     - 505.7
+     - -23.8
    * - weight write
      - output
      - min clock to output
-     - 430.8
-     - 409.3
-     - +21.4
+     - 443.3
+     - 421.3
+     - +22.0
    * - LLR
      - input
      - setup
-     - -41.5
-     - -41.5
+     - -49.8
+     - -49.8
      - +0.0
    * - LLR
      - input
      - hold
-     - 232.8
-     - 232.7
+     - 246.0
+     - 246.0
      - +0.0
    * - LLR
      - output
      - max clock to output
-     - 539.3
-     - 566.4
-     - -27.1
+     - 555.0
+     - 582.8
+     - -27.8
    * - LLR
      - output
      - min clock to output
-     - 415.3
-     - 394.9
-     - +20.5
+     - 432.4
+     - 411.1
+     - +21.3
    * - APB
      - input
      - setup
-     - 782.5
-     - 782.5
-     - +0.0
+     - 786.0
+     - 785.8
+     - +0.2
    * - APB
      - input
      - hold
-     - 66.8
-     - 66.8
+     - 67.2
+     - 67.2
      - +0.0
    * - APB
      - output
      - max clock to output
-     - 283.1
-     - 297.2
-     - -14.1
+     - 270.4
+     - 283.8
+     - -13.4
    * - APB
      - output
      - min clock to output
-     - 236.2
-     - 224.6
-     - +11.6
+     - 231.4
+     - 220.0
+     - +11.4
    * - clk
      - clock
      - min clock tree path
-     - 263.4
-     - 250.2
-     - +13.2
+     - 287.1
+     - 272.7
+     - +14.4
    * - clk
      - clock
      - max clock tree path
-     - 330.0
-     - 346.5
-     - -16.5
+     - 337.5
+     - 354.4
+     - -16.9
    * - pclk
      - clock
      - min clock tree path
-     - 98.6
-     - 93.7
-     - +4.9
+     - 99.5
+     - 94.5
+     - +5.0
    * - pclk
      - clock
      - max clock tree path
-     - 106.1
-     - 111.4
-     - -5.3
+     - 107.7
+     - 113.0
+     - -5.4
 
 .. list-table:: fast corner
    :header-rows: 1
@@ -145,120 +145,120 @@ Times are in ps, and each difference is the model's figure less the flat one. Ev
    * - tone
      - input
      - setup
-     - -24.5
-     - -24.5
+     - -51.2
+     - -51.2
      - +0.0
    * - tone
      - input
      - hold
-     - 156.8
-     - 156.8
+     - 157.7
+     - 157.7
      - +0.0
    * - tone
      - output
      - max clock to output
-     - 243.4
-     - 255.4
-     - -12.0
+     - 246.4
+     - 258.6
+     - -12.2
    * - tone
      - output
      - min clock to output
-     - 235.2
-     - 223.5
-     - +11.7
+     - 238.9
+     - 227.1
+     - +11.9
    * - weight write
      - input
      - setup
-     - -65.1
-     - -65.1
+     - -69.7
+     - -69.7
      - +0.0
    * - weight write
      - input
      - hold
-     - 153.0
-     - 153.0
+     - 158.7
+     - 158.7
      - +0.0
    * - weight write
      - output
      - max clock to output
-     - 255.4
-     - 268.0
-     - -12.6
+     - 265.3
+     - 278.3
+     - -13.1
    * - weight write
      - output
      - min clock to output
-     - 242.5
-     - 230.4
-     - +12.1
+     - 247.9
+     - 235.5
+     - +12.3
    * - LLR
      - input
      - setup
-     - -40.0
-     - -40.0
+     - -37.2
+     - -37.2
      - +0.0
    * - LLR
      - input
      - hold
-     - 147.6
-     - 147.6
+     - 156.1
+     - 156.1
      - +0.0
    * - LLR
      - output
      - max clock to output
-     - 303.6
-     - 318.9
-     - -15.2
+     - 316.1
+     - 332.0
+     - -15.8
    * - LLR
      - output
      - min clock to output
-     - 234.3
-     - 222.7
-     - +11.5
+     - 245.8
+     - 233.6
+     - +12.2
    * - APB
      - input
      - setup
-     - 353.0
-     - 353.0
-     - +0.0
+     - 351.7
+     - 351.6
+     - +0.1
    * - APB
      - input
      - hold
-     - 44.9
-     - 44.9
+     - 45.0
+     - 45.0
      - +0.0
    * - APB
      - output
      - max clock to output
-     - 145.6
-     - 153.0
-     - -7.4
+     - 141.7
+     - 148.9
+     - -7.2
    * - APB
      - output
      - min clock to output
-     - 127.5
-     - 121.2
-     - +6.3
+     - 125.8
+     - 119.6
+     - +6.2
    * - clk
      - clock
      - min clock tree path
-     - 155.9
-     - 148.1
-     - +7.8
+     - 171.9
+     - 163.3
+     - +8.6
    * - clk
      - clock
      - max clock tree path
-     - 205.0
-     - 215.2
-     - -10.2
+     - 209.4
+     - 219.9
+     - -10.5
    * - pclk
      - clock
      - min clock tree path
-     - 57.3
-     - 54.5
-     - +2.9
+     - 59.2
+     - 56.3
+     - +3.0
    * - pclk
      - clock
      - max clock tree path
-     - 62.4
-     - 65.6
-     - -3.1
+     - 63.5
+     - 66.7
+     - -3.2

@@ -9,12 +9,25 @@ axis. The block is one flat level, `aragats_sdm`, on ASAP7 with seven metal laye
 12 weight SRAMs and 4 prior-table SRAMs, in an L-shaped outline that leaves its
 north-east corner to the weight-compute engine.
 
-Release 2.2 is a new layout with release 2.1's function, ports, latency, outline and
+Release 2.3 is a new layout with two repairs and no new feature. An APB access that the
+master leaves while it waits for the `clk` domain, as a master that is reset by
+`presetn` does when the pin falls, gets no response, so the next access is served as
+itself (`doc/plan.rst`, Resets). And the notch holds the whole of the weight-compute
+engine's corner: it is 123.012 x 86.670 um (40.33% x 45.47% of the box), its west edge
+at x = 181.980 um, west of the corner's 182.995 um. The pins on the notch's edges and
+the straps that end there move with it, and so do 119 LLR data pins and the three LLR
+handshake pins on the south edge, whose plan follows the notch's west edge, by up to
+2.064 um west. The other pins, the latency, the registers and `ID` are release 2.2's.
+Inside, the power grid's M5 straps stand twice as dense, every 2.7 um, which keeps the
+IR drop at 2.52% (`doc/plan.rst`, Power grid).
+
+Release 2.2 was a new layout with release 2.1's function, ports, latency, outline and
 abstract, closed against timing views of the SRAMs at SS and FF. The kit's SRAM views
 are typical only; the build now scales them to each corner by the kit's own LVT
 flip-flops (`scripts/sram_corner_views`, `doc/plan.rst`, SRAM timing views), which
 makes a read 346.8 ps at SS against the 240 ps that release 2.1 was timed with. These
-corner views are the project's own modelling, not the memory vendor's. To keep the
+corner views are the project's own modelling, not the memory vendor's; release 2.3 is
+timed with them too. To keep the
 slower read off the lanes' term stage, each lane now registers its half of the prior
 word in the cycle after the read, and the macro is read a cycle earlier, so no cycle
 moves at the ports.
@@ -40,11 +53,11 @@ engine starts a record while another is still open, and the revision `0x02`.
 
 ![Routed layout](doc/layout_routed.png)
 
-*The routed block of release 2.2, its standard cells coloured by unit as the key shows and the SRAMs hatched over their unit's colour; the black marks are the spare cells, grey cells belong to no unit (clock trees, hold and repair buffers, top-level logic), and fill, decap and tap cells are left out.*
+*The routed block of release 2.3, its standard cells coloured by unit as the key shows and the SRAMs hatched over their unit's colour; the black marks are the spare cells, grey cells belong to no unit (clock trees, hold and repair buffers, top-level logic), and fill, decap and tap cells are left out.*
 
 ![M6 and M7 at the notch's inner corner](doc/layout_corner.png)
 
-*The M6 and M7 wires of release 2.2 in a 40 x 30 um window around the notch's inner corner at (184.0, 104.0) um, the power straps pale under the signal wires; on M7 the straps of the denser mesh leave one signal track between two of them.*
+*The M6 and M7 wires of release 2.3 in a 40 x 30 um window around the notch's inner corner at (182.0, 104.0) um, the power straps pale under the signal wires; on M7 the straps of the denser mesh leave one signal track between two of them.*
 
 ![The change of release 1.2](doc/layout_eco.png)
 
@@ -68,10 +81,11 @@ take power and IR over the workload's steady window (full load), so the sign-off
 any of those commits, repeated today, reports the lock as changed (its `lock` check
 fails on the changed files). Release 1.2's layout was measured again over that window
 (run `power-1.2`) and misses the specification's 3% IR limit at full load. Releases 1.0
-and 1.1 were not measured again. Releases 2.0 to 2.2 were judged against the present
-lock: release 2.0 stood open on its own-power goal, which releases 2.1 and 2.2 meet.
-Releases 1.0 to 2.1 were timed with the SRAMs' typical view and a 10% derate, release
-2.2 with the project's corner views.
+and 1.1 were not measured again. Releases 2.0 to 2.3 were judged against the present
+lock: release 2.0 stood open on its own-power goal, which releases 2.1 to 2.3 meet, and
+release 2.3 stands open on the count of bench runs (below). Releases 1.0 to 2.1 were
+timed with the SRAMs' typical view and a 10% derate, releases 2.2 and 2.3 with the
+project's corner views.
 
 Each release builds from its own commit: `make signoff` on a fresh clone with an empty
 `build/` rebuilds everything from the technology set-up script to the GDS, runs the
@@ -84,7 +98,13 @@ to the sign-off of `make signoff` itself (`make signoff SIGNOFF_FLAGS="--release
 one uninterrupted run alone on the machine, 79 minutes for release 2.1 and 35 for
 release 2.2.
 
-`signoff/pending` holds no item.
+`signoff/pending` holds one row, and it is a `tool:` row: the sign-off command allows a
+bench twelve runs at most, and the bench has thirteen since the locked testbench added
+`reset_drop`, the test of the APB repair. The command's own `bench`, `gatesim`,
+`coverage` and `mutants` checks run all thirteen and pass; its `design` check fails on
+the count alone, so the verdict is SIGNOFF OPEN, and the release bars, which allow
+nothing open, fail on that row alone. `make sim` runs the same thirteen runs in the
+four-state simulator.
 
 Two points of the verdict rest on our modelling, and are stated here so that the chip
 team can weigh them. The kit's SRAMs have a typical timing view only, and the slow and
@@ -96,14 +116,17 @@ to the specification's SRAM power for the IR analysis; our views leave those tab
 out, so that each SRAM counts the specification's 2.5 or 5 mW. With the placeholder
 power on top, the layout has not been analysed. The IR limit holds at full load only
 when the top level feeds the block's strap ends on the notch's edges as well as on the
-outer edges (`doc/integration.rst`, Power), and it leaves the top's own grid 0.17% of
-the supply on VDD and 0.13% on VSS.
+outer edges (`doc/integration.rst`, Power), and it leaves the top's own grid 0.48% of
+the supply on VDD and 0.49% on VSS.
 
 **RTL freeze** is at commit `35cba24`. Its synthesized netlist has 77,824 cells (16 of
 them SRAMs) and 25,743 um2 of cell area by Liberty (11,092 um2 of standard cells and
 14,651 um2 of SRAMs). The outline that 56% utilization gives is a 304.992 x 190.620 um
-bounding box with a 120.960 x 86.670 um notch at the north-east corner, derived in
-`doc/plan.rst` (Floorplan), and every release keeps it. Release 1.1 took the revision
+bounding box with a notch at the north-east corner, derived in `doc/plan.rst`
+(Floorplan), and every release keeps the box. Releases 1.0 to 2.2 had a notch of
+120.960 x 86.670 um, whose west edge took a strip 1.037 um wide from the engine's
+corner; from release 2.3 the notch is 123.012 x 86.670 um and holds the whole corner
+(commit `e66abd5`). Release 1.1 took the revision
 byte of `ID` from eight kit tie cells, one a bit, so that a change of metal alone can
 set it (commit `54bbde8`). Release 1.2 changed no file of `rtl/`: its RTL change was a
 patch in `eco/incomplete`. Release 2.0 folds that patch into `rtl/`, the testbench and
@@ -113,81 +136,88 @@ lanes' prior terms in sets tagged in weight apply and shares them within each I/
 (commits `9f54319`, `c97f81c`, `19bc0ad`, `7b7139d` and `a6ecc28`), and synthesis gives 82,411 cells besides
 the SRAMs. Release 2.2 adds each lane's prior word register and weight apply's
 registered read strobe (commits `e8b6e6c` and `96f1813`), and synthesis gives 83,402
-cells besides the SRAMs.
+cells besides the SRAMs. Release 2.3 changes the APB sequencer (commit `463e6c5`), and
+synthesis gives 83,408 cells besides the SRAMs.
 
 ## Targets and results
 
-Runs are named as in `runs/README.rst`. Every release 2.2 figure below is from
-`signoff-8`, the closure run of the release candidate (`make signoff` with the project's
+Runs are named as in `runs/README.rst`. Every release 2.3 figure below is from
+`signoff-12`, the closure run of the release candidate (`make signoff` with the project's
 own checks, the views and the whole sign-off on the layout of `make final`), unless its
-row names another run. The release run `release-2.2` rebuilt that layout from a fresh clone
-and gave the same figures (SIGNOFF PASS, 29 passed, with the release bars). Power and IR are taken over the workload's steady window (8,070 to
-12,597 ns of the 12,623 ns run), which is full load. Release 2.1's figures beside them
-are from `signoff-7` and `release-2.1`, timed with the SRAMs' typical view and its 10%
-derate. Every figure of a path into or out of an SRAM rests on the project's own SRAM
-corner views and is an estimate.
+row names another run. Release 2.2's figures beside them are from `signoff-8` and
+`release-2.2`. Power and IR are taken over the workload's steady window (8,070 to
+12,597 ns of the 12,623 ns run), which is full load. Every figure of a path into or out
+of an SRAM rests on the project's own SRAM corner views and is an estimate.
 
-| Target | Specification | Release 2.2 | Release 2.1 |
+| Target | Specification | Release 2.3 | Release 2.2 |
 |---|---|---|---|
-| SRAM timing | views at SS and FF, derived from the kit's own cells | slow and fast views scaled by the kit's LVT flip-flops: k_SS 1.515, k_FF 0.703, hold rise 11.42 ps; 346.8 ps clock to output at SS in synthesis, layout and sign-off (`sram-1`) | typical view with a 10% derate, 240 ps |
-| Own power at full load | goal: at most 76.291 mW | 75.308 mW | 74.584 mW |
-| Leakage at full load | goal: at most 0.12873 mW | 0.1001 mW | 0.1042 mW |
-| Power at full load | | 126.16 mW, of which 50.85 mW in the SRAMs (the specification's 50 mW and the nets they drive) | 125.37 mW, 50.79 mW |
-| Static IR drop | at most 3% a rail at full load | VDD 2.83% (19.8 mV), VSS 2.87% (20.1 mV), every strap end fed | VDD 2.75%, VSS 2.77% |
-| Static IR drop, outer edges fed alone | reported, no limit (the top feeds the notch's edges) | VDD 3.63%, VSS 3.44% at full load (`make ir-outer` on this layout) | VDD 3.42%, VSS 3.34% |
-| Setup at SS, 740.7 ps | slack at least 0, and +10 ps in `func` and in the slow model | `func` +21.0 ps, TNS 0, in lane 1's LLR scaling; worst out of an SRAM +139.3 ps (a `PRIOR` write's merge), into one +34.5 ps (estimates); `shift` +4,881 ps; slow model's `clk` minimum period 726.25 ps (at most 730.7) | +14.9 ps, from lane 3's prior macro; model 727.00 ps |
-| Hold at FF and SS | slack at least 0 | `func` and `shift` +3.4 ps at FF on a scan hop in lane 3, +17.1 ps at SS; into an SRAM +12.5 ps at FF and +66.2 ps at SS, both into bank 0's word 5 (estimates) | +1.3 ps at FF into lane 1's prior macro, +20.4 ps at SS |
-| Hold buffers | counted at each SRAM | 848, 42 of them into SRAMs: 31 at bank 1's word 5, 11 at bank 0's, none at a prior macro (`make hold-report`) | |
-| Cells | about 84,000 placed | 91,734 placed after routing (no fill, tap or decap), 1,214 of them spare cells and revision ties; 83,402 synthesized besides SRAMs | 91,211; 82,411 |
+| APB access left by the master | no response to it; the next access served normally (interface specification, Where requests meet) | the locked testbench's `reset_drop` run passes in sign-off's `bench` and `gatesim` checks, and at seeds 1 to 30 in the simulator | **missed**: the next access took the abandoned access's answer (20 errors in `reset_drop` at seed 13) |
+| Notch | the engine's corner, 40% of the width and 45% of the height | 123.012 x 86.670 um, 40.33% x 45.47% of the box, west edge at x = 181.980 um, west of the corner's 182.995 um (floorplan check) | **missed**: 120.960 um wide (39.66%), 1.037 um inside the corner |
+| SRAM timing | views at SS and FF, derived from the kit's own cells | release 2.2's views: 346.8 ps clock to output at SS in synthesis, layout and sign-off | slow and fast views scaled by the kit's LVT flip-flops (`sram-1`) |
+| Own power at full load | goal: at most 76.291 mW | 75.855 mW | 75.308 mW |
+| Leakage at full load | goal: at most 0.12873 mW | 0.1066 mW | 0.1001 mW |
+| Power at full load | | 126.78 mW, of which 50.93 mW in the SRAMs (the specification's 50 mW and the nets they drive) | 126.16 mW, 50.85 mW |
+| Static IR drop | at most 3% a rail at full load | VDD 2.52% (17.6 mV), VSS 2.51% (17.6 mV), every strap end fed | VDD 2.83%, VSS 2.87% |
+| Static IR drop, outer edges fed alone | reported, no limit (the top feeds the notch's edges) | VDD 3.14%, VSS 3.32% at full load (`make ir-outer` on this layout) | VDD 3.63%, VSS 3.44% |
+| Setup at SS, 740.7 ps | slack at least 0, and +10 ps in `func` and in the slow model | `func` +20.6 ps, TNS 0, in lane 3's LLR output stage; worst out of an SRAM +59.2 ps (lane 1's prior read), into one +35.5 ps (a `PRIOR` write's merge into lane 3's macro) (estimates); `shift` +4,875 ps; slow model's `clk` minimum period 727.45 ps (at most 730.7) | +21.0 ps; model 726.25 ps |
+| Hold at FF and SS | slack at least 0 | `func` and `shift` +5.2 ps at FF from `pwrite`, +18.6 ps at SS on a scan hop in the output buffer; into an SRAM +11.1 ps at FF and +57.7 ps at SS, into the weight store's word 4 (estimates) | +3.4 ps at FF, +17.1 ps at SS; into an SRAM +12.5 ps at FF |
+| Hold buffers | counted at each SRAM | 818, 109 of them into SRAMs: 63 at the weight store's words 4 and 5 and one at word 0, 45 at the prior macros, 32 of those at lane 0's (`make hold-report`) | 848, 42 into SRAMs |
+| Cells | about 84,000 placed | 91,589 placed after routing (no fill, tap or decap), 1,232 of them spare cells and revision ties; 83,408 synthesized besides SRAMs | 91,734; 83,402 |
 | Macros | 12 of 256x64, 4 of 64x256 | 12 and 4, R0 and MY only | the same |
 | Throughput | at most 2 cycles a tone | 2.000 (bench `workload`) | 2.000 |
 | Latency | at most 16 cycles | 13 at `LANES = 4`, 15 at `LANES = 2` (`make lanes2` on the release RTL, 4 cycles a tone) | 13, and 15 |
 | Die area (goal at RTL freeze) | at most 58,138 um2 | 58,137.6 um2 (304.992 x 190.620 um box) | the same |
-| SLVT share | at most 25% | 5.3% | 6.5% |
-| Start utilization | 56% | 57.5% of the L core (56% plus or minus 2); 61.3% after routing | 57.1%; 60.9% |
+| SLVT share | at most 25% | 5.8% | 5.3% |
+| Start utilization | 56% | 57.7% of the L core (56% plus or minus 2); 61.6% after routing | 57.5%; 61.3% |
 | Router DRC | none | 0 | 0 |
-| Global route overflow | none; release 2.0's 19 edges after repairs the bar for this release | 14 gcell edges over the layers' reserve in the first pass, 8 after repairs, none short of tracks | **missed**: 58, then 60 |
+| Global route overflow | none; release 2.0's 19 edges after repairs the bar | **missed**: 13 gcell edges over the layers' reserve in the first pass, 46 after repairs, all with free tracks, none short of them (`ir-3`) | 14, then 8 |
 | DRC and LVS of the GDS | clean | DRC 0 on 124 of 620 windows, LVS pass | the same |
 | Routing layers | M1 to M7 only | 0 shapes above M7 in the final DEF and GDS | the same |
-| Port registers | within 37 ps of the mean clock arrival | 16.8 ps at most | 16.1 ps |
-| Clock skew | | 33.4 ps (`clk`) | 38.3 ps |
+| Port registers | within 37 ps of the mean clock arrival | 19.0 ps at most | 16.8 ps |
+| Clock skew | | 31.0 ps (`clk`) | 33.4 ps |
 | Equivalence | proved | the synthesized netlist proved equal to the RTL and the final netlist to it; sign-off's `equiv` and `rtl` pass; the views' netlist is the proved one | proved |
-| Coverage | 90% of lines and branches | 99.33% of lines, 98.72% of branches | 99.33%, 98.73% |
-| Mutants | at least release 2.1's: 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20; the survivor, `PRIOR` writes no longer clearing the tags, is caught by the held-term test, which the locked testbench cannot be | 30 of 30, 19 of 20 |
-| Held-term test | the specification's review, PR-7 and PR-14 | 16 runs at both sizes pass at seeds 1 to 10; its four damaged copies, the late profile of the new read among them, each fail (`tests/reload/README.rst`) | three damaged copies |
-| Scan shift | every chain | 32 chains, 13,505 cells, no mismatch; the spare flip-flops on no chain | 32 chains, 13,019 cells |
+| Coverage | 90% of lines and branches | 99.33% of lines, 99.15% of branches | 99.33%, 98.72% |
+| Mutants | at least release 2.1's: 30 of 30 and 19 of 20 | **missed**: 30 of 30, and 18 of 20 in control logic; survivor 110, the LLR shift copies' clock gate held open, changes no output (below) | 30 of 30 and 19 of 20 |
+| Held-term test | the specification's review, PR-7 and PR-14 | 16 runs at both sizes pass at seeds 1 to 10; its four damaged copies each fail (`tests/reload/README.rst`) | the same |
+| Scan shift | every chain | 32 chains, 13,506 cells, no mismatch; the spare flip-flops on no chain | 32 chains, 13,505 cells |
 | Reset, four-state | no unknown control output | none, on the RTL and its netlist | none |
-| Abstract against release 2.1 | signal pins, outline, chip grid and own straps unchanged | unchanged, own straps as well (`doc/integration/abstract_vs_2.1.rst`) | the same as release 2.0's |
-| Timing models against release 2.1 | each change beyond 1% or 0.5 ps stated | all 870 arcs of each corner kept, 853 at SS and 857 at FF moved (`doc/integration/arcs_vs_2.1.rst`, `doc/integration.rst`, Release 2.2) | against release 2.0 |
-| Spare cells | about 1 to 2% of placed cells, every register within 30 um of a group | 67 groups, 1,214 cells (1.32%), 26.2 um at most | 66 groups, 1,196 cells, 26.8 um |
-| CI | alone within 30 minutes | 11.8 minutes alone on the release commit, 13 steps passed (`ci-8`); the trial ECO's checks run side by side after its stage (`make eco-ci`, 251 s) | **missed**: 34.5 minutes alone (`ci-7`) |
-| Trial ECO | CI with its damaged copies | on the release 2.2 layout: twelve masks, V1 to M7 (`make eco-ci`) | twelve masks, V1 to M7 |
+| Abstract against release 2.2 | signal pins, outline, chip grid and own straps unchanged but where the notch moves | the notch's edge, the 78 weight pins on it and the 122 LLR pins of the south edge moved west by up to 2.064 um; 15 chip grid M6 straps and the M7 VDD strap at x = 183 um end at the new notch (`doc/integration/abstract_vs_2.2.rst`) | release 2.0's |
+| Timing models against release 2.2 | each change beyond 1% or 0.5 ps stated | all 870 arcs of each corner kept, 866 at SS and 862 at FF moved (`doc/integration/arcs_vs_2.2.rst`, `doc/integration.rst`, Release 2.3) | against release 2.1 |
+| Spare cells | about 1 to 2% of placed cells, every register within 30 um of a group | 68 groups, 1,232 cells (1.35%), 26.4 um at most | 67 groups, 1,214 cells, 26.2 um |
+| CI | alone within 30 minutes | not yet run alone on this release | 11.8 minutes (`ci-8`) |
+| Trial ECO | CI with its damaged copies | on the release 2.3 layout: ten masks, V1 to M6 (`make eco-ci`) | twelve masks, V1 to M7 |
 
-Closed in release 2.2: the SRAMs are timed at SS and FF by corner views that the build
-derives from the kit's own flip-flops, in every step from synthesis to the hand-off
-models and both sign-off configurations, and the SDCs no longer derate them by 10%
-(`doc/plan.rst`, SRAM timing views); the prior read ends at a register in each lane
-that loads only on a reload, with no change of latency at either size (`doc/plan.rst`,
-Release 2.2 SRAM read stages; runs `sram-1` and `sram-2`); the review's findings PR-11
-to PR-15 with their tests and runs (`doc/design_review.rst`); the global-route overflow
-that release 2.1 missed, down to 8 edges once the prior tables' logic stays in its lane's
-region; CI alone within 30 minutes again (11.8 minutes, `ci-8`); and `signoff/pending`
-is empty.
+Closed in release 2.3: an APB access that the master leaves while it waits for the `clk`
+domain gets no response, so the access after a `presetn` pulse that no `pclk` edge
+samples is served as itself (`doc/plan.rst`, Resets; the locked testbench's `reset_drop`);
+the notch holds the whole of the weight-compute engine's corner, and the floorplan
+check fails a notch smaller than 40% x 45% of the box; the grid's M5 straps stand every
+2.7 um, which took the deepest IR drop from 3.16% on the first layout of the new
+outline to 2.52% (runs `signoff-11` and `ir-3`).
 
-Open: the SRAM corner views are our own modelling, not the memory vendor's, so every
-path into or out of an SRAM, among them the worst hold into an SRAM (+12.5 ps at FF),
+Open: `signoff/pending` holds the count of bench runs as a `tool:` row, so the verdict
+is SIGNOFF OPEN and the release bars fail on that row alone (above). Global routing
+overflows 46 gcell edges after repairs against the bar of 19; every one has free
+tracks, and the router ends with no violation; the layouts of runs `notch-1` and `ir-3`
+ranged from 14 to 59 such edges with no change in the places that overflow, so the
+count was not brought back under the bar. Sign-off's control mutants leave two
+survivors, one fewer caught than the bar: survivor 110 forces on the enable of the
+clock gate of each lane's LLR shift copies, which then load `llr_shift` in every cycle;
+each copy loads the same value whenever the gate opens, so no test can tell the
+mutant from the design, and sign-off's proof did not decide it within its time.
+Survivor 109, `PRIOR` writes no longer clearing the tags, survives the locked testbench
+and is caught by the project's held-term test, which cannot count in sign-off's mutant
+check. The SRAM corner views are our own modelling, not the memory vendor's, so every
+path into or out of an SRAM, among them the worst hold into an SRAM (+11.1 ps at FF),
 is an estimate; a chip team with the vendor's views should time the block with those.
-Sign-off's control mutant that drops the `PRIOR` write from the tags survives the
-locked testbench, which has no run that sends the same group after a `PRIOR` write;
-the project's held-term test catches that change, but it cannot count in sign-off's
-mutant check. Sign-off's `rtl` check rests 1,092 of its 42,736 compare points, bits of
-the held sets, on random runs, which our own proofs cover in full. The top must still
-feed the notch's edges for the IR limit. From earlier releases: the DRC deck runs on
-the windows that the sign-off command draws, 124 of 620; the repair after the tree
-swaps some 30,000 cells to a lower threshold voltage, which the threshold passes after
-routing take back where slack allows (`doc/plan.rst`, Spare cells); and the single equivalence
-proof of an ECO netlist against its RTL (`make eco-equiv-rtl`) found no answer on the
-trial, so the stage proves it in two steps.
+Sign-off's `rtl` check rests 1,082 of its 42,739 compare points, bits of the held sets,
+on random runs, which our own proofs cover in full. The top must still feed the
+notch's edges for the IR limit. From earlier releases: the DRC deck runs on the
+windows that the sign-off command draws, 124 of 620; the repair after the tree swaps
+some 30,000 cells to a lower threshold voltage, which the threshold passes after
+routing take back where slack allows (`doc/plan.rst`, Spare cells); and the single
+equivalence proof of an ECO netlist against its RTL (`make eco-equiv-rtl`) found no
+answer on the trial, so the stage proves it in two steps.
 
 ## Building and testing
 
@@ -223,7 +253,7 @@ Other targets of the `Makefile`:
 | `make sram-views`, `make sram-views-damage` | the SRAMs' slow, typical and fast views in `build/sram_views`, scaled from the kit's typical view by its LVT flip-flops (`doc/plan.rst`, SRAM timing views), and the script's run on a damaged copy of the flip-flops' SS view, where it must fail |
 | `make synth` | synthesis at the slow corner into `build/synth` |
 | `make floorplan place cts route final` | the layout flow, one database for each stage |
-| `make views` | hand-off views in `build/views`: GDS, LEF abstract of the L, Liberty and SPEF at SS and FF, netlist, SDC, the models beside flat timing, the slow model's `clk` minimum period against the 10 ps guard, the arcs and the abstract compared with release 2.1's, and the integration notes' tables (`doc/integration.rst`) |
+| `make views` | hand-off views in `build/views`: GDS, LEF abstract of the L, Liberty and SPEF at SS and FF, netlist, SDC, the models beside flat timing, the slow model's `clk` minimum period against the 10 ps guard, the arcs and the abstract compared with release 2.2's (a moved notch and its pins listed, not failed), and the integration notes' tables (`doc/integration.rst`) |
 | `make ir-outer` | the static IR check with the block fed at the outer edges of the L only |
 | `make hold-report` | the hold buffers of the final layout by the path each one fixes, and the count at each SRAM |
 | `make power-breakdown` | power of a sign-off run (`POWER_RUN`) by unit, kind of cell, threshold flavour and clock gate, and the lanes' prior-term stage by part, as reStructuredText tables; `make power-breakdown-damage` and `make power-breakdown-renamed` show that it fails on a truncated power table and on a netlist whose shift copies it cannot find |
@@ -237,7 +267,7 @@ Other targets of the `Makefile`:
 | `make check-*` | the project's own checks (`doc/checks.rst`), `make check-spares` and `make check-spares-damage` among them |
 | `make eco`, `make eco-checks`, `make eco-damage`, `make eco-equiv-damage`, `make eco-signoff` | the metal-only ECO of `eco/NAME` (`ECO=NAME`, `trial` by default) on the final layout, its checks (placement and untouched nets, layers below V1 and the masks to remake, router DRC, the proof in two steps), the damaged copies that they must refuse, and its own sign-off (`doc/plan.rst`, Metal-only ECO) |
 | `make eco-source`, `make eco-sim` | the patched copy of the RTL, testbench, model and design description, and the patched testbench on the patched RTL |
-| `make eco-check-final`, `make eco-report`, `make eco-views`, `make eco-pictures` | the final-layout targets on the ECO layout, the report of its nets, its hand-off views compared with release 2.1's, and its pictures |
+| `make eco-check-final`, `make eco-report`, `make eco-views`, `make eco-pictures` | the final-layout targets on the ECO layout, the report of its nets, its hand-off views compared with release 2.2's, and its pictures |
 | `make eco-test`, `make eco-ci` | `make eco` with its checks and damaged copies, and with the final-layout targets as well, as CI runs it on the trial; after the stage the checks run side by side, `ECO_JOBS` (4) at a time |
 | `make signoff-eco` | a change's stage, checks, final-layout targets and views, then its whole sign-off with its own configuration and the report of its nets, as release 1.2 was signed off |
 | `make eco-equiv-rtl` | the single proof of the ECO netlist against the patched RTL, which found no answer on the trial |
@@ -264,7 +294,7 @@ may be a link to a larger disk.
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `tech/` | technology set-up script that writes the seven-layer platform copy |
 | `flow/` | flow settings and the floorplan, pin, macro, grid, scan, spare-cell and clock scripts; `flow/eco/` the ECO stage's scripts |
-| `eco/` | ECO descriptions, patches and mask lists; `eco/incomplete` is release 1.2, `eco/trial` the test of the stage, not released |
+| `eco/` | ECO descriptions, patches and mask lists; `eco/incomplete` is release 1.2, whose patches apply to the release 1.1 base and run at commit `df9937c`, outside the build and CI since release 2.0; `eco/trial` the test of the stage on the present layout, run by CI, not released |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table and records |
