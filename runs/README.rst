@@ -628,3 +628,28 @@ command writes them with ``--record``: release 2.3's under ``aragats_sdm``
      - 91,589
      - 13,769 (cells)
      - ``signoff-12.rst``
+   * - release-2.3
+     - ``75f00d4``
+     - fresh clone, alone: ``make signoff`` with the release bars in its sign-off,
+       SIGNOFF FAIL, 28 passed, the ``design`` check's ``tool:`` row alone failed, in
+       36.2 minutes; every recorded figure as ``signoff-12``
+     - +20.6 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - as ``signoff-12``
+     - 0
+     - 91,589
+     - 13,769 (cells)
+     - ``release-2.3.rst``
+   * - ci-9
+     - ``75f00d4``
+     - CI on a clean clone, alone: 13 passed, 0 failed, in 9.6 minutes (within the
+       30-minute aim); the trial ECO on the new base redraws ten masks, V1 to M6
+     - as ``signoff-12``
+     - 0
+     - as ``signoff-12``
+     - as ``signoff-12``
+     - 0
+     - as ``signoff-12``
+     - as ``signoff-12``
+     - ``ci-9.rst``
