@@ -140,8 +140,8 @@ after its own reset has seen it low first), at least two beats of the output buf
 free counting every tone in flight, and no tone was taken in the last cycle (last three
 cycles at ``LANES = 2``). A tone is taken whole at one edge, so ``tone_valid`` may be
 held high for any time, and the block takes one tone every two cycles (four at
-``LANES = 2``) while credits last. ``tone_data`` and ``tone_sof`` are read only at the
-edge that takes a tone.
+``LANES = 2``) while credits last. ``tone_valid`` may fall again before a tone is
+taken. ``tone_data`` and ``tone_sof`` are read only at the edge that takes a tone.
 
 Weight port
 ~~~~~~~~~~~
@@ -159,8 +159,9 @@ LLR port
 ``llr_sof`` unchanged until the edge at which ``llr_ready`` is high. Beats leave in the
 order of their tones, two a tone, streams 0 and 1 first. Latency from the edge that
 takes a tone to the edge after which its second beat is presented is 13 cycles at
-``LANES = 4`` and 15 at ``LANES = 2``, when ``llr_ready`` has been high and the buffer
-empty.
+``LANES = 4`` and 15 at ``LANES = 2``, when ``llr_ready`` was high at the four edges up
+to the one after which the beat is presented, and every earlier beat had been taken by
+then.
 
 APB registers
 -------------
@@ -183,8 +184,7 @@ the access phase whatever ``rst_n`` does.
      - ``ID``
      - pclk
      - read
-     - ``[31:8]`` ``0x5344_4D``, ``[7:0]`` REVISION (``0x01`` in release 1.1, ``0x02`` in
-       releases 1.2 and 2.0)
+     - ``[31:8]`` ``0x5344_4D``, ``[7:0]`` REVISION
    * - ``0x0004``
      - ``PARAM``
      - pclk
@@ -217,14 +217,15 @@ Unlisted bits read as 0 and ignore writes. An access to any other address, a wri
 ``ID`` or ``PARAM``, and a read of a prior-table copy that does not exist end with
 ``pslverr``, ``prdata`` of 0 and no effect.
 
-``ID`` reads ``0x5344_4D01`` in release 1.1 and ``0x5344_4D02`` in releases 1.2 and 2.0. Bits 31:8
-are fixed. Each bit of
+``ID`` reads ``0x5344_4D02`` in this release, as in every release from 1.2 on; release
+1.1 read ``0x5344_4D01``. Bits 31:8 are fixed. Each bit of
 REVISION is driven by a tie cell of its own rather than by logic, so a later revision
 can be set by a change of metal alone, by moving a bit's net to a tie cell of the other
 polarity placed beside it.
 
-``CTRL.ENABLE`` lets the datapath take tones. The ``clk`` domain sees a change two to
-three ``clk`` cycles later. After a reset of the ``clk`` domain it takes no tone until
+``CTRL.ENABLE`` lets the datapath take tones. A ``CTRL`` write sets ENABLE at the edge
+that ends the first cycle of its access phase, one ``pclk`` edge before the access ends.
+The ``clk`` domain sees a change two to three ``clk`` cycles later. After a reset of the ``clk`` domain it takes no tone until
 it has seen ENABLE low and then high, so software clears ENABLE, writes ``CFG`` again
 and sets ENABLE. The tone index is kept when ENABLE falls and rises, and restarts at 0
 after a ``CFG`` write.
@@ -236,7 +237,8 @@ right shift applied to each raw LLR before saturation.
 ``STATUS`` fields: ENABLED is the ``clk`` domain's view of ``CTRL.ENABLE``, held at 0
 after a ``clk``-domain reset until ENABLE has been seen low. BUSY is
 high while any tone is between the edge that took it and the edge that writes its last
-beat into the output buffer. PENDING is high while the output buffer holds a beat.
+beat into the output buffer. PENDING is high while any beat waits to be taken, on ``llr_data``, in the skid or in
+the buffer.
 BANK is the active bank. SPLIT is set when a swap falls inside a record (see the design
 specification) and is cleared by writing 1 to bit 8; the write has no other effect and
 is allowed whenever the ``clk`` domain is out of reset. A swap that sets SPLIT at the
@@ -312,10 +314,11 @@ Where requests meet
    * - ``llr_ready`` low with the output buffer full
      - ``tone_ready`` stays low; tones in flight complete into their reserved slots;
        nothing is lost or repeated
-   * - any access that needs the ``clk`` domain from 4 ``pclk`` edges after ``rst_n``
-       falls until 4 ``pclk`` edges after it rises
-     - ends with ``pslverr`` within 4 ``pclk`` cycles of the access phase; in the
-       4 edges at either end it may also be served normally
+   * - any access that needs the ``clk`` domain while ``rst_n`` is low or in the 4
+       ``pclk`` edges after it rises
+     - from the fourth ``pclk`` edge after ``rst_n`` falls until it rises, such an access
+       ends with ``pslverr`` within 4 ``pclk`` cycles of the access phase; from the fall
+       to that edge, and in the 4 edges after the rise, it may also be served normally
    * - ``rst_n`` asserted during such an access
      - it ends with ``pslverr``, or normally if the ``clk`` side finished it first;
        after ``pslverr`` from such an abort the access may or may not have taken
@@ -329,7 +332,9 @@ Where requests meet
        reset is served as a new access; accesses that end in the first three edges after
        ``presetn`` falls are served normally
    * - ``presetn`` during an access that needs the ``clk`` domain
-     - the ``pclk`` side abandons it; the ``clk`` side finishes what it began
+     - the ``pclk`` side abandons it; the ``clk`` side finishes what it began. The master
+       may drop the access when ``presetn`` falls or hold it through the reset; the next
+       access is served normally either way
    * - ``rst_n`` with ``tone_valid`` and ``wgt_valid`` high
      - transfers continue for three or four edges after ``rst_n`` falls and are taken
        whole; the ports then go low; weight words taken before that reach their macros;
