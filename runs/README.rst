@@ -653,3 +653,16 @@ command writes them with ``--record``: release 2.3's under ``aragats_sdm``
      - as ``signoff-12``
      - as ``signoff-12``
      - ``ci-9.rst``
+   * - release-2.3.1
+     - ``2df8d36``
+     - fresh clone, alone: the release bars fail on the ``design`` check's ``tool:``
+       row alone, 28 passed, in 35.7 minutes; final DEF and recorded figures as
+       ``release-2.3``
+     - +20.6 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - as ``signoff-12``
+     - 0
+     - 91,589
+     - 13,769 (cells)
+     - ``release-2.3.1.rst``

@@ -9,6 +9,10 @@ axis. The block is one flat level, `aragats_sdm`, on ASAP7 with seven metal laye
 12 weight SRAMs and 4 prior-table SRAMs, in an L-shaped outline that leaves its
 north-east corner to the weight-compute engine.
 
+Release 2.3.1 is release 2.3's design, layout and figures with the interface
+specification (`doc/interface.rst`) stating seven points that a reader verifying the
+block would otherwise have to guess.
+
 Release 2.3 is a new layout with two repairs and no new feature. An APB access that the
 master leaves while it waits for the `clk` domain, as a master that is reset by
 `presetn` does when the pin falls, gets no response, so the next access is served as
@@ -74,6 +78,7 @@ engine starts a record while another is still open, and the revision `0x02`.
 | 2.1 | `b594b64` | `make final` at that commit | a new layout with release 2.0's function: the lanes hold their prior terms, shared in each I/Q pair; own power 16.9% below release 1.2's and within the goal, new timing models, release 2.0's abstract | SIGNOFF PASS, 28 passed (`signoff-7`); the release bars PASS, 29 passed, on a fresh clone | `release-2.1` |
 | 2.2 | `946adfe` | `make final` at that commit | a new layout with release 2.1's function, timed by SRAM corner views derived from the kit's own cells: a prior word register in each lane, global-route overflow within the bar, new timing models, release 2.1's abstract | SIGNOFF PASS, 28 passed (`signoff-8`); the release bars PASS, 29 passed, on a fresh clone | `release-2.2` |
 | 2.3 | `75f00d4` | `make final` at that commit | a new layout: an APB access that the master leaves gets no response, the notch is the engine's whole corner, and M5 straps twice as dense keep the IR drop at 2.52%; new timing models and abstract | SIGNOFF OPEN, 27 passed (`signoff-12`), the count of bench runs open as a `tool:` row; the release bars fail on that row alone, 28 passed, on a fresh clone | `release-2.3` |
+| 2.3.1 | `2df8d36` | release 2.3's | release 2.3's design; the interface specification states when a `CTRL` write acts, what `STATUS.PENDING` counts, the `rst_n` window's outcome, a withdrawn `tone_valid`, the master's choice at `presetn`, the latency's condition and the `ID` of this release | as release 2.3: the release bars fail on the `tool:` row alone, 28 passed, on a fresh clone | `release-2.3.1` |
 
 Releases 1.0 to 1.2 were signed off against the limits as they were locked at their
 release, which averaged power and IR over the whole workload run, and their testbench
@@ -97,7 +102,7 @@ From release 2.0 on, that change is part of the RTL, and `make signoff` signs of
 layout of `make final` alone. From release 2.1 the release run gives the release bars
 to the sign-off of `make signoff` itself (`make signoff SIGNOFF_FLAGS="--release -j 8"`),
 one uninterrupted run alone on the machine, 79 minutes for release 2.1, 35 for release
-2.2 and 36 for release 2.3.
+2.2, 36 for release 2.3 and 36 for release 2.3.1.
 
 `signoff/pending` holds one row, and it is a `tool:` row: the sign-off command allows a
 bench twelve runs at most, and the bench has thirteen since the locked testbench added
