@@ -65,8 +65,7 @@
       "+test=reset_clk +seed=8",
       "+test=reset_apb +seed=10",
       "+test=reset_held +seed=11",
-      "+test=incomplete +seed=12",
-      "+test=reset_drop +seed=13"
+      "+test=incomplete +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
