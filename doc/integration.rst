@@ -67,7 +67,9 @@ The script fails, and writes nothing, when an input is missing, a pin or strap e
 on no edge of the L, a log line that it reads is absent, or the chain table does not
 match the netlist link by link. The chain table also fails when a spare flip-flop is on
 a chain. The present tables come from the views of run ``signoff-12``, the layout of
-release 2.3. ``arcs_vs_2.1.rst`` and ``abstract_vs_2.1.rst`` are release 2.2's
+release 2.3; run ``signoff-13`` wrote all seven the same from release 2.3.2's layout,
+which is release 2.3's byte for byte, so release 2.3.2 hands off release 2.3's views.
+``arcs_vs_2.1.rst`` and ``abstract_vs_2.1.rst`` are release 2.2's
 comparisons with release 2.1 (see Release 2.2), ``arcs_vs_2.0.rst`` and
 ``abstract_vs_2.0.rst`` are release 2.1's
 comparisons with release 2.0 (see Release 2.1), ``arcs_vs_1.2.rst`` and

@@ -5,9 +5,9 @@ One row for each run that decided something, failed ones too. Slack is in ps at 
 slow corner (setup) and the fast corner (hold), as the flow's own report gives it,
 unless the row says otherwise. The record of each run is beside this file.
 ``signoff.csv`` holds the main figures of the last whole sign-off runs, as the sign-off
-command writes them with ``--record``: release 2.3's under ``aragats_sdm``
-(``signoff-12``) and release 1.2's ECO layout under ``aragats_sdm_eco_incomplete``
-(``signoff-5``).
+command writes them with ``--record``: release 2.3.2's under ``aragats_sdm``
+(``signoff-13``, the same values as ``signoff-12``) and release 1.2's ECO layout under
+``aragats_sdm_eco_incomplete`` (``signoff-5``).
 
 .. list-table::
    :header-rows: 1
@@ -666,3 +666,28 @@ command writes them with ``--record``: release 2.3's under ``aragats_sdm``
      - 91,589
      - 13,769 (cells)
      - ``release-2.3.1.rst``
+   * - bench-1
+     - ``06cf766`` and ``946adfe``
+     - the twelve-run locked testbench in the simulator: all twelve runs pass, and
+       ``reset_apb`` at seeds 1 to 30, on release 2.3's RTL; ``reset_apb`` fails with
+       20 errors at seed 10 on release 2.2's; sign-off's ``design`` and ``bench`` pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench-1.rst``
+   * - signoff-13
+     - ``06cf766``
+     - closure run of release 2.3.2, release 2.3's layout byte for byte with the
+       twelve-run testbench: SIGNOFF PASS, 28 passed
+     - +20.6 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - as ``signoff-12``
+     - 0
+     - 91,589
+     - 13,769 (cells)
+     - ``signoff-13.rst``
