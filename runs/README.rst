@@ -691,3 +691,28 @@ command writes them with ``--record``: release 2.3.2's under ``aragats_sdm``
      - 91,589
      - 13,769 (cells)
      - ``signoff-13.rst``
+   * - release-2.3.2
+     - ``f8bd93b``
+     - fresh clone, alone: ``make signoff`` with the release bars in its sign-off,
+       SIGNOFF PASS, 29 passed, record 20 of 20, in 35.4 minutes; final DEF and
+       figures as ``signoff-13``
+     - +20.6 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - as ``signoff-12``
+     - 0
+     - 91,589
+     - 13,769 (cells)
+     - ``release-2.3.2.rst``
+   * - ci-10
+     - ``f8bd93b``
+     - CI on a clean clone, alone: 13 passed, 0 failed, in 10.1 minutes (within the
+       30-minute aim)
+     - +13.3 (route check)
+     - 0
+     - +6.5 (route check)
+     - as ``signoff-12``
+     - 0
+     - 91,589
+     - as ``signoff-12``
+     - ``ci-10.rst``

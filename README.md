@@ -83,6 +83,7 @@ engine starts a record while another is still open, and the revision `0x02`.
 | 2.2 | `946adfe` | `make final` at that commit | a new layout with release 2.1's function, timed by SRAM corner views derived from the kit's own cells: a prior word register in each lane, global-route overflow within the bar, new timing models, release 2.1's abstract | SIGNOFF PASS, 28 passed (`signoff-8`); the release bars PASS, 29 passed, on a fresh clone | `release-2.2` |
 | 2.3 | `75f00d4` | `make final` at that commit | a new layout: an APB access that the master leaves gets no response, the notch is the engine's whole corner, and M5 straps twice as dense keep the IR drop at 2.52%; new timing models and abstract | SIGNOFF OPEN, 27 passed (`signoff-12`), the count of bench runs open as a `tool:` row; the release bars fail on that row alone, 28 passed, on a fresh clone | `release-2.3` |
 | 2.3.1 | `2df8d36` | release 2.3's | release 2.3's design; the interface specification states when a `CTRL` write acts, what `STATUS.PENDING` counts, the `rst_n` window's outcome, a withdrawn `tone_valid`, the master's choice at `presetn`, the latency's condition and the `ID` of this release | as release 2.3: the release bars fail on the `tool:` row alone, 28 passed, on a fresh clone | `release-2.3.1` |
+| 2.3.2 | `f8bd93b` | release 2.3's | release 2.3's design with the locked testbench of twelve runs, whose `reset_apb` also tests an APB access that the master drops at `presetn` | SIGNOFF PASS, 28 passed (`signoff-13`); the release bars PASS, 29 passed, on a fresh clone | `release-2.3.2` |
 
 Releases 1.0 to 1.2 were signed off against the limits as they were locked at their
 release, which averaged power and IR over the whole workload run, and their testbench
@@ -107,7 +108,7 @@ From release 2.0 on, that change is part of the RTL, and `make signoff` signs of
 layout of `make final` alone. From release 2.1 the release run gives the release bars
 to the sign-off of `make signoff` itself (`make signoff SIGNOFF_FLAGS="--release -j 8"`),
 one uninterrupted run alone on the machine, 79 minutes for release 2.1, 35 for release
-2.2, 36 for release 2.3 and 36 for release 2.3.1.
+2.2, 36 for release 2.3, 36 for release 2.3.1 and 35 for release 2.3.2.
 
 `signoff/pending` is empty. `make sim` runs the bench's twelve runs in the four-state
 simulator.
@@ -192,7 +193,7 @@ of an SRAM rests on the project's own SRAM corner views and is an estimate.
 | Abstract against release 2.2 | signal pins, outline, chip grid and own straps unchanged but where the notch moves | the notch's edge, the 78 weight pins on it and the 122 LLR pins of the south edge moved west by up to 2.064 um; 15 chip grid M6 straps and the M7 VDD strap at x = 183 um end at the new notch (`doc/integration/abstract_vs_2.2.rst`) | release 2.0's |
 | Timing models against release 2.2 | each change beyond 1% or 0.5 ps stated | all 870 arcs of each corner kept, 866 at SS and 862 at FF moved (`doc/integration/arcs_vs_2.2.rst`, `doc/integration.rst`, Release 2.3) | against release 2.1 |
 | Spare cells | about 1 to 2% of placed cells, every register within 30 um of a group | 68 groups, 1,232 cells (1.35%), 26.4 um at most | 67 groups, 1,214 cells, 26.2 um |
-| CI | alone within 30 minutes | 9.6 minutes alone on release 2.3's commit, 13 steps passed (`ci-9`) | 11.8 minutes (`ci-8`) |
+| CI | alone within 30 minutes | 10.1 minutes alone on the release commit, 13 steps passed (`ci-10`) | 11.8 minutes (`ci-8`) |
 | Trial ECO | CI with its damaged copies | on the release 2.3 layout: ten masks, V1 to M6 (`make eco-ci`) | twelve masks, V1 to M7 |
 
 Closed in release 2.3: an APB access that the master leaves while it waits for the `clk`
@@ -231,12 +232,13 @@ The test command, which CI runs on a clean checkout, is:
 
     bash .ci/run
 
-Release 2.3's took 9.6 minutes alone (`ci-9`) and release 2.2's 11.8 minutes (`ci-8`),
-within the 30-minute aim. Release 2.1's took 34.5 minutes alone (`ci-7`), over that aim,
-as the trial ECO's checks ran one after another for 22 minutes after the final layout;
-they now run side by side, and the ECO step took 190 s in `ci-9`. Release 2.0's took
-35 minutes beside its release run (`ci-6`), and release 1.2's 22 minutes alone (`ci-5`). It runs the model's tests and the sign-off command on the
-lock, the design files, the testbench, coverage and mutants, the testbench of the
+Release 2.3.2's took 10.1 minutes alone (`ci-10`), release 2.3's 9.6 minutes (`ci-9`)
+and release 2.2's 11.8 minutes (`ci-8`), within the 30-minute aim. Release 2.1's took
+34.5 minutes alone (`ci-7`), over that aim, as the trial ECO's checks ran one after
+another for 22 minutes after the final layout; they now run side by side, and the ECO
+step took 210 s in `ci-10`. Release 2.0's took 35 minutes beside its release run
+(`ci-6`), and release 1.2's 22 minutes alone (`ci-5`). It runs the model's tests and
+the sign-off command on the lock, the design files, the testbench, coverage and mutants, the testbench of the
 trial ECO on its patched RTL (`make eco-sim ECO=trial`), and the directed test of the
 held prior terms with its damaged copies (`make reload-check`), with the SRAM views and
 their damaged-input test (`make sram-views-damage`), beside the layout at full size
