@@ -1,5 +1,5 @@
 bench-1: the twelve-run testbench on release 2.3's RTL and on release 2.2's
-==========================================================================
+===========================================================================
 
 The locked testbench of commit ``06cf766`` ends ``reset_apb`` with the sweep of
 ``presetn`` pulses that lie between two ``pclk`` edges in ``CFG``, ``STATUS`` and prior
